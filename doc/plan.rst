@@ -203,9 +203,10 @@ model from speaker ``s`` to microphone ``c`` in band ``k``. For every band
    ``W[p][k][i] = sat(W[p][k][i] - rnd(g, d), 32)`` for each part.
 
 ``bitlen`` is the position of the highest set bit plus one (0 for 0), and
-``MU`` is ``CTRL.MU``. Steps 1 and 2 and the history writes run in every
-block. The weight write of step 3 runs only while ``CTRL.ADAPT`` is set;
-otherwise the weights keep their values and the taps are rebuilt from them.
+``MU`` is ``CTRL.MU``. Step 1 and the history writes run in every block.
+Steps 2 and 3 run only while ``CTRL.ADAPT`` is set, since the filtered error
+is used by nothing else; otherwise the weights keep their values and the
+taps are rebuilt from them.
 References and errors older than the last ``rst_core_n`` read as zero, and
 weights and powers start at zero.
 
@@ -216,6 +217,8 @@ Weight RAM word ``64 * p + 8 * k + i`` holds ``W[p][k][i]``, real part in
 ``S[s][c][k][j]``, real part in bits 15:0. The read-modify-write of a weight
 reads on port 1 and writes on port 0 three cycles later. A read of the same
 word within that window takes the value being written.
+
+.. include:: units/nlms.rst
 
 Transform
 ---------
