@@ -154,6 +154,8 @@ It is at most ``ceil(1024 / LANES) + 12`` cycles, 140 at 8 lanes. Speaker 0
 While ``CTRL.MUTE`` is set the burst is skipped and both samples are sent
 as zero, 4 cycles after channel 3 is accepted.
 
+.. include:: units/fir.rst
+
 Filterbank
 ----------
 

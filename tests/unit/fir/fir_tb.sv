@@ -1,0 +1,364 @@
+`timescale 1ns/1ps
+
+module fir_tb;
+
+  localparam int DEPTH = 1 << 15;
+  localparam realtime HALF_PERIOD = 6.7815ns;
+  localparam int LATENCY_LIMIT = 140;
+
+  typedef logic [127:0] record_t;
+
+  record_t words [DEPTH];
+  record_t taps [DEPTH];
+  record_t controls [DEPTH];
+  record_t outputs [DEPTH];
+  record_t pushes [DEPTH];
+  record_t counts [DEPTH];
+
+  logic        clk_fir = 1'b0;
+  logic        clk_fir_root;
+  logic        rst_n = 1'b1;
+  logic [23:0] smp_in_data = '0;
+  logic [2:0]  smp_in_ch = '0;
+  logic        smp_in_valid = 1'b0;
+  logic        mute = 1'b0;
+  logic        smp_space = 1'b1;
+
+  logic [23:0] anc_out_data;
+  logic        anc_out_ch;
+  logic        anc_out_valid;
+  logic        smp_push;
+  logic [20:0] smp_wdata;
+  logic        tap_valid;
+  logic [17:0] tap_rdata;
+  logic        tap_pop;
+  logic        tw_en;
+  logic [1:0]  tw_ram;
+  logic        tw_half;
+  logic [7:0]  tw_addr;
+  logic [15:0] tw_data;
+  logic        active_bank;
+  logic        tap_init_done;
+  logic        swap_check;
+  logic        swap_parity;
+  logic        swap_expected;
+  logic [15:0] drop_count;
+  logic [15:0] overrun_count;
+  logic [15:0] swap_count;
+  logic        init_done;
+  logic        fir_busy;
+  logic        tapload_busy;
+
+  int segment = 0;
+  int now = 0;
+  int tap_index = 0;
+  int out_index = 0;
+  int push_index = 0;
+  int errors = 0;
+  int samples_seen = 0;
+  int pushes_seen = 0;
+  int worst_latency = 0;
+  bit in_traffic = 0;
+  string case_dir;
+
+  always #(HALF_PERIOD) clk_fir = ~clk_fir;
+
+  // root gate as the clock controller builds it
+  clock_gate u_root_gate (
+    .clk     (clk_fir),
+    .en      (fir_busy | tapload_busy),
+    .test_en (1'b0),
+    .gclk    (clk_fir_root)
+  );
+
+  fir u_fir (
+    .clk_fir_aon   (clk_fir),
+    .clk_fir_root  (clk_fir_root),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .smp_in_data   (smp_in_data),
+    .smp_in_ch     (smp_in_ch),
+    .smp_in_valid  (smp_in_valid),
+    .anc_out_data  (anc_out_data),
+    .anc_out_ch    (anc_out_ch),
+    .anc_out_valid (anc_out_valid),
+    .mute          (mute),
+    .smp_push      (smp_push),
+    .smp_wdata     (smp_wdata),
+    .smp_space     (smp_space),
+    .tw_en         (tw_en),
+    .tw_ram        (tw_ram),
+    .tw_half       (tw_half),
+    .tw_addr       (tw_addr),
+    .tw_data       (tw_data),
+    .active_bank   (active_bank),
+    .tap_init_done (tap_init_done),
+    .swap_check    (swap_check),
+    .swap_parity   (swap_parity),
+    .swap_expected (swap_expected),
+    .drop_count    (drop_count),
+    .init_done     (init_done),
+    .busy          (fir_busy)
+  );
+
+  tapload u_tapload (
+    .clk_fir_root  (clk_fir_root),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .tap_valid     (tap_valid),
+    .tap_rdata     (tap_rdata),
+    .tap_pop       (tap_pop),
+    .tw_en         (tw_en),
+    .tw_ram        (tw_ram),
+    .tw_half       (tw_half),
+    .tw_addr       (tw_addr),
+    .tw_data       (tw_data),
+    .active_bank   (active_bank),
+    .init_done     (tap_init_done),
+    .swap_check    (swap_check),
+    .swap_parity   (swap_parity),
+    .swap_expected (swap_expected),
+    .overrun_count (overrun_count),
+    .swap_count    (swap_count),
+    .busy          (tapload_busy)
+  );
+
+  function automatic int field_segment(record_t r);
+    return int'(r[127:120]);
+  endfunction
+
+  function automatic int field_edge(record_t r);
+    return int'(r[119:88]);
+  endfunction
+
+  function automatic int field_aux(record_t r);
+    return int'(r[87:56]);
+  endfunction
+
+  function automatic int field_kind(record_t r);
+    return int'(r[55:48]);
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR segment %0d edge %0d: %s", segment, now - 1, text);
+    end
+  endtask
+
+  // tap fifo source, first-word fall-through; a fir reset empties it
+  assign tap_valid = in_traffic && field_segment(taps[tap_index]) == segment && field_edge(taps[tap_index]) <= now;
+  assign tap_rdata = taps[tap_index][17:0];
+
+  always @(posedge clk_fir_root) begin
+    if (tap_pop && tap_valid) begin
+      tap_index <= tap_index + 1;
+    end
+  end
+
+  // first record of a segment; the end marker has segment 0xff
+  function automatic int next_output(int from, int seg);
+    int i = from;
+    while (field_segment(outputs[i]) < seg) i++;
+    return i;
+  endfunction
+
+  function automatic int next_push(int from, int seg);
+    int i = from;
+    while (field_segment(pushes[i]) < seg) i++;
+    return i;
+  endfunction
+
+  function automatic int next_tap(int from, int seg);
+    int i = from;
+    while (field_segment(taps[i]) < seg) i++;
+    return i;
+  endfunction
+
+  task automatic drive_junk();
+    smp_in_valid = 1'($urandom_range(0, 1));
+    smp_in_ch = 3'($urandom);
+    smp_in_data = 24'($urandom);
+  endtask
+
+  // only a four-state simulator can see these
+  task automatic check_known();
+    if ($isunknown(anc_out_valid) || $isunknown(anc_out_ch) || $isunknown(anc_out_data) || $isunknown(smp_push)
+        || $isunknown(smp_wdata) || $isunknown(tap_pop) || $isunknown(tw_en) || $isunknown(tw_ram) || $isunknown(tw_half)
+        || $isunknown(tw_addr) || $isunknown(tw_data) || $isunknown(active_bank) || $isunknown(swap_check)
+        || $isunknown(drop_count) || $isunknown(overrun_count) || $isunknown(swap_count) || $isunknown(init_done)
+        || $isunknown(tap_init_done) || $isunknown(fir_busy) || $isunknown(tapload_busy)) begin
+      fail("unknown value on a unit output");
+    end
+  endtask
+
+  task automatic check_silent();
+    check_known();
+    if (anc_out_valid) fail("anti-noise sample while in reset or clearing");
+    if (smp_push) fail("sample fifo push while in reset or clearing");
+    if (swap_check) fail("swap check while in reset or clearing");
+  endtask
+
+  // compare what the previous edge drove
+  task automatic check_ports();
+    check_known();
+    if (anc_out_valid) begin
+      record_t e = outputs[out_index];
+      samples_seen++;
+      if (field_segment(e) != segment) begin
+        fail($sformatf("unexpected sample speaker %0d data %06x", anc_out_ch, anc_out_data));
+      end else begin
+        if (field_edge(e) != now - 1) fail($sformatf("sample expected at edge %0d", field_edge(e)));
+        if (anc_out_ch != e[24]) fail($sformatf("speaker %0d, expected %0d", anc_out_ch, e[24]));
+        if (anc_out_data != e[23:0]) fail($sformatf("speaker %0d data %06x, expected %06x", anc_out_ch, anc_out_data, e[23:0]));
+        if (anc_out_ch && now - 1 - field_aux(e) > 4 && now - 1 - field_aux(e) > worst_latency) begin
+          worst_latency = now - 1 - field_aux(e);
+        end
+        out_index++;
+      end
+    end
+    if (smp_push) begin
+      record_t e = pushes[push_index];
+      pushes_seen++;
+      if (field_segment(e) != segment) begin
+        fail($sformatf("unexpected push %06x", smp_wdata));
+      end else begin
+        if (field_edge(e) != now - 1) fail($sformatf("push expected at edge %0d", field_edge(e)));
+        if (smp_wdata != e[20:0]) fail($sformatf("push %06x, expected %06x", smp_wdata, e[20:0]));
+        push_index++;
+      end
+    end
+  endtask
+
+  task automatic end_segment();
+    record_t c = counts[segment];
+    if (field_segment(outputs[out_index]) == segment) fail($sformatf("sample for edge %0d missing", field_edge(outputs[out_index])));
+    if (field_segment(pushes[push_index]) == segment) fail($sformatf("push for edge %0d missing", field_edge(pushes[push_index])));
+    if (drop_count != c[47:32]) fail($sformatf("drop count %0d, expected %0d", drop_count, c[47:32]));
+    if (overrun_count != c[31:16]) fail($sformatf("overrun count %0d, expected %0d", overrun_count, c[31:16]));
+    if (swap_count != c[15:0]) fail($sformatf("swap count %0d, expected %0d", swap_count, c[15:0]));
+    $display("segment %0d: drop %0d overrun %0d swap %0d, %0d samples, %0d pushes", segment, drop_count, overrun_count, swap_count, samples_seen, pushes_seen);
+    out_index = next_output(out_index, segment + 1);
+    push_index = next_push(push_index, segment + 1);
+  endtask
+
+  initial begin : watchdog
+    #(50ms);
+    $display("BENCH FAIL watchdog");
+    $fatal(1);
+  end
+
+  initial begin : main
+    int word_index = 0;
+    int control_index = 0;
+    bit done = 0;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("BENCH FAIL no +case=DIR");
+      $fatal(1);
+    end
+    $readmemh({case_dir, "/words.hex"}, words);
+    $readmemh({case_dir, "/taps.hex"}, taps);
+    $readmemh({case_dir, "/controls.hex"}, controls);
+    $readmemh({case_dir, "/outputs.hex"}, outputs);
+    $readmemh({case_dir, "/pushes.hex"}, pushes);
+    $readmemh({case_dir, "/counts.hex"}, counts);
+
+    // let every process arm before the first reset edge
+    #1ns;
+    while (!done) begin
+      int cycles;
+      bit segment_over;
+
+      segment_over = 0;
+
+      // reset, then junk words while the rams are cleared
+      in_traffic = 0;
+      rst_n = 0;
+      mute = 0;
+      smp_space = 1;
+      tap_index = next_tap(tap_index, segment);
+      repeat (4) begin
+        @(negedge clk_fir);
+        check_silent();
+        drive_junk();
+      end
+      rst_n = 1;
+      cycles = 0;
+      if (field_kind(controls[control_index]) == 5) begin
+        repeat (field_edge(controls[control_index])) begin
+          @(negedge clk_fir);
+          check_silent();
+          drive_junk();
+        end
+        control_index++;
+        segment++;
+        continue;
+      end
+      // words of the new segment may wait in the fifo while the rams are cleared
+      in_traffic = 1;
+      now = 0;
+      while (!init_done) begin
+        @(negedge clk_fir);
+        check_silent();
+        drive_junk();
+        cycles++;
+        if (cycles > 10000) begin
+          $display("BENCH FAIL init_done never rose");
+          $fatal(1);
+        end
+      end
+
+      // edge 0 is the next one
+      now = 0;
+      while (!segment_over) begin
+        while (field_segment(controls[control_index]) == segment && field_edge(controls[control_index]) == now) begin
+          record_t c;
+          c = controls[control_index];
+          case (field_kind(c))
+            1: mute = c[0];
+            2: smp_space = c[0];
+            3: begin
+              if (fir_busy || tapload_busy) fail($sformatf("busy while idle: fir %0d tapload %0d", fir_busy, tapload_busy));
+            end
+            4: begin
+              end_segment();
+              segment_over = 1;
+              done = !c[0];
+            end
+            default: fail("bad control record");
+          endcase
+          control_index++;
+        end
+        if (segment_over) break;
+
+        if (field_segment(words[word_index]) == segment && field_edge(words[word_index]) == now) begin
+          smp_in_valid = 1;
+          smp_in_ch = words[word_index][26:24];
+          smp_in_data = words[word_index][23:0];
+          word_index++;
+        end else begin
+          smp_in_valid = 0;
+          smp_in_data = 24'($urandom);
+        end
+
+        @(negedge clk_fir);
+        now++;
+        check_ports();
+      end
+      segment++;
+    end
+
+    if (worst_latency > LATENCY_LIMIT) fail($sformatf("latency %0d above %0d", worst_latency, LATENCY_LIMIT));
+    if (samples_seen == 0) fail("no anti-noise sample seen");
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1);
+    end
+  end
+
+endmodule
