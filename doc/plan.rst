@@ -184,6 +184,8 @@ computed separately for the real part with ``twc[j] = round(32767 * cos(2 * pi *
 and the imaginary part with ``tws[j] = round(-32767 * sin(2 * pi * j / 32))``.
 The delay lines start at zero after ``rst_core_n``.
 
+.. include:: units/fbank.rst
+
 NLMS
 ----
 
