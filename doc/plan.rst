@@ -116,8 +116,12 @@ accepted, before that period's burst. At the check for a block of parity
 - If block ``b`` was completed (all 16 periods were pushed) and no complete
   set tagged ``q`` is in the idle bank, the swap is skipped and
   ``OVERRUN_COUNT`` advances.
-- Any set in the idle bank that is not swapped in is abandoned, and tap FIFO
-  words are then dropped until the next first-tap flag.
+- A set tagged ``q`` that is still being written is late. It is abandoned,
+  and tap FIFO words are then dropped until the next first-tap flag.
+- A set tagged with the other parity, complete or still being written, is
+  kept for the next check. When the words of a period arrive together, the
+  taps of block ``b`` are complete before the check that opens block
+  ``b+1``, and they wait there for their own check.
 
 tapload takes no tap of a later set while a complete set waits for its
 swap, so the tap FIFO holds the transform back. A first-tap flag received

@@ -142,8 +142,21 @@ module anc (
   logic nlms_busy;
   logic xform_busy;
 
-  assign core_run = fbank_busy | nlms_busy | xform_busy | cdc_core_busy;
-  assign fir_run = fir_busy | tapload_busy | cdc_fir_busy;
+  // a one-cycle handshake between units keeps the root gate open for the edge that takes it
+  assign core_run = fbank_busy | nlms_busy | xform_busy | cdc_core_busy | sb_block_done | blk_last_pop | wts_ready | xform_done;
+  assign fir_run = fir_busy | tapload_busy | cdc_fir_busy | swap_check;
+
+  // unit clock gates open in shift and during a reset, so every register
+  // takes its reset on a clock edge even where the reset has no edge
+  logic gate_open_core;
+  logic gate_open_cfg;
+  logic gate_open_fir;
+  logic gate_open_cdc;
+
+  assign gate_open_core = scan_en | ~core_rst_n;
+  assign gate_open_cfg = scan_en | ~cfg_rst_n;
+  assign gate_open_fir = scan_en | ~fir_rst_n;
+  assign gate_open_cdc = scan_en | ~core_rst_n | ~cfg_rst_n | ~fir_rst_n | ~fir_rst_in_core_n | ~core_rst_in_fir_n;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -180,7 +193,7 @@ module anc (
     .clk_core_root     (clk_core_root),
     .clk_fir_root      (clk_fir_root),
     .clk_cfg           (clk_cfg),
-    .scan_en           (scan_en),
+    .scan_en           (gate_open_cdc),
     .core_rst_n        (core_rst_n),
     .cfg_rst_n         (cfg_rst_n),
     .fir_rst_n         (fir_rst_n),
@@ -223,7 +236,7 @@ module anc (
     .clk_fir_aon   (clk_fir_aon),
     .clk_fir_root  (clk_fir_root),
     .rst_n         (fir_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (gate_open_fir),
     .smp_in_data   (smp_in_data),
     .smp_in_ch     (smp_in_ch),
     .smp_in_valid  (smp_in_valid),
@@ -252,7 +265,7 @@ module anc (
   tapload u_tapload (
     .clk_fir_root  (clk_fir_root),
     .rst_n         (fir_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (gate_open_fir),
     .tap_valid     (tap_valid),
     .tap_rdata     (tap_rdata),
     .tap_pop       (tap_pop),
@@ -275,7 +288,7 @@ module anc (
     .clk_core_root     (clk_core_root),
     .rst_n             (core_rst_n),
     .fir_rst_in_core_n (fir_rst_in_core_n),
-    .scan_en           (scan_en),
+    .scan_en           (gate_open_core),
     .smp_valid         (smp_valid),
     .smp_rdata         (smp_rdata),
     .smp_pop           (smp_pop),
@@ -295,7 +308,7 @@ module anc (
     .clk_core_root (clk_core_root),
     .clk_cfg       (clk_cfg),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (gate_open_core),
     .adapt         (cfg_adapt),
     .mu            (cfg_mu),
     .sb_valid      (sb_valid),
@@ -328,7 +341,7 @@ module anc (
     .clk_core_root     (clk_core_root),
     .rst_n             (core_rst_n),
     .fir_rst_in_core_n (fir_rst_in_core_n),
-    .scan_en           (scan_en),
+    .scan_en           (gate_open_core),
     .wts_ready         (wts_ready),
     .wts_parity        (wts_parity),
     .wts_rd_req        (wts_rd_req),
@@ -348,7 +361,7 @@ module anc (
   regs u_regs (
     .clk_cfg           (clk_cfg),
     .rst_n             (cfg_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (gate_open_cfg),
     .core_wake         (core_wake),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),

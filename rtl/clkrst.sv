@@ -95,9 +95,11 @@ module clkrst (
     end
   end
 
+  // clk_cfg runs at the clk_core rate during a reset, so every cfg register
+  // sees edges while its reset is low
   clock_gate u_cfg_gate (
     .clk     (clk_core_aon),
-    .en      (cfg_divider),
+    .en      (cfg_divider | ~core_rst_n),
     .test_en (scan_en),
     .gclk    (clk_cfg)
   );

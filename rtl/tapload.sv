@@ -33,6 +33,7 @@ module tapload (
 
   logic        taken;
   logic        first;
+  logic        set_ends;
   logic        swap_hit;
   logic        write_tap;
   logic [9:0]  write_index;
@@ -47,12 +48,14 @@ module tapload (
     .gclk    (clk)
   );
 
-  // a word taken at the check edge is handled in the state after the check. no word is taken
-  // while a complete set waits, so a swap never meets a tap write.
+  // the check ends the set of its own parity: swapped in when complete, abandoned when late.
+  // a set of the other parity belongs to the next check and is kept. no word is taken while
+  // a complete set waits, so a swap never meets a tap write.
   assign taken = tap_pop & tap_valid;
   assign first = tap_rdata[16];
-  assign swap_hit = swap_check & complete & (set_parity == swap_parity);
-  assign write_tap = taken & (first | (filling & ~swap_check));
+  assign set_ends = swap_check & (set_parity == swap_parity);
+  assign swap_hit = set_ends & complete;
+  assign write_tap = taken & (first | (filling & ~set_ends));
   assign write_index = first ? 10'd0 : tap_count;
 
   // set state
@@ -63,7 +66,7 @@ module tapload (
       set_parity <= 1'b0;
       tap_count <= 10'd0;
     end else begin
-      if (swap_check) begin
+      if (set_ends) begin
         filling <= 1'b0;
         complete <= 1'b0;
       end

@@ -1,0 +1,24 @@
+include = "signoff/anc.limits.toml"
+design = "design.json"
+
+# function
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is stitched after placement, so the RTL has no chains; functional mode holds scan_en and test_mode at 0"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+
+# implementation: [files], modes, timing and layout entries follow here
