@@ -4,6 +4,8 @@ ANC block interface
 This document gives what is seen at the ports and registers of ``anc``.
 The arithmetic behind the anti-noise samples is in the specification
 (the plan), and the reference model in ``model/`` computes it bit for bit.
+Cycle numbers below count rising edges of the clock named, and a signal
+that "rises at edge n" is high from edge n on.
 
 Ports
 -----
@@ -47,25 +49,84 @@ consecutive cycles.
 AXI4-Lite
 ---------
 
+All AXI4-Lite signals are sampled on the rising edges of clk_cfg, which
+leaves the block as ``cfg_clk``. Addresses are byte addresses. Bits 1:0 of
+``axi_awaddr`` and ``axi_araddr`` are ignored, so an access always reaches
+the whole word that contains the address, and the byte strobes select the
+bytes that a write changes. Byte strobes apply to every writable register
+and to the secondary-path window.
+
 The slave handles one transaction at a time. A write completes once both
-its address and its data have been taken, in either order. When a complete
-write and a read are both waiting in the same cycle, the write is done
-first. No ready output is high while the cfg domain is in reset or while
-the secondary-path RAM is being cleared after a reset. Byte strobes apply
-to every writable register and to the secondary-path window.
+its address and its data have been taken, in either order. No ready output
+is high while the cfg domain is in reset or while the secondary-path RAM is
+being cleared after a reset.
+
+Handshake rules
+~~~~~~~~~~~~~~~
+
+The slave samples ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` at
+every rising edge of clk_cfg and decides its ready outputs from these
+samples in the following cycle. A ready output therefore rises one cycle
+after its valid is first seen, and the handshake is made on the next edge.
+
+The slave is idle when the RAM clear has finished, no response is waiting
+or being prepared, and it does not hold both halves of a write. In an idle
+cycle the ready outputs are set as follows, and in every other cycle all
+three are low.
+
+- ``axi_arready`` is high when ARVALID was seen high at the last edge, no
+  half of a write has been taken, and AWVALID and WVALID were not both seen
+  high at that edge.
+- Otherwise ``axi_awready`` is high when AWVALID was seen high and the
+  write address has not been taken yet, and ``axi_wready`` is high when
+  WVALID was seen high and the write data has not been taken yet.
+
+A complete write therefore goes ahead of a read offered in the same cycle,
+and a read goes ahead of a write address offered without its data. Once
+either half of a write has been taken, no read is taken until that write's
+response has been accepted.
+
+A write is performed on the edge after its second half is taken, and
+``axi_bvalid`` rises on that edge. A register read is answered on its
+handshake edge with the register values as they were just before that
+edge. A read of the secondary-path window is answered on the third edge
+after its handshake. ``axi_bvalid`` and ``axi_rvalid`` stay high, and
+``axi_bresp``, ``axi_rdata`` and ``axi_rresp`` stay unchanged, until the
+response is accepted. The slave can take its next request on the first
+edge after a response handshake.
+
+.. table:: Handshake edges of an idle slave, counted from edge 0, the first edge at which the request's valid is seen high, with the response ready held high
+
+   ============================================== ==================== =================== ===================
+   Transaction                                    Request handshake    Response valid      Response handshake
+                                                                       rises at            at
+   ============================================== ==================== =================== ===================
+   write, AWVALID and WVALID both seen at edge 0  1 (both)             2                   3
+   write, second half first seen at edge k > 0    first half 1,        k + 2               k + 3
+                                                  second half k + 1
+   register read                                  1                    1                   2
+   secondary-path read                            1                    4                   5
+   ============================================== ==================== =================== ===================
+
+Responses
+~~~~~~~~~
 
 .. table:: Responses
 
-   ====================================================== ===== ======================================
-   Access                                                 Resp  Effect
-   ====================================================== ===== ======================================
-   register read or write                                 OKAY  as the register map says
-   write to a read-only register                          OKAY  ignored
-   secondary-path window while ``CTRL.ADAPT`` is clear    OKAY  read or written
+   ====================================================== ====== ======================================
+   Access                                                 Resp   Effect
+   ====================================================== ====== ======================================
+   register read or write                                 OKAY   as the register map says
+   write to a read-only register                          OKAY   ignored
+   secondary-path window while ``CTRL.ADAPT`` is clear    OKAY   read or written
    secondary-path write while ``CTRL.ADAPT`` is set       SLVERR no write
-   secondary-path read while ``CTRL.ADAPT`` is set        OKAY  the word as stored
+   secondary-path read while ``CTRL.ADAPT`` is set        OKAY   the word as stored
    any other address                                      DECERR reads return 0, writes are ignored
-   ====================================================== ===== ======================================
+   ====================================================== ====== ======================================
+
+The value of ``CTRL.ADAPT`` that decides a secondary-path write is the one
+held when the write is performed. A write with all strobes low gets the
+same response as any other write to its address and changes nothing.
 
 Register map
 ------------
@@ -88,15 +149,139 @@ Register map
    0x1000   SPATH          RW     0            256 words, secondary-path model, up to 0x13FC
    ======== ============== ====== ============ ==========================================================
 
-An IRQ_STATUS bit is set when its counter, as seen in clk_cfg, changes. A
-write of 1 clears a bit. When a counter changes in the same cycle as the
-write that clears its bit, the bit stays set. ``irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero, one clk_cfg cycle after the change.
+Bits not listed read as 0 and ignore writes. CTRL bits 1:0 are written
+with ``axi_wstrb[0]`` and bits 11:8 with ``axi_wstrb[1]``. IRQ_STATUS and
+IRQ_ENABLE are written with ``axi_wstrb[0]``. SPATH word ``n`` at offset
+``0x1000 + 4 n`` is word ``n`` of the secondary-path RAM, laid out as the
+specification's NLMS section gives.
 
-The fir-domain counters and status bits reach the registers through
-two-stage synchronizers. A change is seen in a register read that starts
-at least 4 clk_cfg cycles plus 3 clk_fir cycles after it.
+CTRL.MU sets the NLMS step size as a right shift. The reset value keeps the
+block muted and not adapting. CTRL.MUTE is taken by the fir domain through
+a two-stage synchronizer clocked by the fir domain's root clock. A period
+whose channel 0 is accepted at least 3 clk_fir cycles after the write is
+performed uses the new value, and a period that opens earlier may use
+either. CTRL.ADAPT and CTRL.MU are read by the core domain directly, as
+clk_cfg and clk_core are synchronous. When either changes while a block's
+weight update is running, that block may use the new value from any band
+on, and the next block uses it throughout.
 
-CTRL.MU sets the NLMS step size as a right shift, and CTRL.MUTE is taken by
-the fir domain through a synchronizer. The reset value keeps the block muted
-and not adapting.
+Status from the fir domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DROP_COUNT, OVERRUN_COUNT, SWAP_COUNT, STATUS[1] and STATUS[2] are kept in
+the fir domain and reach the registers through two-stage synchronizers,
+the counters in Gray code. A change is seen in a read whose ARVALID rises
+at least 4 clk_cfg cycles plus 3 clk_fir cycles after the clk_fir edge that
+made it. A read that starts earlier returns the earlier or the later
+value, and never a value that the counter did not hold. The five values are synchronized separately, so two reads
+close to a change may see one of them changed and another not yet. STATUS[0]
+and BLOCK_CYCLES come from the core domain and are current in every read.
+
+Interrupt
+~~~~~~~~~
+
+An IRQ_STATUS bit is set on the clk_cfg edge after its counter, as seen in
+clk_cfg, changes. Any change sets it, a step back to zero after
+``rst_fir_n`` included. A write of 1 to a bit clears it on the edge on
+which the write is performed. When a counter change sets a bit on that same
+edge, the bit stays set. ``irq`` is a register. It rises on the edge after
+``IRQ_STATUS & IRQ_ENABLE`` becomes non-zero and falls on the edge after it
+becomes zero, so an enabled counter change raises ``irq`` within 6 clk_cfg
+cycles plus 3 clk_fir cycles. A write to IRQ_ENABLE acts on ``irq`` on the
+edge after the write is performed.
+
+Secondary-path window
+~~~~~~~~~~~~~~~~~~~~~
+
+The secondary-path RAM has two ports. The AXI4-Lite window uses port 0 on
+clk_cfg, and NLMS reads port 1 on clk_core in every block, whether or not
+it adapts. A write to the window while ``CTRL.ADAPT`` is set gets SLVERR
+and leaves the RAM unchanged, so the model cannot change under a running
+weight update. A write while ``CTRL.ADAPT`` is clear is performed. If NLMS
+reads the same word in the same cycle, the word it reads is undefined, but
+without ADAPT no weight is written, so nothing that the block keeps
+depends on it. A block that is computed while ADAPT is set can still use
+words read during such a write, so software must set ADAPT no earlier than
+one block period (16 sample periods) after its last write to the window.
+Reads of the window are always answered with the stored word.
+
+Resets
+------
+
+``rst_core_n`` resets the core and cfg domains and ``rst_fir_n`` the fir
+domain. Each is asserted asynchronously and released through two-stage
+synchronizers. Either reset clears both FIFOs between the domains, so
+samples on their way to clk_core and taps on their way to the tap RAMs are
+lost. The tables below give what a reset of one domain alone does.
+
+.. table:: Registers after a reset of one domain
+
+   ============== ===================================== =========================================
+   Register       ``rst_core_n``                        ``rst_fir_n``
+   ============== ===================================== =========================================
+   ID             0x414E4301                            unchanged
+   CTRL           0x00000802                            unchanged
+   STATUS[0]      0 until the core RAMs are cleared     unchanged
+   STATUS[1]      the fir domain's value                0 until the fir RAMs are cleared
+   STATUS[2]      the fir domain's value                0
+   IRQ_STATUS     0                                     bits of counters that were not 0 are set
+   IRQ_ENABLE     0                                     unchanged
+   DROP_COUNT,    the fir domain's counts, which go on  0
+   OVERRUN_COUNT, counting
+   SWAP_COUNT
+   BLOCK_CYCLES   0                                     unchanged
+   SPATH          all 256 words cleared to 0            unchanged
+   ``irq``        low                                   follows IRQ_STATUS and IRQ_ENABLE
+   ============== ===================================== =========================================
+
+No IRQ_STATUS bit is set while the counters settle after ``rst_core_n``.
+A read that starts after ``rst_fir_n`` is asserted returns 0 for the three
+counters and for STATUS[2:1].
+
+.. table:: Ports during and after a reset of one domain
+
+   ============== ===================================== =========================================
+   Port           ``rst_core_n``                        ``rst_fir_n``
+   ============== ===================================== =========================================
+   AXI4-Lite      all ready and valid outputs low from  unaffected
+                  the assertion; a request already
+                  valid is taken at the 260th clk_cfg
+                  edge after the release
+   ``irq``        low                                   set by counters that step back to 0
+   sample in      words taken as usual; complete        words ignored until the fir RAMs are
+                  periods dropped and counted in        cleared
+                  DROP_COUNT until the sample FIFO
+                  leaves reset
+   anti-noise out muted (CTRL.MUTE is 1 after reset),   no samples until the first period after
+                  active bank and history kept          the clear
+   ============== ===================================== =========================================
+
+``cfg_clk`` does not toggle while the core domain is in reset, because
+the clk_cfg divider is held by the core reset. After ``rst_core_n`` rises,
+clk_cfg starts once the core reset synchronizer has released, the cfg
+reset synchronizer releases on the second clk_cfg edge, and the clear of
+the secondary-path RAM takes the next 257 edges. A request whose valid is
+already high is then taken on the 260th clk_cfg edge after the release of ``rst_core_n``,
+or on the 261st when a synchronizer resolves late. A write waiting with it
+goes first, as in any idle cycle. A transaction that has not completed when
+``rst_core_n`` is asserted is abandoned without a response.
+
+The fir side of the sample FIFO leaves reset two clk_fir edges after the
+core domain, and shows free room on the first clk_fir edge after that. A
+complete period that finds no room until then is dropped and counted as the
+framing rules say. Taps expected while the core domain was in reset never
+arrive and count as overruns.
+
+Bank swap
+---------
+
+A bank swap happens inside the fir domain at the check that opens a block
+and cannot be requested or delayed through the registers. SWAP_COUNT and
+STATUS[2] change on the same clk_fir edge and are synchronized separately,
+so a read of one and then the other shortly after a swap may show the new
+count with the old bank or the reverse. Both are settled for reads that
+start 4 clk_cfg cycles plus 3 clk_fir cycles after the swap. A register
+write during a swap takes effect as at any other time: a change of
+CTRL.MUTE applies to periods that open 3 clk_fir cycles after the write,
+and CTRL.ADAPT and CTRL.MU apply to the next weight update in clk_core.
+No register write changes the tap banks.

@@ -14,20 +14,18 @@ Data flow
 
 .. table:: Units
 
-   ========== ========= ====================================================== ==========================================
-   Unit       Clock     Function                                               Storage
-   ========== ========= ====================================================== ==========================================
-   fir        clk_fir   sample port, framing, history writes, MAC lanes,       tap RAM x4, fullband history RAM
-              speaker sums, output port
-   tapload    clk_fir   tap FIFO reader, idle-bank writes, bank swap, overrun  flip-flops
-   cdc        both      sample FIFO, tap FIFO, status and config synchronizers flip-flops, Gray pointers
-   fbank      clk_core  polyphase analysis, 32 bands, decimation 16            8 delay lines of 64 x 16 bits, fold store
-   nlms       clk_core  reference power, filtered error, weight update         weight RAM x2, subband history RAM,
-                                                                               secondary-path RAM, error history
-   xform      clk_core  weight stacking, 8-point FFTs, 128-point inverse FFT   64 complex words in flip-flops
-   regs       clk_cfg   AXI4-Lite slave, registers, interrupt                  flip-flops
-   clkrst     all       OCCs, clk_cfg gate, root gates, reset synchronizers    flip-flops
-   ========== ========= ====================================================== ==========================================
+   ======= ======== ==================================================== ===============================================
+   Unit    Clock    Function                                             Storage
+   ======= ======== ==================================================== ===============================================
+   fir     clk_fir  sample port, framing, history, MAC lanes, output     tap RAM x4, fullband history RAM
+   tapload clk_fir  tap FIFO reader, idle-bank writes, swap, overrun     flip-flops
+   cdc     both     sample FIFO, tap FIFO, status and config sync        flip-flops, Gray pointers
+   fbank   clk_core polyphase analysis, 32 bands, decimation 16          delay lines of 8 x 64 x 16 bits, fold store
+   nlms    clk_core reference power, filtered error, weight update       weight RAM x2, subband history RAM, secondary-path RAM, error history
+   xform   clk_core weight stacking, 8-point FFTs, 128-point inverse FFT 64 complex words in flip-flops
+   regs    clk_cfg  AXI4-Lite slave, registers, interrupt                flip-flops
+   clkrst  all      OCCs, clk_cfg gate, root gates, reset synchronizers  flip-flops
+   ======= ======== ==================================================== ===============================================
 
 A sample period carries eight words, channel 0 first. Channels 0 to 3 are
 the references and channels 4 to 7 the microphones. The FIR filter runs as
@@ -289,9 +287,9 @@ reset and until that clear has finished.
                  transform abandons the block it is working on. Registers, weights,
                  powers and the delay lines keep their values.
    rst_core_n    Both FIFOs are cleared. tapload abandons a partly written set. The
-                 FIR filter keeps its active bank and history and goes on producing
-                 anti-noise samples. Expected sets that never arrive count as
-                 overruns.
+                 FIR filter keeps its active bank and history. Its anti-noise
+                 samples are zero until CTRL.MUTE, which resets to 1, is cleared.
+                 Expected sets that never arrive count as overruns.
    ============= =====================================================================
 
 Clocks, modes and test

@@ -143,11 +143,13 @@ module anc (
   logic xform_busy;
 
   // a one-cycle handshake between units keeps the root gate open for the edge that takes it
-  assign core_run = fbank_busy | nlms_busy | xform_busy | cdc_core_busy | sb_block_done | blk_last_pop | wts_ready | xform_done;
-  assign fir_run = fir_busy | tapload_busy | cdc_fir_busy | swap_check;
+  // a reset of the other domain also keeps the root gate open, so the units abandon their work
+  assign core_run = fbank_busy | nlms_busy | xform_busy | cdc_core_busy | sb_block_done | blk_last_pop | wts_ready | xform_done | ~fir_rst_in_core_n;
+  assign fir_run = fir_busy | tapload_busy | cdc_fir_busy | swap_check | ~core_rst_in_fir_n;
 
-  // unit clock gates open in shift and during a reset, so every register
-  // takes its reset on a clock edge even where the reset has no edge
+  // unit clock gates open in shift and during the domain's own reset, so every
+  // register takes its reset on a clock edge even where the reset has no edge.
+  // some gates are load enables, so the other domain's reset must not open them.
   logic gate_open_core;
   logic gate_open_cfg;
   logic gate_open_fir;

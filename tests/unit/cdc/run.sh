@@ -1,0 +1,66 @@
+#!/bin/bash
+# Builds the cdc unit bench with Icarus and runs it. With --mutants, each
+# edit listed in mutants.txt is applied to a copy of the RTL and must fail.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/cdc
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+bench=$root/tests/unit/cdc
+mkdir -p "$build"
+
+compile() {
+  local rtl=$1 out=$2
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$out" -s cdc_tb \
+    "$bench/cdc_tb.sv" "$bench/sync_cell_meta.sv" \
+    "$rtl/cdc.sv" "$rtl/async_fifo.sv" "$rtl/cdc_count.sv" "$rtl/regs.sv" "$rtl/clock_gate.sv" \
+    -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v"
+}
+
+runs=("+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" "+test=wrap +seed=4")
+failed=0
+
+if [ "${1:-}" != "--mutants" ]; then
+  compile "$root/rtl" "$build/cdc_tb.vvp" || { echo "FAIL cdc: build"; exit 1; }
+  for args in "${runs[@]}"; do
+    echo "$args"
+  done | xargs -P 2 -I{} sh -c 'log="$1/run_$(echo "$2" | tr -c "a-z0-9\n" _).log"; vvp -n "$1/cdc_tb.vvp" $2 > "$log" 2>&1' _ "$build" {}
+  for args in "${runs[@]}"; do
+    log="$build/run_$(echo "$args" | tr -c 'a-z0-9\n' _).log"
+    line=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+    echo "${line:-FAIL cdc $args: no result}"
+    case "$line" in PASS*) ;; *) failed=$((failed + 1));; esac
+  done
+  exit $((failed != 0))
+fi
+
+# mutants: file, sed expression and what it breaks
+n=0
+while IFS=$'\t' read -r file expr what; do
+  case "$file" in ''|'#'*) continue;; esac
+  n=$((n + 1))
+  dir=$build/mutant$n
+  rm -rf "$dir"
+  cp -r "$root/rtl" "$dir"
+  sed -i "$expr" "$dir/$file"
+  if cmp -s "$root/rtl/$file" "$dir/$file"; then
+    echo "FAIL mutant $n ($what): edit matched nothing"
+    failed=$((failed + 1))
+    continue
+  fi
+  compile "$dir" "$dir/cdc_tb.vvp" || { echo "FAIL mutant $n ($what): build"; failed=$((failed + 1)); continue; }
+  caught=""
+  for args in "${runs[@]}"; do
+    vvp -n "$dir/cdc_tb.vvp" $args > "$dir/run.log" 2>&1
+    if ! grep -q '^PASS ' "$dir/run.log"; then
+      caught=$(grep -m1 -E '^ERROR|^FAIL' "$dir/run.log")
+      break
+    fi
+  done
+  if [ -n "$caught" ]; then
+    echo "PASS mutant $n ($what) caught: $caught"
+  else
+    echo "FAIL mutant $n ($what) survived"
+    failed=$((failed + 1))
+  fi
+done < "$bench/mutants.txt"
+exit $((failed != 0))

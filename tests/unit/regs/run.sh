@@ -1,0 +1,65 @@
+#!/bin/bash
+# Builds the regs unit bench with Icarus and runs it. With --mutants, each
+# edit listed in mutants.txt is applied to a copy of the RTL and must fail.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/cdc/regs
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+bench=$root/tests/unit/regs
+mkdir -p "$build"
+
+compile() {
+  local rtl=$1 out=$2
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$out" -s regs_tb \
+    "$bench/regs_tb.sv" "$root/tests/unit/cdc/sync_cell_meta.sv" \
+    "$rtl/regs.sv" "$rtl/clock_gate.sv" "$rtl/sram_256x32.sv" \
+    "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+    -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v"
+}
+
+runs=("+test=directed +seed=1" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
+failed=0
+
+if [ "${1:-}" != "--mutants" ]; then
+  compile "$root/rtl" "$build/regs_tb.vvp" || { echo "FAIL regs: build"; exit 1; }
+  for args in "${runs[@]}"; do
+    log="$build/run_$(echo "$args" | tr -c 'a-z0-9\n' _).log"
+    vvp -n "$build/regs_tb.vvp" $args > "$log" 2>&1
+    line=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+    echo "${line:-FAIL regs $args: no result}"
+    case "$line" in PASS*) ;; *) failed=$((failed + 1));; esac
+  done
+  exit $((failed != 0))
+fi
+
+# mutants: file, sed expression and what it breaks
+n=0
+while IFS=$'\t' read -r file expr what; do
+  case "$file" in ''|'#'*) continue;; esac
+  n=$((n + 1))
+  dir=$build/mutant$n
+  rm -rf "$dir"
+  cp -r "$root/rtl" "$dir"
+  sed -i "$expr" "$dir/$file"
+  if cmp -s "$root/rtl/$file" "$dir/$file"; then
+    echo "FAIL mutant $n ($what): edit matched nothing"
+    failed=$((failed + 1))
+    continue
+  fi
+  compile "$dir" "$dir/regs_tb.vvp" || { echo "FAIL mutant $n ($what): build"; failed=$((failed + 1)); continue; }
+  caught=""
+  for args in "${runs[@]}"; do
+    log="$dir/run_$(echo "$args" | tr -c 'a-z0-9\n' _).log"
+    vvp -n "$dir/regs_tb.vvp" $args > "$log" 2>&1
+    if [ -z "$caught" ] && ! grep -q '^PASS ' "$log"; then
+      caught=$(grep -m1 -E '^ERROR|^FAIL' "$log")
+    fi
+  done
+  if [ -n "$caught" ]; then
+    echo "PASS mutant $n ($what) caught: $caught"
+  else
+    echo "FAIL mutant $n ($what) survived"
+    failed=$((failed + 1))
+  fi
+done < "$bench/mutants.txt"
+exit $((failed != 0))
