@@ -256,9 +256,10 @@ counters and for STATUS[2:1].
                   active bank and history kept          the clear
    ============== ===================================== =========================================
 
-``cfg_clk`` does not toggle while the core domain is in reset, because
-the clk_cfg divider is held by the core reset. After ``rst_core_n`` rises,
-clk_cfg starts once the core reset synchronizer has released, the cfg
+While the core domain is in reset, ``cfg_clk`` runs at the clk_core rate,
+so that every cfg register takes its reset on a clock edge, and the AXI
+master must be held in reset. After ``rst_core_n`` rises, clk_cfg returns to
+half the clk_core rate once the core reset synchronizer has released, the cfg
 reset synchronizer releases on the second clk_cfg edge, and the clear of
 the secondary-path RAM takes the next 257 edges. A request whose valid is
 already high is then taken on the 260th clk_cfg edge after the release of ``rst_core_n``,

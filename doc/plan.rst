@@ -173,8 +173,8 @@ Each channel ``c`` has a delay line of the last 64 stored samples,
 channel 7 arrives, and then all eight lines shift together. After a reset
 the core side ignores words until a channel 0, and a period cut short by
 another channel 0 or by a fir reset is discarded. Every complete period
-shifts the lines, also before the first block-start flag. At the end of each block (after its 16th
-period), for every channel, the fold is
+shifts the lines, also before the first block-start flag. At the end of
+each block (after its 16th period), for every channel, the fold is
 
 ``u[q] = sat(rnd(h[q] * x[c][t-q] + h[q+32] * x[c][t-q-32], 13), 18)`` for ``q = 0..31``
 
@@ -240,8 +240,8 @@ rebuilds 128 real taps.
 3. Inverse FFT: ``tap[n] = sum over b of F[b] * exp(2j pi b n / 128) / 128``,
    which is real.
 
-The fixed-point arithmetic of these steps is given in the transform section
-below, and ``model/xform.py`` implements it bit for bit.
+The fixed-point arithmetic of these steps is given below, and
+``model/xform.py`` implements it bit for bit.
 
 .. include:: units/xform.rst
 
@@ -301,3 +301,379 @@ Power
 -----
 
 .. include:: units/power.rst
+
+Always-on budget
+~~~~~~~~~~~~~~~~
+
+The cells that stay clocked in idle are counted below, with energies read
+from the kit's tt Liberty. A flip-flop whose data does not change draws
+about 47 fJ a cycle through its clock pin, and a closed clock gate about
+40 fJ. Besides the logic in the table above, the reset synchronizers of
+every always-on clock are clocked in idle, as the always-on logic of the
+clocking section lists. The open functional gate and the OR of each OCC,
+the port buffers and the always-on clock wires come on top and are not
+counted here.
+
+.. table:: Always-on cells in idle, clock pins only, at tt
+
+   ======== ========== ==================================== =================================== ============== =====
+   Clock    Rate       Flip-flops                           Clock-gate cells                    Energy a cycle Power
+   ======== ========== ==================================== =================================== ============== =====
+   clk_core 84 MHz     7: divider, wake synchronizer (2),   4: OCC register gate and functional 489 fJ         41 uW
+                       reset synchronizers (4)              gate, cfg gate, core root gate
+   clk_cfg  42 MHz     5: reset synchronizer (2), AXI valid 3: regs, cdc, ``u_spath`` port 0    355 fJ         15 uW
+                       samples (3)
+   clk_fir  73.728 MHz 7: wake synchronizer (2), reset      4: OCC register gate and functional 489 fJ         36 uW
+                       synchronizers (4), ``capture_valid`` gate, capture gate, fir root gate
+   total               19                                   11                                                 92 uW
+   ======== ========== ==================================== =================================== ============== =====
+
+The cells alone come to about 92 uW, and the ten reset synchronizer
+flip-flops take about 34 uW of it. This is above the 0.08 mW that the
+planning estimate of the workload allows, before any wire is counted. That
+estimate was made for about 38,000 cells, and the first synthesis has
+90,823 (see the size section), so the workload's own power is open. With
+these cells alone the idle ratio holds only if the workload draws at least
+about 0.61 mW at tt. Until the idle ratio is measured on the final netlist
+this is a known risk.
+
+Latency and throughput
+----------------------
+
+FIR latency
+~~~~~~~~~~~
+
+The burst schedule of the fir unit gives the latency edge by edge, counted
+from edge ``E0``, which accepts channel 3.
+
+.. table:: FIR latency at 8 lanes
+
+   ============ ===== ===============================================================
+   Edges        Count Work
+   ============ ===== ===============================================================
+   E1, E2       2     history writes of references 0 and 1, then 2 and 3
+   E3 to E130   128   reads of delays 0 to 127
+   E131 to E134 4     read register, Booth rows, product and accumulator of delay 127
+   E135 to E137 3     speaker 0 sum, speaker 0 out with the speaker 1 sum,
+                      speaker 1 out
+   total        137
+   ============ ===== ===============================================================
+
+Speaker 1 is driven 137 edges after channel 3 is accepted, 3 cycles inside
+the limit of ``ceil(1024 / 8) + 12 = 140``. The 128 read edges cannot be
+shortened in this architecture, because the fullband history gives four
+samples a cycle. The top-level testbench reports the largest latency of a
+run as ``FIGURE latency_cycles`` in every run that sends samples.
+
+Adaptation time
+~~~~~~~~~~~~~~~
+
+``block_cycles`` runs from ``blk_last_pop`` to the last tap push of the
+block, as the transform unit defines it. Its limit is 16 sample periods,
+336,000 clk_core cycles at 4 kHz. The work of the three core units was
+measured by their unit testbenches, and the two waits are derived.
+
+.. table:: Cycles from the end of a block to its last tap push
+
+   ================================================== =================== ======================================
+   Step                                               clk_core cycles     Source
+   ================================================== =================== ======================================
+   filterbank, ``blk_last_pop`` to ``sb_block_done``  2,342               fbank unit testbench, run ``ready100``
+   NLMS, ``sb_block_done`` to ``wts_ready``, adapting 3,082               nlms unit testbench, 3,082 and 3,083
+   transform, ``wts_ready`` to the last tap push      11,954              xform unit testbench, run ``plain``
+   work of one block                                  17,378              sum
+   wait for the swap that frees the idle bank         at most 21,000      one sample period
+   tap writes after the swap                          at most about 2,330 2,048 clk_fir cycles
+   bound                                              about 40,700        sum
+   ================================================== =================== ======================================
+
+In steady operation the set of the previous block occupies the idle bank
+until the check that opens the next block. That check comes less than one
+sample period after ``blk_last_pop``, and until then the tap FIFO fills and
+holds the transform back. After the swap ``tapload`` takes one tap every
+two clk_fir cycles, which is slower than the transform pushes them in its
+tap phases, so the writes can lengthen the block by at most the 2,048
+clk_fir cycles of one set. The bound is about an eighth of the limit. The
+workload run of the top-level testbench reports the measured value as
+``FIGURE block_cycles``.
+
+Size
+----
+
+The first synthesis with the flow's settings gives 90,823 cells with about
+0.89 mm2 of standard-cell area. Those settings map adders for speed, with
+carry-lookahead adders in place of the ripple adders that miss the 84 MHz
+stage, and they keep the hierarchy, so that equal pipeline registers of
+different lanes are not merged. The units were also synthesized alone with
+Yosys and ABC on the ss Liberty during their unit work.
+
+.. table:: Cell counts
+
+   ========================== ===================== ===========================
+   Unit                       Planned               Unit synthesis
+   ========================== ===================== ===========================
+   fir                        6,500                 11,984
+   tapload                                          313
+   fbank                      13,500                12,212
+   nlms                       9,000                 10,045
+   xform                      6,000                 9,186
+   cdc                        1,500                 1,909
+   regs                       2,000                 624
+   clkrst                     800 with the wrappers not synthesized alone
+   total                      39,300                46,273 for the units listed
+   whole block, flow settings                       90,823
+   ========================== ===================== ===========================
+
+The plan carried about 38,000 cells as placed, and no lane count within the
+architecture comes near it. ``LANES`` stays at 8. The four history samples
+and eight taps of one read feed exactly the lanes ``2r + s``, so 6 or 7
+lanes would need a buffer and a crossbar between the RAMs and the lanes,
+and two lanes fewer would save less than a quarter of the 11,984 cells of
+fir. More than 8 lanes cannot be fed, because ``u_hist`` gives four samples
+a cycle and each sample feeds two products, so 1,024 products take at
+least 128 cycles. A faster burst would need a second history macro, which
+the requirements do not provide. The planned size is therefore corrected
+to the synthesized count, and the design is neither padded nor cut to meet
+a count. The count as placed, with tree, port and repair buffers, will come
+from the flow's first placed run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 46% starting utilization, counting standard cells,
+taps and macros over the core area, in a 1.3:1 rectangle wider than tall.
+
+.. table:: Core outline from the first synthesis
+
+   =============================================================== ==============
+   Quantity                                                        Value
+   =============================================================== ==============
+   standard-cell area                                              about 0.89 mm2
+   macros, six of 479.78 x 397.5 um and three of 683.1 x 416.54 um 2.00 mm2
+   total cell area                                                 about 2.89 mm2
+   core area, total / 0.46                                         6.28 mm2
+   core width, ``sqrt(1.3 * area)``                                2,858 um
+   core height, width / 1.3                                        2,198 um
+   =============================================================== ==============
+
+Tap cells are added at floorplan, one site in every 28 um of free row, and
+count as cells. The flow's floorplan step charges them to the cells before
+it sizes the core, which makes the core about 2.5% larger, near 2,894 x
+2,226 um. The outline is fixed at RTL freeze from the flow's first placed
+run.
+
+Macros
+~~~~~~
+
+The macros stand in two rows, 50 um inside the south and north core edges
+so that their port 0 pins can be reached, with 60 um channels between
+macros and 60 um edge strips at both ends of each row. Read data and the
+read clock (``dout1``, ``clk1``) are on the north edge of a macro and the
+read addresses on its east and south edges. The south row is therefore
+upright (R0 or MY) and the north row mirrored (MX or R180), so that read
+data faces the central band, and of each pair the orientation that brings
+``clk1`` nearer its domain's clock root is taken.
+
+.. table:: Macro placement
+
+   ====================== ================================= ======================= ====================
+   Instance               Macro                             Row                     Domain
+   ====================== ================================= ======================= ====================
+   ``u_tap0``, ``u_tap1`` sky130_sram_1kbyte_1rw1r_32x256_8 south, west half        clk_fir
+   ``u_wre``, ``u_wim``   sky130_sram_2kbyte_1rw1r_32x512_8 south, east half        clk_core
+   ``u_tap2``, ``u_tap3`` sky130_sram_1kbyte_1rw1r_32x256_8 north, west half        clk_fir
+   ``u_sbhist``           sky130_sram_2kbyte_1rw1r_32x512_8 north, east half        clk_core
+   ``u_spath``            sky130_sram_1kbyte_1rw1r_32x256_8 north, east end         clk_core and clk_cfg
+   ``u_hist``             sky130_sram_1kbyte_1rw1r_32x256_8 central band, west half clk_fir
+   ====================== ================================= ======================= ====================
+
+.. table:: Row widths against the 2,858 um core
+
+   ===== ======================================================= =========== ======
+   Row   West to east                                            Width       Spare
+   ===== ======================================================= =========== ======
+   south strip 60, ``u_tap0`` 479.78, 60, ``u_tap1`` 479.78, 60, 2,625.76 um 232 um
+         ``u_wre`` 683.10, 60, ``u_wim`` 683.10, strip 60
+   north strip 60, ``u_tap2`` 479.78, 60, ``u_tap3`` 479.78, 60, 2,562.44 um 295 um
+         ``u_sbhist`` 683.10, AXI gap 200, ``u_spath`` 479.78,
+         strip 60
+   ===== ======================================================= =========== ======
+
+Both rows fit. The spare width of the south row widens the channel between
+the halves to about 292 um, and that of the north row widens the AXI gap
+between ``u_sbhist`` and ``u_spath`` to about 495 um. The central band
+between the rows is 2,198 - 2 x (50 + 416.54) = 1,265 um high where the
+large macros stand and 1,303 um between the tap RAMs. ``u_hist`` (397.5 um)
+in the middle of the west band leaves about 453 um above and below it.
+
+The west half holds the clk_fir logic. Lanes 0 to 3 (references 0 and 1)
+lie between the south row and ``u_hist``, lanes 4 to 7 between ``u_hist``
+and the north row, and the speaker sums and the output registers at the
+west edge. The east half holds the clk_core logic. The FIFOs lie at the
+boundary between the halves with the filterbank next to them, and NLMS and
+the transform lie between the weight and history RAMs. ``regs`` and the
+core OCC lie below the AXI gap, and each OCC with its always-on logic
+beside its clock pin. Read-address drivers sit in the channels and edge
+strips beside each macro.
+
+Every macro has a halo free of cells, and the mouths of the channels and
+edge strips get soft blockages so that the placer does not fill them. No
+cell is placed within 300 um of a die corner (see the clock insertion
+budget).
+
+Pins
+~~~~
+
+Pins are placed at a pitch of 1.38 um, three met2 tracks.
+
+.. table:: Pins per side
+
+   ===== ==== ======================================================= ======
+   Side  Pins Groups                                                  Length
+   ===== ==== ======================================================= ======
+   west  56   sample in (28), anti-noise out (26), ``clk_fir`` and    77 um
+              ``rst_fir_n``, at the middle of the edge
+   north 118  AXI4-Lite (114), ``irq``, ``cfg_clk``, ``clk_core`` and 163 um
+              ``rst_core_n``, in the AXI gap
+   south 20   scan and test, at the middle of the edge                28 um
+   east  0
+   ===== ==== ======================================================= ======
+
+The 118 north pins need 163 um, inside the 200 um that the AXI gap keeps
+at least.
+
+.. table:: Pins
+
+   ==================== ===== ======== =============================================================
+   Interface            Side  Clock    Ports
+   ==================== ===== ======== =============================================================
+   sample in            west  clk_fir  ``smp_in_data[23:0]``, ``smp_in_ch[2:0]``, ``smp_in_valid``
+   anti-noise out       west  clk_fir  ``anc_out_data[23:0]``, ``anc_out_ch``, ``anc_out_valid``
+   FIR clock and reset  west           ``clk_fir``, ``rst_fir_n``
+   AXI4-Lite            north clk_cfg  ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``,
+                                       ``irq``, ``cfg_clk``
+   core clock and reset north          ``clk_core``, ``rst_core_n``
+   scan and test        south scan_clk ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_sel``,
+                                       ``scan_in[7:0]``, ``scan_out[7:0]``
+   ==================== ===== ======== =============================================================
+
+Power grid
+~~~~~~~~~~
+
+The grid is the kit's met1 rails under the rows, met4 straps and met5
+straps. The met5 straps are the block's supply pins, where the SoC grid
+lands, and the macros' met4 supply rings join met5 over each macro. Signal
+routing stays on met1 to met4. The static IR drop limit of 3% per rail
+counts 2 mW for each SRAM, which is an estimate.
+
+Timing budgets
+--------------
+
+Stage depth
+~~~~~~~~~~~
+
+At the ss corner a full adder or a mux4 costs about 1.2 ns. Clock-to-output
+and setup of a scan flip-flop, with its scan mux, take about 1.2 ns
+together at ss in the kit's Liberty.
+
+.. table:: Logic levels per stage at ss
+
+   =============================== ========= =========
+   Item                            clk_core  clk_fir
+   =============================== ========= =========
+   period                          11.904 ns 13.563 ns
+   after 0.35 ns setup uncertainty 11.554 ns 13.213 ns
+   after the 5% derate             11.00 ns  12.58 ns
+   after the flip-flop             9.8 ns    11.4 ns
+   levels at 1.2 ns                6, 7.2 ns 7, 8.4 ns
+   left for wire and fanout        2.6 ns    3.0 ns
+   =============================== ========= =========
+
+Every multiplier is pipelined, two stages for 16 x 16, and RAM outputs are
+registered before any logic. clk_cfg stages have twice the clk_core period
+and are not critical. Every AXI write reaches the core domain through one
+clk_cfg register, a timed path of one clk_core period, because clk_core
+and clk_cfg are synchronous. Crossings between clk_fir and the other clocks
+go only through the FIFOs and synchronizers of ``cdc``. Each is bounded by
+a maximum delay of one clock period, and none is cut by a blanket false
+path.
+
+Tap RAM read
+~~~~~~~~~~~~
+
+The tap RAMs' read data leaves the macros after the falling edge and is
+registered at the next rising edge beside each RAM, so the path has half a
+clk_fir cycle. The SRAM figure rests on the typical-only model with the
+10% derate that sign-off applies to it, so the slack is an estimate.
+
+.. table:: Tap RAM read, half a clk_fir cycle at ss
+
+   =========================================================================================== ==========
+   Item                                                                                        ns
+   =========================================================================================== ==========
+   half period                                                                                 6.78
+   setup uncertainty                                                                           -0.35
+   falling ``clk1`` to ``dout1`` at the 27.6 fF pin limit, 0.48 ns typical plus 10% (estimate) -0.53
+   one buffer at the pin and its wire                                                          about -0.3
+   register setup                                                                              about -0.5
+   slack (estimate)                                                                            about 5.1
+   =========================================================================================== ==========
+
+From the read registers the 128 tap bits have a full cycle to the Booth
+rows and carry-save tree of the eight lanes.
+
+Port budgets
+~~~~~~~~~~~~
+
+The sample and AXI4-Lite budgets are counted from the mean clock arrival at
+the port registers, in func and capture, so the tree's insertion delay does
+not take from them. The scan budgets are counted from ``scan_clk`` at the
+pin, in shift, so the insertion delay is part of the path.
+
+.. table:: Port budgets
+
+   ============================= ======== ======== =============================================
+   Ports                         Clock    External Left in the block
+   ============================= ======== ======== =============================================
+   sample in                     clk_fir  5.4 ns   7.81 ns, pin to register with setup
+   anti-noise out                clk_fir  5.4 ns   7.81 ns, clock-to-output and route to the pin
+   AXI4-Lite in and out, ``irq`` clk_cfg  11 ns    12.11 ns after 0.70 ns uncertainty
+   ``scan_in``                   scan_clk 16 ns    23.65 ns plus the insertion delay
+                                                   of the first chain register
+   ``scan_out``                  scan_clk 16 ns    23.65 ns, insertion delay included
+   ============================= ======== ======== =============================================
+
+Because the minimum input delay of ``scan_in`` is 0 ns at the pin, each
+``scan_in`` path must take at least the insertion delay of its first chain
+register to meet hold.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delay from the block pin, through the OCC and root gate to
+every register, must be 3.8 ns or less in every mode. At ss the port
+buffer, the OCC and the two gates in series take about 1.8 ns, which
+leaves about 2.0 ns for the trunk and the tree buffers.
+
+On the core outline the far corners are about 4.0 mm from the middle of the
+west edge and about 3.6 mm from the middle of the north or south edge. No
+register is placed within 300 um of a die corner, which takes 0.6 mm off
+both, so the farthest register is about 3.4 mm from the middle of an edge.
+2.0 ns over 3.4 mm leaves about 0.5 to 0.6 ns per mm of trunk. The trunks
+are therefore built on met3 and met4 with double-width non-default rules
+and clkbuf_16 repeaters.
+
+In func and capture each tree starts beside its own pin. The fir tree
+spans the west half, about 2.2 mm from the middle of the west edge to its
+farthest register, and the core tree about 2.5 to 3 mm from the AXI gap.
+In shift every path starts at the ``scan_clk`` pin in the middle of the
+south edge and runs first to the OCC beside the functional clock pin,
+about 2.5 mm to the fir OCC and 2.8 mm to the core OCC. Its longest routes
+are then about 4.8 mm in the fir tree and 5.5 mm in the core tree, which
+must fit in the same 2.0 ns at about 0.4 ns per mm. Shift is therefore the
+tightest case of the insertion limit. No clock tree has been built yet, and
+the clock report script will measure insertion and skew per domain, mode
+and corner from the first clock tree trial on.

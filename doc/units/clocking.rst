@@ -151,7 +151,11 @@ clk_cfg gate and divider
 clk_cfg is made by ``u_cfg_gate``, a ``sky130_fd_sc_hd__sdlclkp`` on
 clk_core_aon. Its enable is the divider register ``cfg_divider``, which
 toggles on every clk_core_aon edge and is held at 0 while ``scan_en`` is
-high. Its test enable is ``scan_en``. ``cfg_clk`` is the same net as clk_cfg.
+high, or the core reset. Its test enable is ``scan_en``. ``cfg_clk`` is the
+same net as clk_cfg. While ``core_rst_n`` is low the gate is held open, so
+clk_cfg and ``cfg_clk`` run at the clk_core rate and every cfg register takes
+its reset on a clock edge. The AXI4-Lite master must therefore be held in
+reset while ``rst_core_n`` is low.
 
 .. table:: clk_cfg by mode
 
@@ -200,9 +204,8 @@ two cycles after, which gives every unit clock edges to raise ``busy``.
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released by a two-stage
-synchronizer (``reset_sync``, built on ``sync_cell``) on the clock of the
-registers that it resets.
+Each reset synchronizer (``reset_sync``, built on ``sync_cell``) runs on
+the clock of the registers that it resets.
 
 .. table:: Reset synchronizers
 

@@ -4,9 +4,9 @@ Filterbank unit
 The ``fbank`` unit turns the sample FIFO words of each block into the 64
 subband samples of the block (8 channels, bands 0 to 7) and sends them to
 ``nlms``. It holds the eight delay lines, a period buffer, a fold store and
-two pipelined multipliers, all on ``clk_core``. The arithmetic is the
-specification's Filterbank section, and ``model/fbank.py`` computes it bit
-for bit.
+two pipelined multipliers, all on ``clk_core``. The arithmetic is that of
+the Filterbank section above, and ``model/fbank.py`` computes it bit for
+bit.
 
 Delay lines
 ^^^^^^^^^^^
@@ -43,7 +43,7 @@ as it found it.
 
 The fold sum needs no saturation in hardware. Every prototype pair has
 ``h[q] + h[q+32] <= 2046``, so ``|u[q]| <= 8184`` and the 18-bit saturation of
-the specification never acts, which lets the store hold 14 bits.
+the fold never acts, which lets the store hold 14 bits.
 
 Arithmetic pipeline
 ^^^^^^^^^^^^^^^^^^^
@@ -135,8 +135,7 @@ and the unit computes the block.
 
 While ``fir_rst_in_core_n`` is low the unit closes an open period and
 abandons an open block. A block that is already complete is still computed
-and sent. After ``rst_n`` no period is open, so words are ignored until a
-channel 0.
+and sent.
 
 Clock gates and busy
 ^^^^^^^^^^^^^^^^^^^^

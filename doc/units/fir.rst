@@ -7,12 +7,10 @@ lanes and drives the anti-noise port. It also pushes complete periods into
 the sample FIFO, counts blocks and raises the swap check. The ``tapload``
 unit reads the tap FIFO, writes each set into the idle bank of the four tap
 RAMs and swaps the banks at the check. Both units run on ``clk_fir``, and
-the arithmetic is the specification's FIR filter section.
+their arithmetic is that of the FIR filter section above.
 
-``fir`` has the parameter ``LANES``. Only the value 8 is built. The four
-history samples and eight taps of one read feed exactly the lanes
-``2r + s``, and 6 or 7 lanes would need a buffer and a crossbar between the
-RAMs and the lanes, so any other value stops elaboration.
+``fir`` has the parameter ``LANES``. Only the value 8 is built, for the
+reasons given in the size section, and any other value stops elaboration.
 
 Clocks and activity
 ^^^^^^^^^^^^^^^^^^^
@@ -56,8 +54,7 @@ port 0 at the same time.
 - ``fir`` raises ``init_done`` at the first edge that sees its own clear
   done and ``tap_init_done`` high, 2,050 edges after the release.
 
-Bank 0 is active after the clear. Words offered before ``init_done`` is
-high are ignored and not counted. The word offered in the first cycle in
+Words offered before ``init_done`` is high are ignored and not counted. The word offered in the first cycle in
 which ``init_done`` is high is accepted.
 
 Framing
@@ -98,7 +95,7 @@ drives speaker 1, which is 137 edges after the acceptance (4 while muted).
 A channel 3 accepted fewer than 137 edges after the last accepted channel 3
 (4 edges if that one was muted) marks its period bad.
 
-Each accepted word is rounded to ``sat(rnd(x24, 8), 16)`` and written into
+Each accepted word is rounded to its stored 16-bit form and written into
 slot ``ch`` of the eight-word period buffer, but only when it is in order.
 A complete period leaves in the eight cycles after its channel 7 is
 processed, as ``{block_start, parity, ch, data}`` words 0 to 7 on
@@ -109,10 +106,8 @@ each other without a gap.
 Blocks and the swap check
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``fir`` counts pushed periods modulo 16. The first period pushed in a block
-carries ``block_start`` on its channel 0 word, and every word carries the
-parity of the current block. When the sixteenth period of a block is
-pushed the parity toggles and a check becomes due.
+``fir`` counts pushed periods modulo 16. When the sixteenth period of a
+block is pushed the parity toggles and a check becomes due.
 
 The check is made at the first accepted channel 3 after that, at most once
 per block, whether the period is muted or not. ``swap_check`` is high in
@@ -150,8 +145,7 @@ at ``E1``. ``wp`` counts history writes modulo 128.
    ``E137``      speaker 1 on ``anc_out_*``
    ============= ==========================================================================
 
-The latency is 137 cycles against the limit of 140. While ``mute`` is high
-at ``E1`` the reads are skipped, the history is still written, and both
+While ``mute`` is high at ``E1`` the reads are skipped, the history is still written, and both
 samples are sent as zero at ``E3`` and ``E4``. ``mute`` is sampled once per
 period, so a change during a burst takes effect with the next period.
 
@@ -172,9 +166,9 @@ Tap loader
 
 ``tapload`` holds a set in one of three states: hunting for a first-tap
 flag, filling, and complete. It is hunting after a reset and after every
-check. Tap ``i`` of a set (``i = 128 * p + k``) goes to RAM ``p / 2``, half
-``p mod 2``, word ``128 * (1 - active_bank) + k``, written one cycle after
-the word is taken.
+check. Tap ``k`` of pair ``p`` goes to the RAM and half that the bank swap
+rules give, at word ``128 * (1 - active_bank) + k`` of the idle bank, one
+cycle after the word is taken.
 
 .. table:: Tap words
 
@@ -206,8 +200,8 @@ The check is processed at the edge that ends the ``swap_check`` cycle.
    anything else, ``swap_expected`` low  nothing is counted
    ===================================== ================================================
 
-In every case the state becomes hunting, so a set that was not swapped in
-is abandoned and the rest of its words are dropped until the next first-tap
-flag. A word taken at the check edge is handled in the new state. No word is
+A set tagged ``q`` that was not swapped in is abandoned, and the rest of
+its words are dropped until the next first-tap flag. A set tagged with the
+other parity, complete or still being written, is kept for the next check. A word taken at the check edge is handled in the new state. No word is
 taken while a complete set waits, so a swap never meets a write. Both
 counters are 16 bits and wrap.

@@ -1,8 +1,8 @@
 NLMS unit
----------
+~~~~~~~~~
 
 The nlms unit holds the adaptation state of the block and applies the NLMS
-section of this specification once per block. It contains the two weight
+steps above once per block. It contains the two weight
 RAMs, the subband history RAM, the secondary-path RAM, the error history,
 the reference powers and their shift codes. One 16 x 16 multiplier serves
 every product, so a complex product ``a * conj(b)`` takes four cycles. The
@@ -10,7 +10,7 @@ unit runs on ``clk_core_root`` through its own clock gate and through one
 gate for each ring of flip-flops.
 
 Block sequence
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 A block passes through the states below. ``sb_ready`` is high only in
 STREAM.
@@ -34,8 +34,8 @@ The cycle that takes ``sb_block_done`` also samples ``adapt``, ``mu`` and
 ``sb_parity`` for the block. The CTRL fields may change at any other time
 without effect on the block. ``wts_parity`` holds the sampled parity.
 
-In STREAM a reference word is written to ``u_sbhist`` word
-``128 * r + 16 * k + (m mod 16)`` in the cycle after it is taken, and its
+In STREAM a reference word is written to its ``u_sbhist`` word in the
+cycle after it is taken, and its
 power update (step 1) passes through the multiplier. A microphone word is
 shifted into the error ring of its channel. The rings take their position
 from the order of the stream and not from ``sb_ch`` and ``sb_band``, so the
@@ -47,10 +47,10 @@ In RUN the unit processes the bands in order. For band ``k`` it first forms
 the 32 filtered-error terms, ``s``, ``c`` and ``j`` nested in that order,
 and then updates the 64 weight words, ``p`` and ``i`` nested in that order.
 Step 1 has already run at intake, which gives the same result as the
-specification's order because the power of a band is used only by that
+order of the NLMS steps because the power of a band is used only by that
 band. With ADAPT clear the unit goes from DRAIN straight to SERVE. It then
 skips the filtered error as well, since only the weight update uses it,
-and the outcome equals that of the specification.
+and the outcome is the one that the NLMS steps give.
 
 In SERVE the unit reads ``u_wre`` and ``u_wim`` on port 1 for the
 transform. ``wts_rd_valid``, ``wts_rd_re`` and ``wts_rd_im`` follow each
@@ -60,7 +60,7 @@ give ``xform_done`` for every ``wts_ready``, also for a block that it
 abandons, or the unit stays in SERVE.
 
 Pipeline
-~~~~~~~~
+^^^^^^^^
 
 Every cycle of RUN issues one product phase ``q``. Phases 0 to 3 multiply
 ``ar * br``, ``ai * bi``, ``ai * br`` and ``ar * bi``, and phases 1 and 3
@@ -96,7 +96,7 @@ of it. The operand select of stage 2 is four mux levels deep and holds no
 adder.
 
 Weight read-modify-write
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 The real part of a weight is read from ``u_wre`` port 1 in phase 1 and the
 imaginary part from ``u_wim`` in phase 3. If port 1 takes the read at edge
@@ -104,16 +104,15 @@ imaginary part from ``u_wim`` in phase 3. If port 1 takes the read at edge
 unsaturated sum is registered at ``t+2``, and port 0 takes the write at
 ``t+3``.
 
-The specification gives a read of the same word within that window the
-value being written. The update reads each weight word exactly once per
-block, in rising address order within a band, and the transform reads only
-after ``wts_ready``, which follows the last write. No read therefore falls
-within the window of a write to the same word, and the unit has no bypass
-path. Assertions in the RTL check every update read against the three
+The update reads each weight word exactly once per block, in rising
+address order within a band, and the transform reads only after
+``wts_ready``, which follows the last write. No read therefore falls within
+the window of a write to the same word, the bypass of the NLMS section
+never acts, and the unit has no bypass path. Assertions in the RTL check every update read against the three
 writes in flight, and check that no write is pending in SERVE.
 
 Rings
-~~~~~
+^^^^^
 
 The error history is held in four rings of 32 complex entries, one per
 microphone. Between blocks, entry ``8 * d + 7 - k`` holds ``e[c][k][m-d]``.
@@ -134,7 +133,7 @@ rewritten at every intake, and it rotates once per band in RUN. The shift
 before the band's weight updates start.
 
 RAM ports
-~~~~~~~~~
+^^^^^^^^^
 
 .. table:: RAM port use
 
@@ -154,7 +153,7 @@ old or the new word depending on the order of the two accesses, and the
 order is free.
 
 Clocks and reset
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 The unit gate is open in CLEAR, DRAIN, RUN and FLUSH, while a taken word or
 a power update is in the pipeline, and in the cycle of a taken word,
@@ -169,7 +168,7 @@ including all ring entries. After its release the unit is in CLEAR.
 ``sb_ready`` stays low and ``init_done`` rises 512 cycles later.
 
 Cycle counts
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 .. table:: Cycles per block
 

@@ -1,0 +1,536 @@
+module gating_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CORE_HALF_NS = 5.952;
+  localparam real FIR_HALF_NS = 6.7815;
+  localparam int  AXI_TIMEOUT = 5000;
+  localparam real INIT_SETTLE_NS = 100000.0;
+  localparam real IDLE_WINDOW_NS = 40000.0;
+  localparam real SETTLE_NS = 400000.0;
+  localparam real AFTER_READ_NS = 20000.0;
+  localparam int  PERIOD_GAP = 1000;
+  localparam int  BLOCK_GAP = 8000;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        clk_fir = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_fir_n = 1'b1;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        test_occ_sel = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+  logic [23:0] smp_in_data = 24'h0;
+  logic [2:0]  smp_in_ch = 3'h0;
+  logic        smp_in_valid = 1'b0;
+  logic [23:0] anc_out_data;
+  logic        anc_out_ch;
+  logic        anc_out_valid;
+  logic        cfg_clk;
+  logic        axi_awvalid = 1'b0;
+  logic        axi_awready;
+  logic [15:0] axi_awaddr = 16'h0;
+  logic        axi_wvalid = 1'b0;
+  logic        axi_wready;
+  logic [31:0] axi_wdata = 32'h0;
+  logic [3:0]  axi_wstrb = 4'h0;
+  logic        axi_bvalid;
+  logic        axi_bready = 1'b0;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid = 1'b0;
+  logic        axi_arready;
+  logic [15:0] axi_araddr = 16'h0;
+  logic        axi_rvalid;
+  logic        axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        irq;
+
+  anc dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fir       (clk_fir),
+    .rst_fir_n     (rst_fir_n),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .test_occ_sel  (test_occ_sel),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .smp_in_data   (smp_in_data),
+    .smp_in_ch     (smp_in_ch),
+    .smp_in_valid  (smp_in_valid),
+    .anc_out_data  (anc_out_data),
+    .anc_out_ch    (anc_out_ch),
+    .anc_out_valid (anc_out_valid),
+    .cfg_clk       (cfg_clk),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .irq           (irq)
+  );
+
+  // every clock gate in the design gets an edge counter
+  bind clock_gate gate_monitor u_monitor (.gclk (gclk));
+  bind clock_gate_plain gate_monitor u_monitor (.gclk (gclk));
+
+  always #(CORE_HALF_NS) clk_core = ~clk_core;
+
+  initial begin
+    #3.1;
+    forever #(FIR_HALF_NS) clk_fir = ~clk_fir;
+  end
+
+  // root and always-on trees
+  int unsigned core_aon_edges = 0;
+  int unsigned cfg_edges = 0;
+  int unsigned fir_aon_edges = 0;
+  int unsigned core_root_edges = 0;
+  int unsigned fir_root_edges = 0;
+  realtime     core_root_last = 0.0;
+  realtime     fir_root_last = 0.0;
+
+  always @(posedge dut.clk_core_aon) core_aon_edges++;
+  always @(posedge dut.clk_cfg) cfg_edges++;
+  always @(posedge dut.clk_fir_aon) fir_aon_edges++;
+
+  always @(posedge dut.u_clkrst.clk_core_root) begin
+    core_root_edges++;
+    core_root_last = $realtime;
+  end
+
+  always @(posedge dut.u_clkrst.clk_fir_root) begin
+    fir_root_edges++;
+    fir_root_last = $realtime;
+  end
+
+  // results
+  int passed = 0;
+  int failed = 0;
+
+  task automatic report(input string name, input bit ok, input string detail);
+    if (ok) begin
+      passed++;
+      $display("PASS %s %s", name, detail);
+    end else begin
+      failed++;
+      $display("FAIL %s %s", name, detail);
+    end
+  endtask
+
+  bit finished = 1'b0;
+
+  // the caller stops here, since $finish ends the run only after this time step
+  task automatic finish();
+    if (finished) begin
+      forever #1000;
+    end
+    finished = 1'b1;
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+    forever #1000;
+  endtask
+
+  // gate snapshots
+  int unsigned snap_edges [string];
+  realtime     snap_last [string];
+  int unsigned window_edges [string];
+  realtime     window_last [string];
+  string       gate_names [$];
+
+  function automatic string short_name(input string path);
+    int first = 0;
+    int last = path.len();
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      if (path.substr(i, i + 3) == "dut.") begin
+        first = i + 4;
+        break;
+      end
+    end
+    if (path.len() > 10 && path.substr(path.len() - 10, path.len() - 1) == ".u_monitor") begin
+      last = path.len() - 10;
+    end
+    return path.substr(first, last - 1);
+  endfunction
+
+  task automatic snapshot(input bit window_end);
+    string name;
+    gating_pkg::snapshot_name.delete();
+    gating_pkg::snapshot_edges.delete();
+    gating_pkg::snapshot_last.delete();
+    gating_pkg::snapshot_request++;
+    #0.001;
+    if (gating_pkg::snapshot_name.size() == 0) begin
+      report("gate_monitors", 1'b0, "(no clock gate answered the snapshot)");
+      finish();
+    end
+    if (!window_end) begin
+      gate_names.delete();
+    end
+    foreach (gating_pkg::snapshot_name[i]) begin
+      name = short_name(gating_pkg::snapshot_name[i]);
+      if (window_end) begin
+        window_edges[name] = gating_pkg::snapshot_edges[i] - snap_edges[name];
+        window_last[name] = gating_pkg::snapshot_last[i];
+      end else begin
+        snap_edges[name] = gating_pkg::snapshot_edges[i];
+        snap_last[name] = gating_pkg::snapshot_last[i];
+        gate_names.push_back(name);
+      end
+    end
+  endtask
+
+  function automatic bit free_running(input string name);
+    return name == "u_clkrst.u_core_occ.u_func_gate" || name == "u_clkrst.u_fir_occ.u_func_gate"
+           || name == "u_clkrst.u_cfg_gate";
+  endfunction
+
+  task automatic print_window(input string label);
+    foreach (gate_names[i]) begin
+      $display("EDGES %s %s %0d %0.3f", label, gate_names[i], window_edges[gate_names[i]],
+               window_last[gate_names[i]] / 1000.0);
+    end
+  endtask
+
+  // a window in idle: only the OCC outputs and the clk_cfg gate may pulse
+  task automatic idle_window(input string label, input real length_ns);
+    int unsigned core_aon0 = core_aon_edges;
+    int unsigned cfg0 = cfg_edges;
+    int unsigned fir_aon0 = fir_aon_edges;
+    int unsigned core_root0 = core_root_edges;
+    int unsigned fir_root0 = fir_root_edges;
+    int unsigned core_aon_count;
+    int unsigned cfg_count;
+    int unsigned fir_aon_count;
+    int unsigned core_root_count;
+    int unsigned fir_root_count;
+    int          core_expect;
+    int          fir_expect;
+    realtime     start;
+    int          silent = 0;
+    int          pulsing = 0;
+    int          wrong = 0;
+    string       name;
+
+    start = $realtime;
+    snapshot(1'b0);
+    #(length_ns);
+    snapshot(1'b1);
+    core_aon_count = core_aon_edges - core_aon0;
+    cfg_count = cfg_edges - cfg0;
+    fir_aon_count = fir_aon_edges - fir_aon0;
+    core_root_count = core_root_edges - core_root0;
+    fir_root_count = fir_root_edges - fir_root0;
+    print_window(label);
+    $display("WINDOW %s from %0.3f us for %0.1f us: clk_core_aon %0d clk_cfg %0d clk_fir_aon %0d clk_core_root %0d clk_fir_root %0d",
+             label, start / 1000.0, length_ns / 1000.0, core_aon_count, cfg_count, fir_aon_count,
+             core_root_count, fir_root_count);
+
+    report({label, "_core_root_closed"}, core_root_count == 0,
+           $sformatf("(clk_core_root %0d edges, last edge at %0.3f us)", core_root_count, core_root_last / 1000.0));
+    report({label, "_fir_root_closed"}, fir_root_count == 0,
+           $sformatf("(clk_fir_root %0d edges, last edge at %0.3f us)", fir_root_count, fir_root_last / 1000.0));
+
+    core_expect = int'(length_ns / (2.0 * CORE_HALF_NS));
+    fir_expect = int'(length_ns / (2.0 * FIR_HALF_NS));
+    report({label, "_always_on_clocks_run"},
+           int'(core_aon_count) >= core_expect - 2 && int'(core_aon_count) <= core_expect + 2
+           && int'(cfg_count) >= core_expect / 2 - 2 && int'(cfg_count) <= core_expect / 2 + 2
+           && int'(fir_aon_count) >= fir_expect - 2 && int'(fir_aon_count) <= fir_expect + 2,
+           $sformatf("(clk_core_aon %0d, clk_cfg %0d, clk_fir_aon %0d; about %0d, %0d, %0d expected)",
+                     core_aon_count, cfg_count, fir_aon_count, core_expect, core_expect / 2, fir_expect));
+
+    foreach (gate_names[i]) begin
+      name = gate_names[i];
+      if (free_running(name)) begin
+        if (window_edges[name] == 0) begin
+          wrong++;
+          $display("FAIL %s_gate %s did not pulse", label, name);
+        end else begin
+          pulsing++;
+        end
+      end else if (window_edges[name] != 0) begin
+        wrong++;
+        $display("FAIL %s_gate %s pulsed %0d times, last at %0.3f ns", label, name, window_edges[name],
+                 window_last[name]);
+      end else begin
+        silent++;
+      end
+    end
+    // the three free-running gates must all have answered, or the bind missed some
+    report({label, "_unit_gates_closed"}, wrong == 0 && pulsing == 3,
+           $sformatf("(%0d gates silent, %0d free-running gates pulsing, %0d wrong)", silent, pulsing, wrong));
+  endtask
+
+  // axi4-lite master, driving 1 ns after a cfg_clk edge
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data);
+    int cycles = 0;
+    bit aw_done = 1'b0;
+    bit w_done = 1'b0;
+    @(posedge cfg_clk);
+    #1;
+    axi_awaddr = addr;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_awvalid && axi_awready) aw_done = 1'b1;
+      if (axi_wvalid && axi_wready) w_done = 1'b1;
+      if (axi_bvalid && axi_bready) break;
+      #1;
+      axi_awvalid = !aw_done;
+      axi_wvalid = !w_done;
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        report("axi_write", 1'b0, $sformatf("(write to %04x not finished)", addr));
+        finish();
+      end
+    end
+    if (axi_bresp != 2'b00) begin
+      report("axi_write", 1'b0, $sformatf("(write to %04x got response %0d)", addr, axi_bresp));
+    end
+    #1;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data);
+    int cycles = 0;
+    bit ar_done = 1'b0;
+    @(posedge cfg_clk);
+    #1;
+    axi_araddr = addr;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (axi_arvalid && axi_arready) ar_done = 1'b1;
+      if (axi_rvalid && axi_rready) break;
+      #1;
+      axi_arvalid = !ar_done;
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        report("axi_read", 1'b0, $sformatf("(read of %04x not finished)", addr));
+        finish();
+      end
+    end
+    data = axi_rdata;
+    #1;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status = 32'h0;
+    int tries = 0;
+    while (status[1:0] != 2'b11) begin
+      axi_read(16'h0008, status);
+      tries++;
+      if (tries > 2000) begin
+        report("init", 1'b0, $sformatf("(STATUS stayed %08x)", status));
+        finish();
+      end
+    end
+  endtask
+
+  // sample port
+  logic [31:0] noise = 32'h1234_5678;
+  realtime     last_word = 0.0;
+
+  function automatic logic [23:0] next_noise();
+    noise = noise * 32'd1664525 + 32'd1013904223;
+    return {{4{noise[31]}}, noise[30:11]};
+  endfunction
+
+  task automatic wait_fir(input int cycles);
+    repeat (cycles) @(negedge clk_fir);
+  endtask
+
+  task automatic send_period(input int channels);
+    logic [23:0] refs [4];
+    logic [23:0] value;
+    for (int ch = 0; ch < channels; ch++) begin
+      if (ch < 4) begin
+        refs[ch] = next_noise();
+        value = refs[ch];
+      end else begin
+        value = (refs[ch - 4] >>> 1) + (refs[(ch - 3) % 4] >>> 2);
+      end
+      @(negedge clk_fir);
+      smp_in_valid = 1'b1;
+      smp_in_ch = ch[2:0];
+      smp_in_data = value;
+    end
+    @(negedge clk_fir);
+    smp_in_valid = 1'b0;
+    last_word = $realtime;
+  endtask
+
+  // the core takes no sample word while it folds a block, so the third
+  // period after a block end waits for the fold
+  task automatic send_periods(input int count);
+    for (int p = 0; p < count; p++) begin
+      wait_fir((p % 16 == 1 && p > 16) ? BLOCK_GAP : PERIOD_GAP);
+      send_period(8);
+    end
+  endtask
+
+  task automatic start_adapting();
+    logic [31:0] word;
+    for (int i = 0; i < 256; i++) begin
+      word = {16'(3000 - 11 * i), 16'(6000 - 23 * i)};
+      axi_write(16'h1000 + 16'(4 * i), word);
+    end
+    axi_write(16'h0004, 32'h0000_0101);
+  endtask
+
+  // counters and internal state that show the intended case was reached
+  task automatic check_case(input string label, input int swaps, input bit fifo_full);
+    logic [31:0] drops;
+    logic [31:0] overruns;
+    logic [31:0] swap_count;
+    axi_read(16'h0014, drops);
+    axi_read(16'h0018, overruns);
+    axi_read(16'h001C, swap_count);
+    report({label, "_counters"}, drops == 0 && overruns == 0 && swap_count == swaps,
+           $sformatf("(DROP_COUNT %0d, OVERRUN_COUNT %0d, SWAP_COUNT %0d, %0d swaps expected)", drops, overruns,
+                     swap_count, swaps));
+    report({label, "_set_waits_for_swap"}, dut.u_tapload.complete === 1'b1 && dut.tap_full === fifo_full,
+           $sformatf("(tapload complete %b, tap FIFO full %b, tap FIFO valid %b)", dut.u_tapload.complete,
+                     dut.tap_full, dut.tap_valid));
+  endtask
+
+  // stop after some periods: whole blocks, mid-block, or inside a period
+  task automatic stop_case(input string label, input int periods, input int swaps, input bit fifo_full,
+                           input bit cut_period);
+    int unsigned core_root0;
+    int unsigned fir_root0;
+    string       sent;
+    wait_ready();
+    start_adapting();
+    core_root0 = core_root_edges;
+    fir_root0 = fir_root_edges;
+    snapshot(1'b0);
+    send_periods(periods);
+    if (cut_period) begin
+      wait_fir(PERIOD_GAP);
+      send_period(4);
+    end
+    sent = $sformatf("%0d periods", periods);
+    if (cut_period) begin
+      sent = {sent, " and channels 0 to 3 of the next"};
+    end
+    $display("INFO %s: %s, last word at %0.3f us", label, sent, last_word / 1000.0);
+    #(SETTLE_NS);
+    snapshot(1'b1);
+    print_window({label, "_active"});
+    report({label, "_roots_ran"}, core_root_edges != core_root0 && fir_root_edges != fir_root0,
+           $sformatf("(clk_core_root %0d and clk_fir_root %0d edges while active)", core_root_edges - core_root0,
+                     fir_root_edges - fir_root0));
+    $display("INFO %s: clk_core_root last edge %0.3f us, clk_fir_root last edge %0.3f us after the last word",
+             label, (core_root_last - last_word) / 1000.0, (fir_root_last - last_word) / 1000.0);
+    idle_window({label, "_idle"}, IDLE_WINDOW_NS);
+    check_case(label, swaps, fifo_full);
+  endtask
+
+  // case a with d: idle after init, then one register read
+  task automatic idle_case();
+    logic [31:0] status;
+    #(INIT_SETTLE_NS);
+    idle_window("a_idle", IDLE_WINDOW_NS);
+
+    snapshot(1'b0);
+    axi_read(16'h0008, status);
+    repeat (4) @(posedge cfg_clk);
+    snapshot(1'b1);
+    print_window("d_read");
+    report("d_status_read", status[1:0] == 2'b11, $sformatf("(STATUS %08x)", status));
+    report("d_regs_gate_opened", window_edges["u_regs.u_gate"] != 0,
+           $sformatf("(u_regs.u_gate %0d edges, clk_core_root %0d, clk_fir_root %0d during the read)",
+                     window_edges["u_regs.u_gate"], window_edges["u_clkrst.u_core_root_gate"],
+                     window_edges["u_clkrst.u_fir_root_gate"]));
+    idle_window("d_after", AFTER_READ_NS);
+  endtask
+
+  // a known bad design for the negative run: tapload stays busy while a
+  // complete set waits for its swap. Verilator does not follow a forced
+  // expression of signals inside the design reliably, so the force is renewed
+  // on every change of the expression.
+  bit fault_tapload_busy = 1'b0;
+  logic faulty_busy;
+
+  assign faulty_busy = dut.u_tapload.clearing | dut.u_tapload.tw_en | dut.u_tapload.tap_pop
+                       | dut.u_tapload.swap_check | dut.u_tapload.tap_valid;
+
+  always @(faulty_busy or fault_tapload_busy) begin
+    if (fault_tapload_busy) begin
+      force dut.u_tapload.busy = faulty_busy;
+    end
+  end
+
+  string test_case = "a";
+  string fault = "";
+
+  initial begin
+    void'($value$plusargs("case=%s", test_case));
+    void'($value$plusargs("fault=%s", fault));
+
+    if (fault == "tapload_busy") begin
+      fault_tapload_busy = 1'b1;
+      $display("INFO fault tapload_busy injected");
+    end else if (fault != "") begin
+      report("fault", 1'b0, {"(unknown fault ", fault, ")"});
+      finish();
+    end
+
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_fir_n = 1'b0;
+    #300;
+    rst_fir_n = 1'b1;
+    #97.1;
+    rst_core_n = 1'b1;
+
+    case (test_case)
+      "a": idle_case();
+      "b": stop_case("b", 32, 0, 1'b1, 1'b0);
+      "c": stop_case("c", 40, 1, 1'b0, 1'b0);
+      "e": stop_case("e", 40, 1, 1'b0, 1'b1);
+      default: report("case", 1'b0, {"(unknown case ", test_case, ")"});
+    endcase
+    finish();
+  end
+
+  initial begin
+    #5ms;
+    report("watchdog", 1'b0, "(the bench did not finish)");
+    finish();
+  end
+
+endmodule
