@@ -904,7 +904,11 @@ def run_reset_core():
     run.load_spath(spath)
     run.write("CTRL", 0x001)
     run.write("IRQ_STATUS", 0x7)
-    pre_adapt(run, 3)
+
+    # the fourth block after the reset is the first to move the weights,
+    # and its references come from lines that held samples at the reset;
+    # its taps swap in at the check that opens the sixth
+    pre_adapt(run, 6)
     run.period(200)
     run.period(600)
     run.check_counters()

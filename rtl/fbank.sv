@@ -114,9 +114,11 @@ module fbank (
   end
 
   // period buffer, one gate per word
-  logic [15:0] period_word [8];
+  logic [7:0][15:0] period_word;
 
-  for (genvar c = 0; c < 8; c++) begin : g_period
+  genvar c;
+
+  for (c = 0; c < 8; c++) begin : g_period
     logic        word_clk;
     logic [15:0] held;
 
@@ -275,10 +277,10 @@ module fbank (
   assign sb_band = out_index[2:0];
 
   // delay lines
-  logic [15:0] line_near [8];
-  logic [15:0] line_far [8];
+  logic [7:0][15:0] line_near;
+  logic [7:0][15:0] line_far;
 
-  for (genvar c = 0; c < 8; c++) begin : g_line
+  for (c = 0; c < 8; c++) begin : g_line
     fbank_line u_line (
       .clk      (clk_core_root),
       .rst_n    (rst_n),

@@ -21,4 +21,27 @@ reason = "scan is stitched after placement, so the RTL has no chains; functional
 workload = "test=workload"
 from_ns = "workload_from_ns"
 
-# implementation: [files], modes, timing and layout entries follow here
+# implementation
+
+[files]
+synth = "build/flow/orfs/results/sky130hd/anc/base/1_2_yosys.v"
+odb = "build/flow/anc/final.odb"
+gds = "build/flow/anc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored as the interface specification states"
+

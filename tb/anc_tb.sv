@@ -217,6 +217,45 @@ module anc_tb;
     end
   end
 
+  // clk_cfg is clk_core divided by two once the cfg domain runs
+  bit      cfg_clk_check = 1'b0;
+  realtime core_rise = -1.0;
+  realtime core_period = 0.0;
+  realtime core_high = 0.0;
+  realtime cfg_rise = -1.0;
+
+  always @(posedge clk_core) begin
+    if (core_rise >= 0.0) begin
+      core_period = $realtime - core_rise;
+    end
+    core_rise = $realtime;
+    if (cfg_clk_check && $realtime - cfg_rise > 2.5 * core_period) begin
+      fail($sformatf("cfg_clk has not risen for %0.3f ns", $realtime - cfg_rise));
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_clk_check && ($realtime - cfg_rise - 2.0 * core_period > 0.002 || $realtime - cfg_rise - 2.0 * core_period < -0.002)) begin
+      fail($sformatf("cfg_clk period %0.3f ns, not two clk_core periods of %0.3f ns", $realtime - cfg_rise, core_period));
+    end
+    cfg_rise = $realtime;
+  end
+
+  // clk_cfg is a gated clk_core, so its pulse is as wide as a clk_core pulse
+  always @(negedge clk_core) begin
+    core_high = $realtime - core_rise;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_clk_check && ($realtime - cfg_rise - core_high > 0.002 || $realtime - cfg_rise - core_high < -0.002)) begin
+      fail($sformatf("cfg_clk high for %0.3f ns, not the %0.3f ns of a clk_core pulse", $realtime - cfg_rise, core_high));
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    cfg_clk_check = 1'b0;
+  end
+
   // quiet window: nothing moves on the ports
   always @(negedge clk_fir) begin
     if (quiet_on && (axi_bvalid || axi_rvalid || irq)) begin
@@ -414,6 +453,9 @@ module anc_tb;
     int edges [6];
     axi_access(1'b0, 1'b1, 16'h0, 32'h0, 4'h0, 0, 0, 0, addr, ar_delay, r_delay, now, bresp, data, resp, edges);
     check_edges($sformatf("read %04x", addr), edges, timing);
+    if (addr[15:2] == REG_STATUS[15:2] && resp === 2'b00 && data[0] === 1'b1 && rst_core_n) begin
+      cfg_clk_check = 1'b1;
+    end
   endtask
 
   function automatic string reg_name(input logic [15:0] addr);

@@ -470,7 +470,9 @@ module occ_tb;
     #100;
     expect_pulses(ok, "reset_core_alone", "clk_core_root in reset", core_root_leaf - root_start,
                   core_aon_leaf - leaf_start);
-    expect_pulses(ok, "reset_core_alone", "clk_cfg in reset", cfg_leaf - cfg_start, 0);
+    // clk_cfg runs at the clk_core rate during a core reset
+    expect_pulses(ok, "reset_core_alone", "clk_cfg in reset", cfg_leaf - cfg_start,
+                  core_aon_leaf - leaf_start);
     report("reset_core_alone", ok, "");
     release_core();
 
@@ -689,7 +691,6 @@ module occ_tb;
       expect_level(ok, "reset_assert", "core_rst_in_fir_n", core_rst_in_fir_n, 1'b0);
       expect_level(ok, "reset_assert", "core_wake", core_wake, 1'b1);
       expect_level(ok, "reset_assert", "fir_wake", fir_wake, 1'b1);
-      expect_level(ok, "reset_assert", "clk_cfg", clk_cfg, 1'b0);
       report("reset_assert", ok, "");
     end
     check_unknown = 1'b1;

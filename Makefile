@@ -1,0 +1,110 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+STAGES = $(FLOW_BUILD)/anc
+NUM_CORES ?= 4
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+# synthesis
+ORFS_HOME = $(FLOW_BUILD)/orfs
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_HOME) PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+NETLIST = $(ORFS_HOME)/results/sky130hd/anc/base/1_2_yosys.v
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(KIT_COPY)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(NETLIST): $(VERILOG_FILES) flow/config.mk $(ADDITIONAL_LIBS)
+	$(ORFS) $@
+
+# openroad stages
+export FLOW_BUILD NETLIST
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+STAGE_SCRIPTS = flow/load.tcl flow/settings.tcl
+
+$(STAGES)/floorplan.odb: $(NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(@D)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/floorplan.log
+
+$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/pdn.log
+
+$(STAGES)/global.odb: $(STAGES)/pdn.odb flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
+
+$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
+
+$(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts_trial.tcl
+	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(STAGES)/cts.log
+
+.PHONY: floorplan pdn place cts
+floorplan: $(STAGES)/floorplan.odb
+pdn: $(STAGES)/pdn.odb
+place: $(STAGES)/place.odb
+cts: $(STAGES)/cts.odb $(foreach mode,func shift,$(foreach corner,slow fast,$(STAGES)/clock_$(mode)_$(corner).txt))
+
+# checks
+$(STAGES)/constraints_%.txt: $(STAGES)/global.odb flow/check_constraints.tcl $(CONSTRAINTS)
+	MODE=$* STAGE=global $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(STAGES)/floorplan_check.txt: $(STAGES)/global.odb scripts/check_floorplan.py flow/settings.tcl
+	openroad -python scripts/check_floorplan.py flow/settings.tcl $(STAGES)/floorplan.odb $(STAGES)/global.odb 2>&1 | tee $@.log
+	mv $@.log $@
+
+clock_mode = $(word 2,$(subst _, ,$(notdir $(basename $1))))
+clock_corner = $(word 3,$(subst _, ,$(notdir $(basename $1))))
+$(STAGES)/clock_%.txt: $(STAGES)/cts.odb scripts/clock_report.tcl $(CONSTRAINTS)
+	ODB=$< MODE=$(call clock_mode,$@) CORNER=$(call clock_corner,$@) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+# ci
+.PHONY: ci-flow
+ci-flow: $(foreach mode,func shift capture,$(STAGES)/constraints_$(mode).txt) $(STAGES)/floorplan_check.txt
+	@echo "ci-flow: constraints, macros, supplies and floorplan targets hold through global placement"
+
+# function and own checks
+SIGNOFF = signoff run signoff/anc.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench function test units ci early signoff vectors
+vectors:
+	python3 model/gen_vectors.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+test:
+	python3 model/fbank_coeffs.py --check
+	python3 tests/occ/run_occ.py
+	python3 tests/xprop/run_xprop.py
+	python3 tests/gating/run_gating.py
+	python3 tests/raminit/run_raminit.py
+
+units:
+	bash tests/unit/nlms/run.sh
+	python3 tests/unit/fbank/run.py
+	python3 tests/unit/xform/run.py
+	bash tests/unit/fir/run.sh
+	bash tests/unit/cdc/run.sh
+	bash tests/unit/regs/run.sh
+
+early: $(STAGES)/global.odb
+	$(SIGNOFF) --early $(STAGES)/global.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+ci: function test
+	@echo "ci: function and own checks done"

@@ -1,0 +1,12 @@
+# test mode: OCC pulse control runs, root gates open, reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+# capture: the OCCs take the functional branch
+set_case_analysis 0 [get_ports scan_en]
+
+# The two capture pulses are consecutive edges of the functional clock that
+# the OCC lets through its functional gate, so launch and capture lie one
+# functional period apart, exactly as in func. Both domains are timed in one
+# mode with test_occ_sel left free, which covers a pattern of either domain.
+# clk_cfg gets one pulse in a core pattern, on the second clk_core pulse, and
+# its divided clock with the clk_core edge before it covers that pair.
+source [file join [file dirname [info script]] at_speed.sdc]

@@ -1,0 +1,58 @@
+# paths
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(FLOW_BUILD)
+set stage_dir [file join $build_dir anc]
+set netlist $::env(NETLIST)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set macro_lefs $::env(ADDITIONAL_LEFS)
+set slow_libs $::env(SLOW_LIB_FILES)
+set fast_libs $::env(FAST_LIB_FILES)
+set sdc_dir $project_dir/constraints
+set threads 4
+
+# floorplan
+set utilization 0.46
+set aspect 1.3
+set die_margin 10.0
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set row_inset 50.0
+set channel 60.0
+set edge_strip 60.0
+set axi_gap 200.0
+set macro_halo 5.0
+set mouth_depth 40.0
+set corner_keepout 300.0
+set pin_pitch 1.38
+
+# power grid
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_width 1.6
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# placement
+set place_density 0.5
+set root_fence 80.0
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+
+# clock tree
+# Trunk wires are 0.6 um wide and spaced: the kit's 0.047 ohm/sq gives half
+# the resistance of a minimum wire, and the minimum wire's correlated
+# capacitance stands for the wider, sparser one.
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trunk_width 0.6
+set trunk_spacing 0.6
+set trunk_resistance 7.83e-05
+set trunk_h_capacitance 2.14962e-04
+set trunk_v_capacitance 1.48128e-04
+set insertion_limit 3.8
+set skew_limit 0.6
