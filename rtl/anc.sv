@@ -153,12 +153,10 @@ module anc (
   logic gate_open_core;
   logic gate_open_cfg;
   logic gate_open_fir;
-  logic gate_open_cdc;
 
   assign gate_open_core = scan_en | ~core_rst_n;
   assign gate_open_cfg = scan_en | ~cfg_rst_n;
   assign gate_open_fir = scan_en | ~fir_rst_n;
-  assign gate_open_cdc = scan_en | ~core_rst_n | ~cfg_rst_n | ~fir_rst_n | ~fir_rst_in_core_n | ~core_rst_in_fir_n;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -195,7 +193,7 @@ module anc (
     .clk_core_root     (clk_core_root),
     .clk_fir_root      (clk_fir_root),
     .clk_cfg           (clk_cfg),
-    .scan_en           (gate_open_cdc),
+    .scan_en           (scan_en),
     .core_rst_n        (core_rst_n),
     .cfg_rst_n         (cfg_rst_n),
     .fir_rst_n         (fir_rst_n),

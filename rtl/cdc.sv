@@ -55,6 +55,9 @@ module cdc (
   logic fir_fifo_rst_n;
   logic core_fifo_rst_n;
   logic cfg_status_rst_n;
+  logic fir_gate_open;
+  logic core_gate_open;
+  logic cfg_gate_open;
 
   logic smp_pending;
   logic smp_rd_pending;
@@ -81,27 +84,34 @@ module cdc (
   assign cfg_status_rst_n = cfg_rst_n & fir_rst_in_core_n;
 
   // clock gates
+  // each gate opens in shift and while its own side is in reset. the other
+  // side's reset arrives here only through its synchronizer, so no enable
+  // changes asynchronously to the gate's clock.
+  assign fir_gate_open = scan_en | ~fir_fifo_rst_n;
+  assign core_gate_open = scan_en | ~core_fifo_rst_n;
+  assign cfg_gate_open = scan_en | ~cfg_status_rst_n;
+
   assign fir_en = fir_busy | fir_wake | smp_push | tap_pop;
   assign core_en = core_busy | core_wake | tap_push | smp_pop;
 
   clock_gate u_fir_gate (
     .clk     (clk_fir_root),
     .en      (fir_en),
-    .test_en (scan_en),
+    .test_en (fir_gate_open),
     .gclk    (clk_fir_cdc)
   );
 
   clock_gate u_core_gate (
     .clk     (clk_core_root),
     .en      (core_en),
-    .test_en (scan_en),
+    .test_en (core_gate_open),
     .gclk    (clk_core_cdc)
   );
 
   clock_gate u_cfg_gate (
     .clk     (clk_cfg),
     .en      (cfg_active),
-    .test_en (scan_en),
+    .test_en (cfg_gate_open),
     .gclk    (clk_cfg_cdc)
   );
 
@@ -109,7 +119,7 @@ module cdc (
   async_fifo #(
     .WIDTH (21)
   ) u_smp_fifo (
-    .scan_en     (scan_en),
+    .scan_en     (fir_gate_open),
     .wr_root_clk (clk_fir_root),
     .wr_clk      (clk_fir_cdc),
     .wr_rst_n    (fir_fifo_rst_n),
@@ -131,7 +141,7 @@ module cdc (
   async_fifo #(
     .WIDTH (18)
   ) u_tap_fifo (
-    .scan_en     (scan_en),
+    .scan_en     (core_gate_open),
     .wr_root_clk (clk_core_root),
     .wr_clk      (clk_core_cdc),
     .wr_rst_n    (core_fifo_rst_n),
