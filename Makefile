@@ -41,7 +41,7 @@ $(STAGES)/pdn.odb: $(STAGES)/floorplan.odb flow/pdn.tcl
 $(STAGES)/global.odb: $(STAGES)/pdn.odb flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
 
-$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl
+$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree.tcl
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
 $(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts_trial.tcl

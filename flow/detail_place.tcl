@@ -1,15 +1,20 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 open_stage global
 read_mode func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
 
+# fanout trees
+# Resets, scan_en and wide enables get placement-aware trees before repair.
+build_fanout_trees $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer
+global_connect
+
 # repair
 # scan_en and test_mode are constant in every mode, which hides their loads
-# from repair, so their case analysis is lifted while nets are repaired. The
-# first pass, before wires are estimated, gives them and the resets buffer
-# trees. Registers then keep their size: resizing one changes a pin on its
+# from repair, so their case analysis is lifted while nets are repaired.
+# Registers keep their size in the second pass: resizing one changes a pin on its
 # gated clock net, whose thousand-pin estimate is rebuilt each time, which
 # took repair past an hour. A register with a heavy load gets a buffer.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -40,6 +40,9 @@ set met5_offset 13.6
 # placement
 set place_density 0.5
 set root_fence 80.0
+set fanout_limit 100
+set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
+set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
