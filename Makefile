@@ -23,7 +23,11 @@ $(KIT_COPY)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(NETLIST): $(VERILOG_FILES) flow/config.mk $(ADDITIONAL_LIBS)
+$(KIT_COPY)/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.py
+	mkdir -p $(@D)
+	python3 flow/sram_lef.py $< $@
+
+$(NETLIST): $(VERILOG_FILES) flow/config.mk $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 	$(ORFS) $@
 
 # openroad stages
@@ -47,7 +51,28 @@ $(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree
 $(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts_trial.tcl
 	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(STAGES)/cts.log
 
-.PHONY: floorplan pdn place cts
+$(STAGES)/repair.odb: $(STAGES)/cts.odb flow/repair.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
+
+$(STAGES)/route.odb: $(STAGES)/repair.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
+
+$(STAGES)/final.odb: $(STAGES)/route.odb flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
+
+# The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
+ORFS_RESULTS = $(ORFS_HOME)/results/sky130hd/anc/base
+$(STAGES)/final.gds: $(STAGES)/final.odb
+	mkdir -p $(ORFS_RESULTS)
+	cp $(STAGES)/final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds 2>&1 | tee $(STAGES)/gds.log
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+.PHONY: floorplan pdn place cts repair route final gds
+repair: $(STAGES)/repair.odb
+route: $(STAGES)/route.odb
+final: $(STAGES)/final.odb
+gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb
 pdn: $(STAGES)/pdn.odb
 place: $(STAGES)/place.odb

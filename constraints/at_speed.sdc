@@ -26,11 +26,6 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# The shift gates are enabled by test_mode & scan_en, which is low in func and
-# capture. OpenSTA does not evaluate a latch-based gate's enable, so their
-# clock arcs are cut to keep scan_clk off the functional trees.
-set_disable_timing -from CLK -to GCLK [get_cells {u_clkrst/u_core_occ/u_shift_gate/u_icg u_clkrst/u_fir_occ/u_shift_gate/u_icg}]
-
 source [file join $sdc_dir common.sdc]
 source /opt/signoff/sdc.tcl
 

@@ -10,3 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 # clk_cfg gets one pulse in a core pattern, on the second clk_core pulse, and
 # its divided clock with the clk_core edge before it covers that pair.
 source [file join [file dirname [info script]] at_speed.sdc]
+
+# The shift gates are enabled by test_mode & scan_en, which is low in this
+# mode. OpenSTA does not evaluate a latch-based gate's enable, so their clock
+# arcs are cut to keep scan_clk off the functional trees.
+set_disable_timing -from CLK -to GCLK [get_cells {u_clkrst/u_core_occ/u_shift_gate/u_icg u_clkrst/u_fir_occ/u_shift_gate/u_icg}]

@@ -18,7 +18,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # macros
 # The Liberty copies lack the 0.04 ns input slew limit that no cell can meet;
 # the constraints set the limit on those pins instead.
-export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+# The LEF copies give every SRAM input an antenna gate area (flow/sram_lef.py).
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_COPY)/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(KIT_COPY)/$(m)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 

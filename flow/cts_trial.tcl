@@ -12,12 +12,27 @@ create_ndr -name clock_double \
 set_wire_rc -clock -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
   -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
 
+# clock roots
+# The tree builder moves clock gates toward their sinks, which took the OCCs'
+# outputs and the root gates a millimetre from their pins. They are locked
+# where placement put them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_clkrst/* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # tree
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $leaf_buffers -sink_clustering_enable
 assign_ndr -ndr clock_double -all_clocks
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_clkrst/* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -6,6 +6,20 @@ read_mode func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
 
+# clock gates
+# The wrappers instantiate the smallest gates. Every gate drives a tree, and
+# the OCC gates a wire to the OR, so all of them take the four-times size.
+set db [ord::get_db]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^sky130_fd_sc_hd__(s?dlclkp)_[12]$} [$master getName] -> gate]} {
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__${gate}_4]
+    incr resized
+  }
+}
+puts "clock gates: $resized resized to drive strength 4"
+
 # fanout trees
 # Resets, scan_en and wide enables get placement-aware trees before repair.
 build_fanout_trees $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer

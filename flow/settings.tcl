@@ -39,7 +39,7 @@ set met5_offset 13.6
 
 # placement
 set place_density 0.5
-set root_fence 80.0
+set root_inset 20.0
 set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
@@ -59,3 +59,12 @@ set trunk_h_capacitance 2.14962e-04
 set trunk_v_capacitance 1.48128e-04
 set insertion_limit 3.8
 set skew_limit 0.6
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.10
+
+# routing
+set route_adjustments {met1 0.30 met2 0.45 met3 0.35 met4 0.10}
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+

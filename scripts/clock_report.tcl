@@ -91,8 +91,8 @@ set groups [dict create]
 set macros [dict create]
 set lost {}
 foreach pin [all_registers -clock_pins] {
-  set inst [$block findInst [get_name [$pin instance]]]
-  set iterm [$inst findITerm [get_name [$pin port]]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
   if {[$iterm getNet] eq "NULL"} {
     continue
   }

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage cts
+set ::clock_tree_built 1
+read_mode flow
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*probe* *lpflow*}
+estimate_parasitics -placement
+
+# design rules after the tree
+repair_design -verbose
+
+# setup, then hold
+# Both corners are loaded, so hold is repaired at ff and setup kept at ss.
+# Registers keep their size, as in placement.
+set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+save_stage repair
