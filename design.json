@@ -55,7 +55,8 @@
       "+test=framing",
       "+test=reset_fir",
       "+test=reset_core",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=fir_slow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,16 @@ T_QUIET = 8000
 # can have reached tapload
 NOT_STARTED = 16
 
+# BLOCK_CYCLES of any block holds at least the filterbank's 2,342 and the
+# transform's 11,954 clk_core cycles of the adaptation-time table, less 2%
+BLOCK_LEAST = 14000
+
+# while a set waits for its swap with no traffic the core clock is stopped,
+# and BLOCK_CYCLES counts none of the wait; it then holds the work of one
+# block (17,378), the tap writes after the swap (about 2,330) and 1,000
+# cycles for the words of the period that makes the check
+BLOCK_STALLED_MOST = 20700
+
 CH3_LIMIT = anc.CH3_SPACING
 
 OP = {
@@ -53,11 +63,11 @@ REG = {
 class Source:
     """Road-noise-like references and microphones, 24-bit."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, gain=1.0):
         rng = random.Random(seed)
         self.tones = []
         for _ in range(4):
-            self.tones.append([(rng.uniform(0.01, 0.24), rng.uniform(0.04, 0.12), rng.uniform(0, 2 * math.pi)) for _ in range(3)])
+            self.tones.append([(rng.uniform(0.01, 0.24), gain * rng.uniform(0.04, 0.12), rng.uniform(0, 2 * math.pi)) for _ in range(3)])
         self.mix = [[rng.uniform(-0.6, 0.6) for _ in range(4)] for _ in range(4)]
         self.rng = random.Random(seed + 1)
         self.n = 0
@@ -94,12 +104,14 @@ def spath_image(seed):
 
 
 class Run:
-    def __init__(self, name, seed, strict=True):
+    def __init__(self, name, seed, strict=True, gain=1.0, slowdown=1):
         self.name = name
         self.model = Anc(strict)
         self.strict = strict
+        self.slowdown = slowdown
+        self.fir_ns = slowdown * FIR_NS
         self.cmds = []
-        self.source = Source(seed)
+        self.source = Source(seed, gain)
         self.t = 0
         self.last_word = -(10 ** 6)
         self.last_ch3 = -(10 ** 6)
@@ -343,15 +355,20 @@ class Run:
         for name in ("DROP_COUNT", "OVERRUN_COUNT", "SWAP_COUNT", "STATUS"):
             self.read(name)
 
-    def block_cycles(self, figure=False):
-        """Reads BLOCK_CYCLES after a settle point and bounds it by the time the model allowed."""
+    def block_cycles(self, figure=False, most=None, measured=False):
+        """Reads BLOCK_CYCLES; once a block was measured, at least the least work of a block
+        and at most the time the model allowed after a settle point, or most."""
         bound = 0
         if self.pending_blkcyc is not None:
             start, ready = self.pending_blkcyc
-            bound = int(((ready - start) - 200) * FIR_NS / CORE_NS)
+            bound = int(((ready - start) - 200) * self.fir_ns / CORE_NS)
             self.pending_blkcyc = None
+            measured = True
+        if most is not None:
+            assert measured
+            bound = min(bound, most) if bound else most
         self._inexact()
-        self.emit("blkcyc", int(figure), bound)
+        self.emit("blkcyc", int(figure), bound, BLOCK_LEAST if measured else 0)
 
     def load_spath(self, words):
         for index, word in enumerate(words):
@@ -473,8 +490,8 @@ class Run:
 
     def write_files(self):
         out = self.expected()
-        watchdog_us = int(self.t * FIR_NS / 1000 * 1.5) + 2000
-        header = (OP["header"], 0, watchdog_us, len(out), self.bursts, 0)
+        watchdog_us = int(self.t * self.fir_ns / 1000 * 1.5) + 2000
+        header = (OP["header"], 0, watchdog_us, len(out), self.bursts, self.slowdown if self.slowdown > 1 else 0)
         with open(os.path.join(CASES, self.name + ".cmd"), "w") as f:
             f.write(BANNER)
             for cmd in [header] + self.cmds:
@@ -485,8 +502,8 @@ class Run:
                 f.write("%08x\n" % value)
 
 
-def new_run(name, seed, strict=True):
-    return Run(name, seed, strict)
+def new_run(name, seed, strict=True, gain=1.0, slowdown=1):
+    return Run(name, seed, strict, gain, slowdown)
 
 
 # block patterns
@@ -682,7 +699,8 @@ def run_regs():
 
 
 def run_adapt():
-    run = new_run("adapt", 404)
+    # louder references, so that band powers reach shift codes above 0
+    run = new_run("adapt", 404, gain=3.0)
     run.start()
     adapt_start(run, 1)
     run.write("IRQ_ENABLE", 0x1)
@@ -705,6 +723,13 @@ def run_adapt():
     for _ in range(2):
         bunched_block(run)
         run.block_cycles()
+
+    # the set waits for its swap with no traffic
+    run.flush_tail()
+    run.wait(15000)
+    run.period(200)
+    run.wait(T_SAFE)
+    run.block_cycles(most=BLOCK_STALLED_MOST)
     run.period(200)
     run.period(400)
     run.check_counters()
@@ -855,6 +880,20 @@ def run_reset_fir():
     for _ in range(6):
         run.period(600)
     run.check_counters()
+
+    # right after a block ends; its weight update finishes while the fir
+    # domain is still in reset, and the transform answers it at once
+    while run.model.complete_periods % 16 != 15:
+        run.period(600)
+    run.period(600)
+    run.flush_tail()
+    run.wait(200)
+    run.reset_fir(hold=8000)
+    run.check_counters()
+    pre_adapt(run, 1)
+    for _ in range(3):
+        run.period(600)
+    run.check_counters()
     return run.finish()
 
 
@@ -938,6 +977,9 @@ def run_overrun():
         run.period(CH3_LIMIT, late_tail=False)
     run.counts_known = False
     run.wait(3 * T_SAFE)
+
+    # the next block ended while an earlier set was still in the transform
+    run.block_cycles(measured=True)
     for _ in range(40):
         run.period(1500, late_tail=False)
     run.words([0, 1, 2, 3], first_gap=1500)
@@ -950,7 +992,23 @@ def run_overrun():
     return run.finish()
 
 
-RUNS = [run_workload, run_idle, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_core, run_overrun]
+def run_fir_slow():
+    # at a third of the clk_fir rate the tap FIFO's write side sees each read
+    # pointer before the next read; at the usual ratio the next read comes
+    # first and would hide a full flag that is one word late
+    run = new_run("fir_slow", 1010, slowdown=3)
+    run.start()
+    adapt_start(run, 0)
+    pre_adapt(run, 5)
+    run.period(200)
+    for _ in range(6):
+        run.period(600)
+    run.check_counters()
+    return run.finish()
+
+
+RUNS = [run_workload, run_idle, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_core, run_overrun,
+        run_fir_slow]
 
 
 def main():

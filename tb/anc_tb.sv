@@ -110,11 +110,22 @@ module anc_tb;
   );
 
   // clocks, asynchronous to each other
+  int fir_slowdown = 1;
+
   always #(CORE_HALF_NS) clk_core = ~clk_core;
 
+  // vectors may slow clk_fir by a whole factor to try the crossings at
+  // another frequency ratio; the usual rate keeps a constant delay, which
+  // simulates faster
   initial begin
     #3.1;
-    forever #(FIR_HALF_NS) clk_fir = ~clk_fir;
+    if (fir_slowdown == 1) begin
+      forever #(FIR_HALF_NS) clk_fir = ~clk_fir;
+    end
+    forever begin
+      repeat (fir_slowdown) #(FIR_HALF_NS);
+      clk_fir = ~clk_fir;
+    end
   end
 
   // vectors
@@ -612,8 +623,12 @@ module anc_tb;
         if (rresp !== 2'b00 || rdata[31:20] !== 12'h0) begin
           fail($sformatf("BLOCK_CYCLES read %08x with response %0d", rdata, rresp));
         end
+        $display("BLOCK_CYCLES %0d", rdata);
         if (fb != 0 && (rdata == 0 || rdata > fb)) begin
-          fail($sformatf("BLOCK_CYCLES %0d outside 1 to %0d, the time these vectors allow a block", rdata, fb));
+          fail($sformatf("BLOCK_CYCLES %0d outside 1 to %0d", rdata, fb));
+        end
+        if (rdata < fc) begin
+          fail($sformatf("BLOCK_CYCLES %0d below %0d, the least work of a block", rdata, fc));
         end
         if (fa[0]) begin
           $display("FIGURE block_cycles %0d", rdata);
@@ -691,6 +706,10 @@ module anc_tb;
     watchdog_us = int'(cmd[127:96]);
     out_count = int'(cmd[95:64]);
     burst_count = int'(cmd[63:32]);
+    if (cmd[31:0] > 1) begin
+      fir_slowdown = int'(cmd[31:0]);
+      $display("clk_fir period %0.3f ns", 2.0 * FIR_HALF_NS * fir_slowdown);
+    end
     if (out_count > OUT_MAX || burst_count > OUT_MAX) begin
       fail("vectors longer than the bench's tables");
     end
