@@ -45,7 +45,7 @@ $(STAGES)/pdn.odb: $(STAGES)/floorplan.odb flow/pdn.tcl
 $(STAGES)/global.odb: $(STAGES)/pdn.odb flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
 
-$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree.tcl
+$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
 $(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts_trial.tcl
@@ -79,12 +79,12 @@ place: $(STAGES)/place.odb
 cts: $(STAGES)/cts.odb $(foreach mode,func shift,$(foreach corner,slow fast,$(STAGES)/clock_$(mode)_$(corner).txt))
 
 # checks
-$(STAGES)/constraints_%.txt: $(STAGES)/global.odb flow/check_constraints.tcl $(CONSTRAINTS)
-	MODE=$* STAGE=global $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $@.log
+$(STAGES)/constraints_%.txt: $(STAGES)/place.odb flow/check_constraints.tcl $(CONSTRAINTS)
+	MODE=$* STAGE=place $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
-$(STAGES)/floorplan_check.txt: $(STAGES)/global.odb scripts/check_floorplan.py flow/settings.tcl
-	openroad -python scripts/check_floorplan.py flow/settings.tcl $(STAGES)/floorplan.odb $(STAGES)/global.odb 2>&1 | tee $@.log
+$(STAGES)/floorplan_check.txt: $(STAGES)/place.odb scripts/check_floorplan.py flow/settings.tcl
+	openroad -python scripts/check_floorplan.py flow/settings.tcl $(STAGES)/floorplan.odb $(STAGES)/place.odb 2>&1 | tee $@.log
 	mv $@.log $@
 
 clock_mode = $(word 2,$(subst _, ,$(notdir $(basename $1))))
@@ -92,6 +92,11 @@ clock_corner = $(word 3,$(subst _, ,$(notdir $(basename $1))))
 $(STAGES)/clock_%.txt: $(STAGES)/cts.odb scripts/clock_report.tcl $(CONSTRAINTS)
 	ODB=$< MODE=$(call clock_mode,$@) CORNER=$(call clock_corner,$@) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+SLACK_MODES = func shift capture
+$(foreach m,$(SLACK_MODES),$(STAGES)/slack_place_$(m).txt): $(STAGES)/slack_place_%.txt: $(STAGES)/place.odb flow/report_slack.tcl $(CONSTRAINTS)
+	MODE=$* STAGE=place $(OPENROAD) flow/report_slack.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
 # ci
@@ -128,8 +133,8 @@ units:
 	bash tests/unit/cdc/run.sh
 	bash tests/unit/regs/run.sh
 
-early: $(STAGES)/global.odb
-	$(SIGNOFF) --early $(STAGES)/global.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+early: $(STAGES)/place.odb
+	$(SIGNOFF) --early $(STAGES)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: function test
 	@echo "ci: function and own checks done"

@@ -10,7 +10,7 @@ open_stage $::env(STAGE) {slow}
 read_mode $mode
 
 utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints -unclocked -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 set report [utl::redirectStringEnd]
 
 set clock_sources {}

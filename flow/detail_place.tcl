@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
 
 open_stage global
-read_mode func
+read_mode flow
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
+
+# scan chains
+source [file join [file dirname [info script]] stitch.tcl]
 
 # clock gates
 # The wrappers instantiate the smallest gates. Every gate drives a tree, and
@@ -26,44 +29,20 @@ build_fanout_trees $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer
 global_connect
 
 # repair
-# scan_en and test_mode are constant in every mode, which hides their loads
-# from repair, so their case analysis is lifted while nets are repaired.
-# Registers keep their size in the second pass: resizing one changes a pin on its
-# gated clock net, whose thousand-pin estimate is rebuilt each time, which
-# took repair past an hour. A register with a heavy load gets a buffer.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow constraints leave scan_en and test_mode free, so their loads are
+# seen. Registers keep their size in the second pass: resizing one changes a
+# pin on its gated clock net, whose thousand-pin estimate is rebuilt each
+# time, which took repair past an hour. A register with a heavy load gets a
+# buffer.
 repair_design
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
 estimate_parasitics -placement
 repair_design -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
 report_design_area
-
-# slack per clock at the slow corner
-foreach group {clk_core clk_fir clk_cfg scan_clk asynchronous {path delay}} {
-  set ends [find_timing_paths -path_group $group -corner slow -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 1e30]
-  set worst ""
-  set total 0.0
-  foreach end $ends {
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-  }
-  if {$worst ne ""} {
-    puts [format "setup %-12s endpoints %6d  wns %8.3f  tns %10.3f" $group [llength $ends] $worst $total]
-  }
-}
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
 
 save_stage place

@@ -80,13 +80,24 @@ set north_large_y [expr {$north_top - $large_height}]
 set band_middle [expr {(max($south_y + $small_height, $south_large_y + $large_height) + min($north_y, $north_large_y)) / 2.0}]
 set middle_y [expr {[grid_top [expr {$band_middle + $small_height / 2.0}] round] - $small_height}]
 
-set west_x [expr {$core_left + $edge_strip}]
-set tap_next_x [expr {$west_x + $small_width + $channel}]
-set east_end [expr {$core_right - $edge_strip}]
-set wim_x [expr {$east_end - $large_width}]
-set wre_x [expr {$wim_x - $channel - $large_width}]
-set spath_x [expr {$east_end - $small_width}]
-set sbhist_x [expr {$tap_next_x + $small_width + $channel}]
+# Widths, channels and strips are counted in whole sites, so every macro
+# lands on the site grid with its channels at least as wide as planned.
+proc on_sites {length} {
+  global site_width
+  return [expr {ceil($length / $site_width - 1e-6) * $site_width}]
+}
+set small_span [on_sites $small_width]
+set large_span [on_sites $large_width]
+set channel_span [on_sites $channel]
+set strip_span [on_sites $edge_strip]
+
+set west_x [expr {$core_left + $strip_span}]
+set tap_next_x [expr {$west_x + $small_span + $channel_span}]
+set east_end [expr {$core_right - $strip_span}]
+set wim_x [expr {$east_end - $large_span}]
+set wre_x [expr {$wim_x - $channel_span - $large_span}]
+set spath_x [expr {$east_end - $small_span}]
+set sbhist_x [expr {$tap_next_x + $small_span + $channel_span}]
 set hist_x [expr {($west_x + $tap_next_x + $small_width) / 2.0 - $small_width / 2.0}]
 
 if {$wre_x < $tap_next_x + $small_width + $channel} {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 open_stage pdn
-read_mode func
+read_mode flow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

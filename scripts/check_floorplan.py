@@ -6,6 +6,7 @@ It prints one line per check and exits 1 if any fails.
 """
 
 import re
+import os
 import sys
 
 import odb
@@ -259,7 +260,10 @@ def main():
     check("signal routing layers", not above, f"{len(above)} signal nets above met4")
 
     print(f"{len(failures)} checks failed" if failures else "all checks passed")
-    sys.exit(1 if failures else 0)
+    # openroad -python reports any SystemExit as an error, so only a failure exits
+    if failures:
+        sys.stdout.flush()
+        os._exit(1)
 
 
 main()
