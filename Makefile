@@ -99,6 +99,14 @@ $(foreach m,$(SLACK_MODES),$(STAGES)/slack_place_$(m).txt): $(STAGES)/slack_plac
 	MODE=$* STAGE=place $(OPENROAD) flow/report_slack.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
+.PHONY: slack picture
+slack: $(foreach m,$(SLACK_MODES),$(STAGES)/slack_place_$(m).txt)
+
+# The README's picture, from the placed database.
+picture: $(STAGES)/place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	ODB=$(STAGES)/place.odb OUT=$(STAGES)/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(STAGES)/boxes.txt -rd out=doc/layout.png
+
 # ci
 .PHONY: ci-flow
 ci-flow: $(foreach mode,func shift capture,$(STAGES)/constraints_$(mode).txt) $(STAGES)/floorplan_check.txt
@@ -136,5 +144,5 @@ units:
 early: $(STAGES)/place.odb
 	$(SIGNOFF) --early $(STAGES)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: function test
-	@echo "ci: function and own checks done"
+ci: function test ci-flow early
+	@echo "ci: function, own checks, flow through placement and early sign-off done"

@@ -50,10 +50,9 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_out
 # scan ports
 # In func and capture the chains are idle: scan_in reaches only scan data pins,
 # which are ignored while scan_en is low, and scan_out shows a register that
-# the tester does not strobe. scan_in keeps its tester timing against scan_clk
-# so that its paths are clocked, and both are bounded like asynchronous pins.
-set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+# the tester does not strobe. Both are bounded like asynchronous pins; scan_in
+# is clocked by scan_clk at zero delay only so that its paths count as timed.
+set_input_delay -clock scan_clk 0.0 [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 11.904 -from [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 11.904 -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]

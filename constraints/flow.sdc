@@ -5,3 +5,8 @@ source [file join [file dirname [info script]] at_speed.sdc]
 
 # scan_clk and the functional clocks never pass an OCC together
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_cfg cfg_clk clk_fir}]
+
+# clk_fir and the core clocks are asynchronous. In this file test_mode is
+# free, which opens the reset bypass between the domains as a path; the
+# crossings themselves are bounded and judged in func.
+set_clock_groups -asynchronous -group [get_clocks clk_fir] -group [get_clocks {clk_core clk_cfg cfg_clk}]

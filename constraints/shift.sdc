@@ -41,22 +41,18 @@ set_output_delay -clock scan_clk -min 0.0 $scan_out
 source /opt/signoff/sdc.tcl
 
 # functional ports
-# While the chains shift, the logic around the block shifts on the same
-# scan_clk, so the functional ports keep their budgets against its mean
-# arrival.
-set scan_outside [at_mean_arrival scan_clk]
+# While the chains shift, the functional inputs reach only data pins that
+# scan_en deselects, and the outputs follow the chains without being strobed.
+# They carry no budget in this mode and are bounded like asynchronous pins to
+# one scan_clk period.
 set sample_in [get_ports {smp_in_data[*] smp_in_ch[*] smp_in_valid}]
 set sample_out [get_ports {anc_out_data[*] anc_out_ch anc_out_valid}]
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] irq}]
-set_input_delay {*}$scan_outside -max 5.4 $sample_in
-set_input_delay {*}$scan_outside -min 0.0 $sample_in
-set_output_delay {*}$scan_outside -max 5.4 $sample_out
-set_output_delay {*}$scan_outside -min 0.0 $sample_out
-set_input_delay {*}$scan_outside -max 11.0 $axi_in
-set_input_delay {*}$scan_outside -min 0.0 $axi_in
-set_output_delay {*}$scan_outside -max 11.0 $axi_out
-set_output_delay {*}$scan_outside -min 0.0 $axi_out
+set_max_delay -ignore_clock_latency 40.0 -from [concat $sample_in $axi_in]
+set_max_delay -ignore_clock_latency 40.0 -to [concat $sample_out $axi_out]
+set_false_path -hold -from [concat $sample_in $axi_in]
+set_false_path -hold -to [concat $sample_out $axi_out]
 
 # resets and capture domain select
 # Asynchronous and static pins, bounded to one cycle of the fastest functional

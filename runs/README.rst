@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is the
+worst setup and hold slack in ns at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold), func mode, from the stage's own report; estimates from placement
+unless the stage says routed. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells)
+   * - 01-detail-place-rows
+     - d24d567
+     - detailed placement, failed (DPL-0033)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 02-placement-trial
+     - 063e130
+     - detailed placement
+     - -16.750
+     - -597.2
+     - -
+     - -
+     - -
+     - 3,032,154 incl. SRAMs
+   * - 02-placement-trial
+     - 42d3f4f
+     - detailed placement
+     - -0.469
+     - -2.351
+     - -
+     - -
+     - -
+     - 3,028,035 incl. SRAMs
+   * - 03-clock-tree-trial
+     - d721161
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
