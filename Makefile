@@ -48,8 +48,8 @@ $(STAGES)/global.odb: $(STAGES)/pdn.odb flow/place.tcl flow/scan.tcl $(CONSTRAIN
 $(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
-$(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts_trial.tcl
-	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(STAGES)/cts.log
+$(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts.tcl flow/clock_tree.tcl
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/cts.log
 
 $(STAGES)/repair.odb: $(STAGES)/cts.odb flow/repair.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
@@ -67,6 +67,19 @@ $(STAGES)/final.gds: $(STAGES)/final.odb
 	cp $(STAGES)/final.def $(ORFS_RESULTS)/6_final.def
 	$(ORFS) do-gds 2>&1 | tee $(STAGES)/gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: LEF, Liberty and SPEF at each corner, netlist, constraints
+VIEWS = $(FLOW_BUILD)/views
+$(VIEWS)/anc_%.lib: $(STAGES)/final.odb flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+
+.PHONY: views
+views: $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib $(STAGES)/final.gds
+	mkdir -p $(VIEWS)/sdc
+	cp constraints/*.sdc $(VIEWS)/sdc/
+	cp $(STAGES)/final.gds $(VIEWS)/anc.gds
+	@ls -l $(VIEWS)
 
 .PHONY: floorplan pdn place cts repair route final gds
 repair: $(STAGES)/repair.odb

@@ -42,10 +42,14 @@ set_output_delay {*}$fir_outside -min 0.0 $sample_out
 set cfg_outside [at_mean_arrival clk_cfg]
 set axi_in [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] irq}]
-set_input_delay {*}$cfg_outside -max 11.0 $axi_in
-set_input_delay {*}$cfg_outside -min 0.0 $axi_in
-set_output_delay {*}$cfg_outside -max 11.0 $axi_out
-set_output_delay {*}$cfg_outside -min 0.0 $axi_out
+# The master runs on cfg_clk, whose edge at the pin may lie up to 0.25 ns
+# from the mean arrival at these registers (the clock report holds it there
+# at every corner). That offset is taken from both sides of each budget.
+set cfg_clk_offset 0.25
+set_input_delay {*}$cfg_outside -max [expr {11.0 + $cfg_clk_offset}] $axi_in
+set_input_delay {*}$cfg_outside -min [expr {-$cfg_clk_offset}] $axi_in
+set_output_delay {*}$cfg_outside -max [expr {11.0 + $cfg_clk_offset}] $axi_out
+set_output_delay {*}$cfg_outside -min [expr {-$cfg_clk_offset}] $axi_out
 
 # scan ports
 # In func and capture the chains are idle: scan_in reaches only scan data pins,

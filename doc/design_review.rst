@@ -94,8 +94,8 @@ by their ``+test`` value.
    * - 14
      - cfg_clk leaves the block unaligned with the AXI port registers, so AXI hold can fail
      - high
-     - cfg_clk arrival at its pin is balanced with the mean arrival at the AXI port registers, and the difference is checked at every corner
-     - clock report script; sign-off port timing in func and capture
+     - Delay cells ahead of the cfg_clk port buffer bring its edge at the pin to within 0.25 ns of the mean arrival at the AXI4-Lite port registers; the AXI budgets are widened by that 0.25 ns on both sides (input and output delays of -0.25 ns minimum and 11.25 ns maximum)
+     - clock report script (fails beyond 0.25 ns at any corner); sign-off port timing in func and capture
    * - 15
      - Samples that stop at a block's end keep the core clock on for good
      - medium

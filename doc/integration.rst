@@ -49,7 +49,11 @@ a divider register opens on every other clk_core cycle. Its rising edges
 fall on every other rising edge of clk_core, and the divider decides which
 of the two phases after each core reset. The gate's output leaves the block
 on the north edge as ``cfg_clk``, and its arrival at the pin is balanced
-with the mean clock arrival at the AXI4-Lite port registers.
+with the mean clock arrival at the AXI4-Lite port registers to within
+0.25 ns at every corner. The block's own constraints take that 0.25 ns from
+both sides of each AXI4-Lite budget, so the master may launch 0.25 ns early
+or late against the mean arrival without a hold or setup miss inside the
+block.
 
 The SoC's AXI4-Lite master must run on ``cfg_clk`` itself and not on a
 clock divided from clk_core outside the block, because only ``cfg_clk``

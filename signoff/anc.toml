@@ -45,3 +45,8 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored as the interface specification states"
 
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (dlxtn) where a chain passes from one domain's clock tree to another; they pass data only in shift"
