@@ -35,29 +35,40 @@ export FLOW_BUILD NETLIST
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_SCRIPTS = flow/load.tcl flow/settings.tcl
 
-$(STAGES)/floorplan.odb: $(NETLIST) flow/floorplan.tcl $(STAGE_SCRIPTS)
+# Stages depend on the content of their sources, not on their dates: each
+# source has a hash file that is rewritten only when the hash changes, so a
+# fresh checkout or a touched file rebuilds nothing that is still valid.
+HASH = $(FLOW_BUILD)/hash
+hashed = $(patsubst %,$(HASH)/%.sha256,$(1))
+$(HASH)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+.PHONY: FORCE
+FORCE:
+
+$(STAGES)/floorplan.odb: $(NETLIST) $(call hashed,flow/floorplan.tcl $(STAGE_SCRIPTS))
 	mkdir -p $(@D)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/floorplan.log
 
-$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb flow/pdn.tcl
+$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb $(call hashed,flow/pdn.tcl)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/pdn.log
 
-$(STAGES)/global.odb: $(STAGES)/pdn.odb flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
+$(STAGES)/global.odb: $(STAGES)/pdn.odb $(call hashed,flow/place.tcl flow/scan.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
 
-$(STAGES)/place.odb: $(STAGES)/global.odb flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl $(CONSTRAINTS)
+$(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
-$(STAGES)/cts.odb: $(STAGES)/place.odb flow/cts.tcl flow/clock_tree.tcl
+$(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tree.tcl)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/cts.log
 
-$(STAGES)/repair.odb: $(STAGES)/cts.odb flow/repair.tcl $(CONSTRAINTS)
+$(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
 
-$(STAGES)/route.odb: $(STAGES)/repair.odb flow/route.tcl
+$(STAGES)/route.odb: $(STAGES)/repair.odb $(call hashed,flow/route.tcl)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
-$(STAGES)/final.odb: $(STAGES)/route.odb flow/finish.tcl
+$(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
 
 # The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
@@ -89,7 +100,7 @@ gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb
 pdn: $(STAGES)/pdn.odb
 place: $(STAGES)/place.odb
-cts: $(STAGES)/cts.odb $(foreach mode,func shift,$(foreach corner,slow fast,$(STAGES)/clock_$(mode)_$(corner).txt))
+cts: $(STAGES)/cts.odb $(foreach mode,func shift capture,$(foreach corner,slow fast,$(STAGES)/clock_$(mode)_$(corner).txt))
 
 # checks
 $(STAGES)/constraints_%.txt: $(STAGES)/place.odb flow/check_constraints.tcl $(CONSTRAINTS)
@@ -125,6 +136,31 @@ picture: $(STAGES)/place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 ci-flow: $(foreach mode,func shift capture,$(STAGES)/constraints_$(mode).txt) $(STAGES)/floorplan_check.txt
 	@echo "ci-flow: constraints, macros, supplies and floorplan targets hold through global placement"
 
+# sign-off: the whole flow to GDS, then signoff's every check and the
+# project's own scripts, each run to its verdict whatever the others find
+OWN = build/signoff/own
+FINAL_CLOCKS = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+.PHONY: signoff own-checks
+signoff: views
+	-$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/anc
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: $(STAGES)/final.odb
+	rm -rf $(OWN) && mkdir -p $(OWN)
+	-$(MAKE) --no-print-directory test > $(OWN)/test.txt 2>&1 || echo "FAIL  OCC, four-state, gating and RAM-init tests" >> $(OWN)/summary.txt
+	-python3 tests/scan/run_shift.py --odb $(STAGES)/final.odb --chains $(STAGES)/chains.txt --build $(OWN)/shift > $(OWN)/shift.txt 2>&1 || echo "FAIL  scan shift through every chain" >> $(OWN)/summary.txt
+	-openroad -python scripts/check_chains.py $(STAGES)/final.odb $(STAGES)/chains.txt > $(OWN)/chains.txt 2>&1 || echo "FAIL  chain balance and lockups" >> $(OWN)/summary.txt
+	-openroad -python scripts/check_floorplan.py flow/settings.tcl $(STAGES)/floorplan.odb $(STAGES)/final.odb > $(OWN)/floorplan.txt 2>&1 || echo "FAIL  starting utilization, aspect and floorplan" >> $(OWN)/summary.txt
+	-for clock in $(FINAL_CLOCKS); do \
+	  ODB=$(STAGES)/final.odb MODE=$${clock%_*} CORNER=$${clock#*_} $(OPENROAD) scripts/clock_report.tcl > $(OWN)/clock_$$clock.txt 2>&1 \
+	    || echo "FAIL  insertion and skew, $$clock" >> $(OWN)/summary.txt; \
+	done
+	-$(MAKE) --no-print-directory idle-ratio > $(OWN)/idle_ratio.txt 2>&1 || echo "FAIL  idle ratio" >> $(OWN)/summary.txt
+	@touch $(OWN)/summary.txt
+	@if [ -s $(OWN)/summary.txt ]; then cat $(OWN)/summary.txt; echo "own checks: FAIL (reports in $(OWN))"; exit 1; fi
+	@echo "own checks: PASS (reports in $(OWN))"
+
 # function and own checks
 SIGNOFF = signoff run signoff/anc.toml
 SIGNOFF_JOBS ?= 8
@@ -156,6 +192,13 @@ units:
 
 early: $(STAGES)/place.odb
 	$(SIGNOFF) --early $(STAGES)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# idle ratio
+.PHONY: idle-ratio
+idle-ratio: $(STAGES)/final.odb
+	$(SIGNOFF) --only power -j $(SIGNOFF_JOBS) --out build/signoff/power_workload
+	$(SIGNOFF) --only power -D power_test=idle -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle
 
 ci: function test ci-flow early
 	@echo "ci: function, own checks, flow through placement and early sign-off done"

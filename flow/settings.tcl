@@ -44,21 +44,33 @@ set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
 set signal_layers {met1 met4}
-set clock_layers {met3 met4}
+set clock_layers {met2 met4}
 
 # clock tree
 # Trunk wires are 0.6 um wide and spaced: the kit's 0.047 ohm/sq gives half
 # the resistance of a minimum wire, and the minimum wire's correlated
 # capacitance stands for the wider, sparser one.
-set tree_buffer sky130_fd_sc_hd__clkbuf_16
-set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set trunk_width 0.6
 set trunk_spacing 0.6
 set trunk_resistance 7.83e-05
 set trunk_h_capacitance 2.14962e-04
 set trunk_v_capacitance 1.48128e-04
+set trunk_driver clkinv_16
+set trunk_buffer clkbuf_16
+set trunk_masters {clkinv_16}
+set trunk_step 1200
+set trunk_cluster 16
+set root_near 100
+set spread_sinks 90
+set spread_span 800
+set root_reach 900
+set leaf_cluster 21
+set leaf_masters {clkinv_16}
+set balance_margin 0.2
+set balance_aim 0.15
 set insertion_limit 3.8
 set skew_limit 0.6
+set cfg_clk_alignment_limit 0.25
 
 # timing repair
 set setup_margin 0.05

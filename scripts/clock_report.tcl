@@ -3,10 +3,12 @@
 # Insertion is the propagated arrival of each register's active clock edge,
 # measured from the block's clock pin through the OCC, the root gate and the
 # tree. A domain is the tree behind one OCC, and in func and capture clk_cfg
-# is a domain of its own. The script exits 1 when a domain misses a limit or
-# when anything it needs is missing.
+# is a domain of its own. The cfg_clk edge at its pin is held to the mean
+# arrival at the AXI4-Lite port registers. The script exits 1 when a domain
+# or cfg_clk misses a limit or when anything it needs is missing.
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] .. flow clock_tree.tcl]
 
 foreach name {ODB MODE CORNER} {
   if {![info exists ::env($name)]} {
@@ -24,8 +26,13 @@ if {$corner ni {slow fast}} {
 read_views [list $corner]
 read_db $::env(ODB)
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
-  -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
+# estimate_parasitics -placement takes every net's wire from the signal
+# setting and ignores set_wire_rc -clock. This report times clock nets only,
+# so the trunk wire is given to both.
+foreach kind {-signal -clock} {
+  set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
+    -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
+}
 set ::clock_tree_built 1
 read_mode $mode
 set_propagated_clock [all_clocks]
@@ -33,9 +40,13 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # tree of a clock pin: walk back through buffers and gates to an OCC output
+# The OCC pulse-control registers sit on the OCC's own gate, ahead of its
+# output, and form a group of their own.
 set occ_outputs [dict create \
   u_clkrst/u_fir_occ/u_clock_or/u_or fir \
-  u_clkrst/u_core_occ/u_clock_or/u_or core]
+  u_clkrst/u_core_occ/u_clock_or/u_or core \
+  u_clkrst/u_fir_occ/u_occ_gate/u_icg fir_occ \
+  u_clkrst/u_core_occ/u_occ_gate/u_icg core_occ]
 set tree_of_net [dict create]
 
 proc tree_of {net} {
@@ -90,15 +101,22 @@ set block [ord::get_db_block]
 set groups [dict create]
 set macros [dict create]
 set lost {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {[$iterm getNet] eq "NULL"} {
+    lappend lost [get_full_name $pin]
     continue
   }
   set found [latency $pin]
   if {$found eq ""} {
-    lappend lost [get_full_name $pin]
+    # test_mode low closes the OCC gate, so in func its registers hold still
+    if {$mode eq "func" && [tree_of [$iterm getNet]] in {core_occ fir_occ}} {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      lappend lost [get_full_name $pin]
+    }
     continue
   }
   lassign $found clock time
@@ -143,10 +161,34 @@ dict for {domain entries} $groups {
     [expr {[lindex $low 0] * 1e9}] [expr {[lindex $high 0] * 1e9}] [expr {$skew * 1e9}] $verdict]
   puts "         earliest [lindex $low 1], latest [lindex $high 1]"
 }
+if {[llength $unclocked]} {
+  puts [format "%-8s %-14s %-6s %9d %9s %9s %9s  not clocked in this mode (OCC pulse control)" $mode $corner_name occ \
+    [llength $unclocked] - - -]
+}
 dict for {domain entries} $macros {
   set sorted [lsort -real -index 0 $entries]
   puts [format "%-8s %-14s %-6s %9d %9.3f %9.3f %9s  sram clock pins, not judged" $mode $corner_name $domain \
     [llength $entries] [expr {[lindex $sorted 0 0] * 1e9}] [expr {[lindex $sorted end 0] * 1e9}] -]
+}
+
+# cfg_clk alignment
+# The AXI4-Lite master is clocked by cfg_clk, so its edge at the pin must lie
+# within the limit of the mean clock arrival at the block's AXI4-Lite port
+# registers.
+set alignment [cfg_clk_alignment]
+if {![llength $alignment]} {
+  puts "clock_report: no arrival of cfg_clk or at the AXI4-Lite port registers"
+  set failed 1
+} else {
+  lassign $alignment forwarded mean count clock
+  set difference [expr {$forwarded - $mean}]
+  set verdict pass
+  if {abs($difference) > $cfg_clk_alignment_limit} {
+    set verdict "fail (over $cfg_clk_alignment_limit ns)"
+    set failed 1
+  }
+  puts [format "%-8s %-14s cfg_clk pin %.3f ns, mean of %d AXI4-Lite port registers (%s) %.3f ns, difference %+.3f ns  %s" \
+    $mode $corner_name $forwarded $count $clock $mean $difference $verdict]
 }
 
 if {$failed} {

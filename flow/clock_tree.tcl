@@ -1,0 +1,345 @@
+proc clock_master {name} {
+  return [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list $x $y]
+}
+
+proc compare_x {a b} {
+  return [expr {[lindex [pin_point $a] 0] - [lindex [pin_point $b] 0]}]
+}
+
+proc inverting {master} {
+  return [string match *inv* [$master getName]]
+}
+
+# one repeater at a point, driven from a net; returns its output net
+proc add_repeater {master input_net point} {
+  global repeater_count
+  set block [ord::get_db_block]
+  set name clock_repeater_[incr repeater_count]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $point x y
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {max($x, 0)}] [expr {max($y, 0)}]
+  $inst setPlacementStatus PLACED
+  [input_iterm $inst] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [output_iterm $inst] connect $net
+  return $net
+}
+
+proc centroid {sinks} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    set sx [expr {$sx + [lindex $sink 1]}]
+    set sy [expr {$sy + [lindex $sink 2]}]
+  }
+  set n [llength $sinks]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# halves at the median along the longer side of the bounding box
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc quarter_sinks {sinks} {
+  set groups {}
+  foreach half [split_sinks $sinks] {
+    if {[llength $half] > 1} {
+      foreach quarter [split_sinks $half] {
+        lappend groups $quarter
+      }
+    } elseif {[llength $half]} {
+      lappend groups $half
+    }
+  }
+  return $groups
+}
+
+# One branch of the tree: a repeater at the branch point drives the wire to
+# the centroid of its sinks, where the next four branches start. Each
+# repeater then loads its input with one pin rather than with four wires.
+proc build_branch {input_net point sinks masters} {
+  set net [add_repeater [lindex $masters 0] $input_net $point]
+  if {[llength $masters] == 1} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  set center [centroid $sinks]
+  foreach group [quarter_sinks $sinks] {
+    build_branch $net $center $group [lrange $masters 1 end]
+  }
+}
+
+# repeaters from the source along an L, one every step
+proc build_chain {input_net from to masters} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set vertical [expr {abs($y1 - $y0)}]
+  set count [llength $masters]
+  set net $input_net
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    if {$along <= $vertical} {
+      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set rest [expr {$along - $vertical}]
+      set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+    }
+    set net [add_repeater [lindex $masters $i] $net $point]
+  }
+  return $net
+}
+
+# Replaces the buffering of a clock net by a tree of uniform depth:
+# repeaters every step from the source to the centroid of the sinks, then
+# levels of four-way splits down to clusters of at most cluster_size sinks.
+# Sinks within near of the source hang on one buffer beside it. With
+# inverting repeaters the first stage becomes a buffer when the count of
+# stages is odd.
+proc build_tree {net cluster_size level_masters args} {
+  global dbu
+  set options [dict merge {-step 1200 -buffer clkbuf_16 -near 0 -local 12} $args]
+  set driver [net_driver $net]
+  set source [pin_point $driver]
+  set near [expr {[dict get $options -near] * $dbu}]
+  set sinks {}
+  set local {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set point [pin_point $iterm]
+    if {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1]) < $near} {
+      lappend local $iterm
+    } else {
+      lappend sinks [list $iterm {*}$point]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    error "build_tree: [$net getName] has a port"
+  }
+  foreach iterm $local {
+    $iterm disconnect
+  }
+  set local [lsort -command compare_x $local]
+  set size [dict get $options -local]
+  for {set i 0} {$i < [llength $local]} {incr i $size} {
+    set local_net [add_repeater [clock_master [dict get $options -buffer]] $net $source]
+    foreach iterm [lrange $local $i [expr {$i + $size - 1}]] {
+      $iterm connect $local_net
+    }
+  }
+  if {![llength $sinks]} {
+    return -1
+  }
+  set depth 0
+  set count [llength $sinks]
+  while {$count > $cluster_size} {
+    set count [expr {($count + 3) / 4}]
+    incr depth
+  }
+  set target [centroid $sinks]
+  set length [expr {abs([lindex $source 0] - [lindex $target 0]) + abs([lindex $source 1] - [lindex $target 1])}]
+  set step [expr {[dict get $options -step] * $dbu}]
+  set chain [expr {max(int(ceil(double($length) / $step)), 1)}]
+  set last [expr {[llength $level_masters] - 1}]
+  set masters {}
+  for {set i 0} {$i <= $depth} {incr i} {
+    lappend masters [clock_master [lindex $level_masters [expr {max($last - $depth + $i, 0)}]]]
+  }
+  set stages [concat [lrepeat $chain [lindex $masters 0]] [lrange $masters 1 end]]
+  set odd 0
+  foreach master $stages {
+    set odd [expr {$odd ^ [inverting $master]}]
+  }
+  if {$odd} {
+    lset stages 0 [clock_master [dict get $options -buffer]]
+  }
+
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  set input [build_chain $net $source $target [lrange $stages 0 [expr {$chain - 1}]]]
+  if {$depth == 0} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $input
+    }
+    return $depth
+  }
+  foreach group [quarter_sinks $sinks] {
+    build_branch $input $target $group [lrange $stages $chain end]
+  }
+  return $depth
+}
+
+proc clock_repeater {inst} {
+  return [regexp {__clk(buf|inv|dlybuf4s50)_} [[$inst getMaster] getName]]
+}
+
+# registers and macros behind a net, through repeaters but not through gates
+proc net_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_repeater $inst]} {
+      lappend found {*}[net_registers [[output_iterm $inst] getNet]]
+    } elseif {![string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# latest arrival of the active edge and its clock
+proc clock_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set edge [expr {[string match *_N [[$iterm getMTerm] getName]] ? "fall" : "rise"}]
+  set worst ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} {
+      continue
+    }
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
+    if {$worst eq "" || $time > [lindex $worst 1]} {
+      set worst [list $clock $time]
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# delay cells in front of some loads of a net, placed at the loads' centroid
+# unless a point is given
+proc insert_delay {loads master count {point {}}} {
+  set net [[lindex $loads 0] getNet]
+  set points {}
+  foreach iterm $loads {
+    lappend points [list $iterm {*}[pin_point $iterm]]
+    $iterm disconnect
+  }
+  if {![llength $point]} {
+    set point [centroid $points]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set net [add_repeater $master $net $point]
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+# clock pins of the registers that the AXI4-Lite inputs reach, or that drive
+# the AXI4-Lite outputs and irq, through logic alone
+proc axi_port_registers {} {
+  set block [ord::get_db_block]
+  set inputs [get_ports -filter "direction == input" axi_*]
+  set outputs [concat [get_ports -filter "direction == output" axi_*] [get_ports irq]]
+  set registers {}
+  set pins {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+    lappend pins [get_property $end endpoint]
+  }
+  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+    lappend pins [get_property $end startpoint]
+  }
+  foreach pin $pins {
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    foreach name {CLK GATE_N GATE} {
+      set clock [$inst findITerm $name]
+      if {$clock ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+        dict set registers [$inst getName] $clock
+        break
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# arrival of the forwarded clock at the cfg_clk pin and the mean arrival at
+# the AXI4-Lite port registers, with the register count
+proc cfg_clk_alignment {} {
+  set total 0.0
+  set count 0
+  set clock ""
+  foreach iterm [axi_port_registers] {
+    set found [clock_arrival $iterm]
+    if {$found ne ""} {
+      set clock [lindex $found 0]
+      set total [expr {$total + [lindex $found 1]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return {}
+  }
+  set pin [sta::find_pin cfg_clk]
+  set forwarded ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> name] && $name in [list cfg_clk $clock]} {
+      set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e9}]
+      if {$forwarded eq "" || $time > $forwarded} {
+        set forwarded $time
+      }
+    }
+  }
+  $paths finish
+  if {$forwarded eq ""} {
+    return {}
+  }
+  return [list $forwarded [expr {$total / $count}] $count $clock]
+}

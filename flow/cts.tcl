@@ -1,0 +1,259 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+open_stage place
+read_mode func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*probe* *lpflow*}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set repeater_count 0
+
+# clock nets of the gates
+set root_nets {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set name [$inst getName]
+  if {[string match u_clkrst/*root_gate* $name]} {
+    lappend root_nets $net
+  } elseif {![string match u_clkrst/* $name]} {
+    lappend leaf_nets $net
+  }
+}
+
+# gates beside the root gates
+# A gate whose registers spread widely, or lie near the root gate, is moved
+# beside the root gate. Its own tree then starts there, and no trunk leads to
+# the middle of the domain and back first.
+foreach net $leaf_nets {
+  set gate [net_driver $net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $gate} {
+      lappend sinks [list $iterm {*}[pin_point $iterm]]
+    }
+  }
+  set root [net_driver [[[$gate getInst] findITerm CLK] getNet]]
+  if {![llength $sinks] || ![string match *root_gate* [[$root getInst] getName]]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  lassign [pin_point $root] x y
+  lassign [centroid $sinks] cx cy
+  set reach [expr {(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+  if {[llength $sinks] < $spread_sinks && $span < $spread_span && $reach > $root_reach} {
+    continue
+  }
+  [$gate getInst] setLocation $x $y
+  puts "gate [[$gate getInst] getName]: [llength $sinks] sinks over $span um, [expr {round($reach)}] um from the root gate, moved beside it"
+}
+
+# repair buffers on the clk_cfg net
+# Repair split the cfg gate's load with a plain buffer. Its sinks go back to
+# the gate's own net, which the tree then buffers.
+set cfg_net [[[$block findInst u_clkrst/u_cfg_gate/u_icg] findITerm GCLK] getNet]
+foreach iterm [$cfg_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] && ![string match output* [$inst getName]]} {
+    set out [[output_iterm $inst] getNet]
+    foreach load [$out getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $cfg_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+}
+
+# trunks
+foreach net $root_nets {
+  set depth [build_tree $net $trunk_cluster $trunk_masters -step $trunk_step -near $root_near]
+  puts "trunk [$net getName]: depth $depth"
+}
+
+# leaves
+foreach net $leaf_nets {
+  build_tree $net $leaf_cluster $leaf_masters -step $trunk_step
+}
+
+# scan_clk to the shift gates
+set scan_net [$block findNet scan_clk]
+set pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+set gates {}
+foreach iterm [$scan_net getITerms] {
+  lappend gates $iterm
+  $iterm disconnect
+}
+foreach gate $gates {
+  set point [pin_point $gate]
+  set length [expr {abs([lindex $point 0] - [lindex $pin_point 0]) + abs([lindex $point 1] - [lindex $pin_point 1])}]
+  set count [expr {max(int(ceil(double($length) / ($trunk_step * $dbu))), 1)}]
+  set masters [lrepeat $count [clock_master $trunk_driver]]
+  if {[inverting [lindex $masters 0]] && $count % 2} {
+    lset masters 0 [clock_master $trunk_buffer]
+  }
+  $gate connect [build_chain $scan_net $pin_point $point $masters]
+}
+
+# always-on loads away from the OCC
+# The OR of each OCC drives its root gate and the registers beside it
+# directly. Loads farther away get their own buffer, which keeps the OR's
+# slew off the root gate.
+foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
+  set driver [output_iterm [$block findInst $name]]
+  set source [pin_point $driver]
+  set far {}
+  foreach iterm [[$driver getNet] getITerms] {
+    lassign [pin_point $iterm] x y
+    if {$iterm ne $driver && abs($x - [lindex $source 0]) + abs($y - [lindex $source 1]) > $root_near * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    insert_delay $far [clock_master $trunk_buffer] 1 $source
+  }
+}
+
+# legalize
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+puts "clock repeaters: $repeater_count"
+
+# balance
+# Every group of registers that reaches the latest of its domain by more than
+# the margin gets delay cells in front of its gate, or in front of the
+# registers themselves where no gate leads to them. clk_cfg is aligned with
+# clk_core, with which it shares timed paths.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach kind {-signal -clock} {
+  set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
+    -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
+}
+
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set sources {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match u_clkrst/u_*_occ/* $name]} {
+      continue
+    }
+    set registers [net_registers [[$inst findITerm GCLK] getNet]]
+    if {[string match u_clkrst/* $name]} {
+      lappend sources {*}$registers
+    } elseif {[llength $registers]} {
+      lappend groups [list [list [$inst findITerm CLK]] $registers]
+    }
+  }
+  foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
+    lappend sources {*}[net_registers [[output_iterm [$block findInst $name]] getNet]]
+  }
+  set direct [dict create]
+  foreach iterm $sources {
+    if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N clk0 clk1}} {
+      dict lappend direct [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net registers} $direct {
+    lappend groups [list $registers $registers]
+  }
+  return $groups
+}
+
+proc balance {fraction} {
+  global balance_margin balance_aim
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest [dict create]
+  set timed {}
+  foreach group [clock_groups] {
+    lassign $group loads registers
+    set clock ""
+    set late 0.0
+    foreach iterm $registers {
+      set found [clock_arrival $iterm]
+      if {$found ne ""} {
+        set clock [lindex $found 0]
+        set late [expr {max($late, [lindex $found 1])}]
+      }
+    }
+    if {$clock eq ""} {
+      continue
+    }
+    lappend timed [list $loads $clock $late]
+    if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+      dict set latest $clock $late
+    }
+  }
+  if {[dict exists $latest clk_core] && [dict exists $latest clk_cfg]} {
+    dict set latest clk_cfg [expr {max([dict get $latest clk_cfg], [dict get $latest clk_core])}]
+  }
+  set padded 0
+  foreach entry $timed {
+    lassign $entry loads clock late
+    set short [expr {([dict get $latest $clock] - $balance_aim - $late) * $fraction}]
+    if {$short < $balance_margin} {
+      continue
+    }
+    # unit delays at the slow corner, the last cell a clkbuf_4 for the slew
+    set short [expr {$short - 0.25}]
+    set long [expr {int($short / 0.85)}]
+    set fine [expr {int(($short - 0.85 * $long) / 0.22)}]
+    if {$long} {
+      insert_delay $loads [clock_master clkdlybuf4s50_1] $long
+    }
+    if {$fine > 0} {
+      insert_delay $loads [clock_master clkbuf_2] $fine
+    }
+    insert_delay $loads [clock_master clkbuf_4] 1
+    incr padded
+  }
+  puts "balance: [llength $timed] groups, $padded padded, latest [dict map {clock late} $latest {format %.3f $late}]"
+}
+balance 0.9
+balance 1.0
+
+# cfg_clk
+# The forwarded clock leaves from the ungated clk_cfg net, ahead of the tree.
+# Delay in front of its port buffer brings its edge at the pin to the mean
+# clock arrival at the AXI4-Lite port registers, so that a master clocked by
+# cfg_clk is in phase with them.
+set port_buffer [[net_driver [[$block findBTerm cfg_clk] getNet]] getInst]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [cfg_clk_alignment] forwarded mean
+  set short [expr {$mean - $forwarded}]
+  puts [format "cfg_clk: pin %.3f ns, port registers %.3f ns" $forwarded $mean]
+  set long [expr {int($short / 0.85)}]
+  set fine [expr {int(round(($short - 0.85 * $long) / 0.22))}]
+  if {$long} {
+    insert_delay [list [input_iterm $port_buffer]] [clock_master clkdlybuf4s50_1] $long
+  }
+  if {$fine > 0} {
+    insert_delay [list [input_iterm $port_buffer]] [clock_master clkbuf_2] $fine
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# trunk wires
+create_ndr -name clock_double \
+  -width [list met3 $trunk_width met4 $trunk_width] \
+  -spacing [list met3 $trunk_spacing met4 $trunk_spacing]
+assign_ndr -ndr clock_double -all_clocks
+
+save_stage cts
