@@ -50,7 +50,13 @@ foreach net $leaf_nets {
   if {[llength $sinks] < $spread_sinks && $span < $spread_span && $reach > $root_reach} {
     continue
   }
-  [$gate getInst] setLocation $x $y
+  # Gates stand on a ring around the root gate, each toward its registers,
+  # so that their enables and trunks do not all meet in one routing cell.
+  set offset [expr {min($reach, $gate_ring) * $dbu}]
+  set length [expr {max(1.0, hypot($cx - $x, $cy - $y))}]
+  set gx [expr {round($x + ($cx - $x) / $length * $offset)}]
+  set gy [expr {round($y + ($cy - $y) / $length * $offset)}]
+  [$gate getInst] setLocation $gx $gy
   puts "gate [[$gate getInst] getName]: [llength $sinks] sinks over $span um, [expr {round($reach)}] um from the root gate, moved beside it"
 }
 
@@ -254,6 +260,24 @@ check_placement -verbose
 create_ndr -name clock_double \
   -width [list met3 $trunk_width met4 $trunk_width] \
   -spacing [list met3 $trunk_spacing met4 $trunk_spacing]
-assign_ndr -ndr clock_double -all_clocks
+# Only trunks get the wide rule; the thousands of short leaf nets keep the
+# default, which had piled up around the root gates in global routing.
+set trunks 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  if {![regexp {clkinv_16|clkbuf_16|dlclkp|u_clock_or} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / $dbu < $trunk_min_length} {
+    continue
+  }
+  assign_ndr -ndr clock_double -net [$net getName]
+  incr trunks
+}
+puts "trunks: $trunks nets on the double-width rule"
 
 save_stage cts

@@ -13,7 +13,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file [file join $stage_dir congestion.rpt]
 
 # antennas
@@ -29,6 +29,6 @@ report_tns
 save_stage global_route
 
 # detailed route
-detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 40 -verbose 1
 check_antennas -report_file [file join $stage_dir antenna.rpt]
 save_stage route

@@ -62,8 +62,10 @@ set trunk_step 1200
 set trunk_cluster 16
 set root_near 100
 set spread_sinks 90
-set spread_span 800
+set spread_span 1200
 set root_reach 900
+set gate_ring 150
+set trunk_min_length 300
 set leaf_cluster 21
 set leaf_masters {clkinv_16}
 set balance_margin 0.2
