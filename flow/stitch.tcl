@@ -184,27 +184,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr first $length
 }
 
-# A chain that would end on a synchronizer's first stage swaps its last flop
-# with the nearest earlier flop of the same domain that is not one.
+# No synchronizer first stage may drive anything but its second stage, so
+# none may end a chain or stand last before a change of domain (its Q would
+# feed a lockup). Such a flop swaps with the nearest earlier flop of the same
+# domain that is not one.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set last [lindex $chains($chain) end]
-  if {![info exists first_stage($last)]} {
-    continue
-  }
-  set position [expr {[llength $chains($chain)] - 2}]
-  while {$position >= 0} {
-    set other [lindex $chains($chain) $position]
-    if {$domain($other) eq $domain($last) && ![info exists first_stage($other)]} {
-      break
+  set members $chains($chain)
+  set count [llength $members]
+  for {set index 0} {$index < $count} {incr index} {
+    set flop [lindex $members $index]
+    if {![info exists first_stage($flop)]} {
+      continue
     }
-    incr position -1
+    set next [expr {$index + 1 < $count ? [lindex $members [expr {$index + 1}]] : ""}]
+    if {$next ne "" && $domain($next) eq $domain($flop)} {
+      continue
+    }
+    set position [expr {$index - 1}]
+    while {$position >= 0} {
+      set other [lindex $members $position]
+      if {$domain($other) eq $domain($flop) && ![info exists first_stage($other)]} {
+        break
+      }
+      incr position -1
+    }
+    if {$position < 0} {
+      error "chain $chain has no flop to put after first stage [$flop getName]"
+    }
+    set members [lreplace $members $position $position $flop]
+    set members [lreplace $members $index $index $other]
+    puts "stitch: chain $chain puts [$other getName] last in its domain, not first stage [$flop getName]"
   }
-  if {$position < 0} {
-    error "chain $chain has no flop to end on"
-  }
-  set chains($chain) [lreplace $chains($chain) $position $position $last]
-  set chains($chain) [lreplace $chains($chain) end end $other]
-  puts "stitch: chain $chain ends on [$other getName], not on first stage [$last getName]"
+  set chains($chain) $members
 }
 
 # connections

@@ -265,6 +265,16 @@ def main():
     check("chain ends", bool(stages) and not bad and len(ends) == len(traced),
           f"{len(ends)} chain ends, {len(bad)} on a synchronizer first stage" + (f": {bad[0]}" if bad else ""))
 
+    # a first stage must feed only its second stage, so no lockup may follow one
+    before_lockup = []
+    for elements in traced:
+        for (kind, inst), (next_kind, _) in zip(elements, elements[1:]):
+            if kind == "flop" and next_kind == "lockup" and inst.getName() in stages:
+                before_lockup.append(inst.getName())
+    check("first stages before lockups", not before_lockup,
+          f"{len(before_lockup)} synchronizer first stages drive a lockup"
+          + (f": {before_lockup[0]}" if before_lockup else ""))
+
     return finish()
 
 

@@ -17,15 +17,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched after placement, so the RTL has no chains; functional mode holds scan_en and test_mode at 0"
 
+# The idle ratio repeats the power check with -D power_test=idle -D power_from=idle_from_ns.
+# Its window then runs to the end of the idle run, 3.3 us past idle_to_ns with four register reads,
+# because to_ns taken from [vars] must name a figure and the workload run prints none at its end.
+[vars]
+stage = "final"
+power_test = "workload"
+power_from = "workload_from_ns"
+
 [power]
-workload = "test=workload"
-from_ns = "workload_from_ns"
+workload = "test=$power_test"
+from_ns = "$power_from"
 
 # implementation
 
 [files]
 synth = "build/flow/orfs/results/sky130hd/anc/base/1_2_yosys.v"
-odb = "build/flow/anc/final.odb"
+odb = "build/flow/anc/$stage.odb"
 gds = "build/flow/anc/final.gds"
 
 [[mode]]
@@ -50,3 +58,48 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored as the int
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (dlxtn) where a chain passes from one domain's clock tree to another; they pass data only in shift"
+
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.bank_q", "u_cdc.u_drop.gray_q", "u_cdc.u_overrun.gray_q", "u_cdc.u_smp_fifo.rd_gray", "u_cdc.u_smp_fifo.rd_ptr[4]", "u_cdc.u_smp_fifo.wr_gray", "u_cdc.u_swap.gray_q", "u_cdc.u_tap_fifo.rd_gray", "u_cdc.u_tap_fifo.rd_ptr[4]", "u_cdc.u_tap_fifo.wr_gray", "u_cdc.wake_to_fir", "u_regs.cfg_mute"]
+reason = "Gray-coded FIFO pointers and event counters, and single-bit levels (active bank, wake request, mute), each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.wake_to_core", "u_cdc.init_done_q"]
+gated_by = ["u_clkrst.core_rst_n", "u_cdc.cfg_status_rst_n"]
+reason = "registered wake request and RAM-clear status into two-stage synchronizers whose clear is the receiving side's own synchronized reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fir_n"]
+to = ["u_clkrst.u_fir_reset.u_sync.q", "u_clkrst.u_fir_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the clk_fir reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkrst.u_cfg_reset.u_sync.q", "u_clkrst.u_cfg_reset.u_sync.stage1", "u_clkrst.u_core_reset.u_sync.q", "u_clkrst.u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the clk_core reset pin, released through the clk_core and clk_cfg synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.u_core_reset.u_sync.q", "u_clkrst.u_fir_reset.u_sync.q"]
+modes = ["func"]
+reason = "each domain's synchronized reset, released in the other domain through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_tap_fifo.g_word[*].word", "u_cdc.u_smp_fifo.g_word[*].word"]
+to = ["u_cdc.u_tap_fifo.rd_data", "u_cdc.u_smp_fifo.rd_data"]
+reason = "FIFO words, written before the Gray write pointer that makes them readable crosses its synchronizer; the read select follows from that pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_occ_sel"]
+modes = ["capture"]
+reason = "the capture domain select, set by the tester before a pattern is shifted in and held until the next"
