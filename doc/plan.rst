@@ -674,6 +674,23 @@ south edge and runs first to the OCC beside the functional clock pin,
 about 2.5 mm to the fir OCC and 2.8 mm to the core OCC. Its longest routes
 are then about 4.8 mm in the fir tree and 5.5 mm in the core tree, which
 must fit in the same 2.0 ns at about 0.4 ns per mm. Shift is therefore the
-tightest case of the insertion limit. No clock tree has been built yet, and
-the clock report script will measure insertion and skew per domain, mode
-and corner from the first clock tree trial on.
+tightest case of the insertion limit.
+
+The clock stage builds its own trees: clkinv_16 trunks with a repeater about
+every 1.2 mm and at each branch point, unit gates whose registers spread
+widely moved to a ring around the root gate, leaves of 21 registers and
+balancing cells ahead of early branches. The clock report measured, at ss
+on the placed database (runs, record 04), clk_core 3.99 ns, clk_fir 3.62 ns
+and clk_cfg 3.82 ns in func and capture with skew of 0.38, 0.44 and 0.16 ns,
+and 5.00 and 4.67 ns in shift. At ff every domain is under 2.0 ns. The fixed
+part to the root gate output is 1.35 ns, and the scan_clk route to the OCCs
+adds about 1.0 ns in shift, which no tree below the OCC recovers. Shift
+needs the OCCs nearer the scan_clk pin, or that pin nearer the OCCs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 84ff7bf, with line and branch coverage of 98.2%
+and 96.9% over all bench runs. From then on an RTL change needs a reason from
+a report, a review or a failing test, given in its commit.
+

@@ -189,20 +189,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # feed a lockup). Such a flop swaps with the nearest earlier flop of the same
 # domain that is not one.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members $chains($chain)
-  set count [llength $members]
+  set sequence $chains($chain)
+  set count [llength $sequence]
   for {set index 0} {$index < $count} {incr index} {
-    set flop [lindex $members $index]
+    set flop [lindex $sequence $index]
     if {![info exists first_stage($flop)]} {
       continue
     }
-    set next [expr {$index + 1 < $count ? [lindex $members [expr {$index + 1}]] : ""}]
+    set next [expr {$index + 1 < $count ? [lindex $sequence [expr {$index + 1}]] : ""}]
     if {$next ne "" && $domain($next) eq $domain($flop)} {
       continue
     }
     set position [expr {$index - 1}]
     while {$position >= 0} {
-      set other [lindex $members $position]
+      set other [lindex $sequence $position]
       if {$domain($other) eq $domain($flop) && ![info exists first_stage($other)]} {
         break
       }
@@ -211,11 +211,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$position < 0} {
       error "chain $chain has no flop to put after first stage [$flop getName]"
     }
-    set members [lreplace $members $position $position $flop]
-    set members [lreplace $members $index $index $other]
+    set sequence [lreplace $sequence $position $position $flop]
+    set sequence [lreplace $sequence $index $index $other]
     puts "stitch: chain $chain puts [$other getName] last in its domain, not first stage [$flop getName]"
   }
-  set chains($chain) $members
+  set chains($chain) $sequence
 }
 
 # connections

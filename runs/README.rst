@@ -54,3 +54,22 @@ unless the stage says routed. Records of the runs follow the table.
      - -
      - -
      - -
+   * - 04-clock-tree-rework
+     - ba9a856
+     - clock tree (own trees)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 05-first-full-pass
+     - 12765b1
+     - repair after the tree; global routing stopped
+     - -0.145
+     - -0.833
+     - +0.079
+     - 468 (bounded trial)
+     - -
+     - -
+

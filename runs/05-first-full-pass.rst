@@ -1,0 +1,52 @@
+First full pass: global routing does not converge
+=================================================
+
+``make gds NUM_CORES=8`` from the 18:3x placement, through the clock stage,
+repair, global and detailed routing.
+
+Repair after the tree (flow constraints, both corners) ended with setup
+-2.56 ns in a flow-only path and hold +0.08 ns after 453 hold buffers. In
+func the placement estimate then read, from ``flow/report_slack.tcl``:
+
+.. code-block:: text
+
+   func  max  slow  clk_core  endpoints  38706  wns   -0.145  tns     -0.833
+   func  max  slow  clk_fir   endpoints   5618  wns    0.037  tns      0.000
+   func  max  slow  clk_cfg   endpoints    679  wns    2.293  tns      0.000
+   func  min  fast  clk_core  endpoints  38706  wns    0.079  tns      0.000
+
+Global routing ran round after round of 50 extra iterations for 35 minutes
+and was stopped. A bounded trial (5 congestion iterations) on the same
+database gave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            828522        217519           26.25%             1 /  0 / 14
+   met2            619560        208460           33.65%             0 /  2 / 304
+   met3            509969         88327           17.32%             2 /  0 / 24
+   met4            484638         73119           15.09%             0 /  3 / 126
+   Total          2442689        587425           24.05%             3 /  5 / 468
+
+Usage is a quarter of the resources, so the overflow is local. The report's
+sources were mostly ``u_nlms`` and ``u_xform`` nets and clock nets, in two
+places: south of ``u_sbhist`` between the core root and the west (x 1,400 to
+1,600 um, y 1,600 to 2,200 um) and at the weight SRAMs' pins (x 2,000 to
+2,200 um, y 200 to 600 um). An earlier trial with all clock nets on met3 and
+met4 gave 1,021 overflows (met3 704); with clocks allowed on met2 the met3
+overflow fell to 24. A trial at placement density 0.4 stopped with GRT-0229
+(2,206 against 2,200 on one edge) at the core root, where the clock stage had
+moved 40 gates and their double-width trunks to one point.
+
+Changes (commit 4bc3296 and after): clock nets on met2 to met4, gates moved to
+the root stand on a 150 um ring toward their registers, only gates whose
+registers spread over 1,200 um move (the transform store's words stay local),
+only trunk nets over 300 um get the double-width rule, and global routing is
+bounded to 10 congestion iterations. With these, a trial still gave 564
+overflows, and the flow run of 20:2x had not finished global routing when
+this record was written. No routed database, GDS or sign-off run exists yet.
+
+Not yet tried, and the next steps: soft blockages or lower density over the
+two hotspots, keeping the NLMS and transform logic off the channel south of
+``u_sbhist``, and routability-driven global placement judged at global
+routing.
