@@ -17,7 +17,7 @@ purple, registers grey, clock and reset control black, SRAMs light grey
 (four tap banks and the history on the west, weights on the south-east,
 subband history and secondary path on the north-east).
 
-**Status: not signed off.** See "Open" below.
+**Status: not signed off.** The flow reaches the clock tree and timing repair; routing is open. See "Open" below.
 
 ## Test command
 
@@ -31,19 +31,24 @@ constraint check per mode and the floorplan check (`make ci-flow`), and
 with Verilator, Icarus, Yosys, OpenROAD, OpenROAD-flow-scripts and the
 sky130A kit.
 
-Flow targets, each stage saving a database in build/flow/anc: `make synth
-floorplan pdn place cts repair route final gds`. Own checks outside CI:
-`python3 tests/scan/run_shift.py` (scan shift through all 8 chains on the
-stitched netlist, about 7 minutes), `make units` (unit benches).
+Flow targets, each stage saving a database in build/flow/anc and rebuilt
+when its sources' content changes: `make synth floorplan pdn place cts
+repair route final gds views`. `make signoff` builds to GDS and the hand-off
+views, runs `signoff run signoff/anc.toml` in full and then the project's own
+scripts (`make own-checks`: the tests above, scan shift through every chain
+on the final netlist, chain balance, floorplan targets, insertion and skew
+per mode and corner, idle ratio), whatever each finds.
 
 ## Targets against results
 
 SRAM-based figures are estimates (the kit's SRAMs have typical-only
-models). Each figure names the run or check that produced it.
+models). Each figure names the run or check that produced it. Timing figures
+are from placement with estimated parasitics; nothing is routed yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Bench, bit exact to model/anc.py | pass, under 40 s | pass, 10 runs, about 21 s | signoff --only lock,design,bench, commit 0448f53 |
+| Coverage, lines and branches | 90% | 98.2% and 96.9% | signoff --only coverage, commit 8e574f2 |
 | Mutants caught | 26 of 30, control 14 of 20 | 28 of 30, control 19 of 20 | signoff --only mutants, commit 0448f53 |
 | Latency, last reference to speaker 1 | 140 clk_fir cycles | 137 | FIGURE latency_cycles |
 | Adaptation time | 336,000 clk_core cycles | 18,438 (workload run) | FIGURE block_cycles |
@@ -53,21 +58,36 @@ models). Each figure names the run or check that produced it.
 | RAMs zero after reset | pass | 37 passed | tests/raminit |
 | Starting utilization, aspect | 46%, 1.3:1 | 45.95%, core 2,845.6 x 2,189.6 um (1.2996:1) | scripts/check_floorplan.py |
 | Cells | about 38,000 as placed | 81,548 synthesized; 83,815 placed without taps | runs/02-placement-trial.rst |
-| Scan chains | 8, within 10% | 8 of 2,661 to 2,662 flops, 2 lockups | flow/stitch.tcl, scripts/check_chains.py |
-| Placed setup, ss, func | within 5% of each period | clk_core -0.032, clk_fir +2.425, clk_cfg +5.097 ns | make slack_place_func, runs/02 |
-| Insertion, skew per domain | 3.8 ns, 0.6 ns | trial: 6.6-7.8 / 6.5-8.8 / 13.5-14.0 ns; rework under way | runs/03-clock-tree-trial.rst |
-| Setup and hold after routing, idle ratio, IR drop, DRC, LVS | requirements section 6 | not yet measured | open |
+| Scan chains | 8, within 10% | 8 of 2,661 to 2,662 flops, 2 lockups | scripts/check_chains.py, commit c00f32f |
+| Scan shift through every chain | pass | 8 passed on the 17:41 placement | tests/scan/run_shift.py |
+| Placed setup, ss, func | within 5% of each period | clk_core -0.032, clk_fir +2.425, clk_cfg +5.097 ns | make slack, runs/02 |
+| Setup and hold after the tree, func | met | setup -0.145 ns (clk_core), hold +0.079 ns, estimated | runs/05 |
+| Insertion, ss, func and capture | 3.8 ns | clk_core 3.99, clk_fir 3.62, clk_cfg 3.82 ns | runs/04 |
+| Insertion, ss, shift | 3.8 ns | 5.00 (core), 4.67 (fir) ns | runs/04 |
+| Insertion, ff, every mode | 3.8 ns | at most 1.97 ns | runs/04 |
+| Skew per domain, every mode and corner | 0.6 ns | at most 0.44 ns | runs/04 |
+| cfg_clk against the AXI port registers | 0.25 ns | +0.065 ns | runs/04 |
+| Routing, DRC, LVS, IR drop, power, idle ratio | requirements section 6 | not measured: global routing has not converged | runs/05 |
 
 ## Open
 
-- The clock trees miss the 3.8 ns insertion cap and the 0.6 ns skew limit
-  (runs/03); the reworked clock stage is not yet in the flow.
-- No routed database, GDS, sign-off timing, power, IR drop, DRC or LVS yet.
+- Global routing overflows around the core root and at the weight SRAMs'
+  pins (runs/05); no routed database, GDS, extracted timing, power, IR
+  drop, DRC or LVS yet, so `make signoff` has not been run to a verdict.
+- Clock insertion misses 3.8 ns at ss by 0.19 ns (clk_core) and 0.02 ns
+  (clk_cfg) in func and capture, and by about 1 ns in shift, where scan_clk
+  must travel from the south edge to both OCCs (runs/04). 166 register clock
+  pins are estimated over the 150 ps slew limit.
+- The idle ratio script (scripts/idle_ratio.py, `make idle-ratio`) needs the
+  final database.
 - The cell count is about twice the requirements' estimate; the locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
   LANES stays at 8 (6 and 7 need a lane crossbar the architecture lacks).
 - Mutant survivors: an fbank delay-line tap reset that the running clock
-  hides, and two mutants that change only power (the bench cannot see
-  power). The fir_slow bench run clocks clk_fir at a third of its rate.
+  hides, and two mutants that change only power. The fir_slow bench run
+  clocks clk_fir at a third of its rate.
+- The hand-off SDC files source /opt/signoff/sdc.tcl for `at_mean_arrival`.
 - Unit benches under tests/unit are not in CI; the fir unit bench predates
   the corrected swap rule.
+
+RTL is frozen at commit 84ff7bf (doc/plan.rst, RTL freeze).
