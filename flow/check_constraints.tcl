@@ -23,6 +23,7 @@ foreach clock [all_clocks] {
 set section ""
 set problems {}
 set held 0
+set bounded 0
 foreach line [split $report "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> text]} {
     set section $text
@@ -47,11 +48,18 @@ foreach line [split $report "\n"] {
       incr held
       continue
     }
+    # an endpoint reached only from ports that a set_max_delay bounds is
+    # timed by that bound, which check_setup does not count
+    set pins [get_pins -quiet $item]
+    if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+      incr bounded
+      continue
+    }
   }
   lappend problems "$section $item"
 }
 
-puts "$mode: $held endpoints of registers held in reset"
+puts "$mode: $held endpoints of registers held in reset, $bounded timed by a maximum delay alone"
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 19] {
     puts "  $problem"
