@@ -260,8 +260,9 @@ check_placement -verbose
 create_ndr -name clock_double \
   -width [list met3 $trunk_width met4 $trunk_width] \
   -spacing [list met3 $trunk_spacing met4 $trunk_spacing]
-# Only trunks get the wide rule; the thousands of short leaf nets keep the
-# default, which had piled up around the root gates in global routing.
+# Only the long trunks get the wide rule. Global routing drops the rule from
+# one net at a time where it is congested and starts its extra iterations
+# again each time, which with 341 ruled nets did not finish in an hour.
 set trunks 0
 foreach net [$block getNets] {
   set driver [net_driver $net]

@@ -65,7 +65,7 @@ set spread_sinks 90
 set spread_span 1200
 set root_reach 900
 set gate_ring 150
-set trunk_min_length 300
+set trunk_min_length 1000
 set leaf_cluster 21
 set leaf_masters {clkinv_16}
 set balance_margin 0.2
