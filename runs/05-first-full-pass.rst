@@ -41,10 +41,28 @@ moved 40 gates and their double-width trunks to one point.
 Changes (commit 4bc3296 and after): clock nets on met2 to met4, gates moved to
 the root stand on a 150 um ring toward their registers, only gates whose
 registers spread over 1,200 um move (the transform store's words stay local),
-only trunk nets over 300 um get the double-width rule, and global routing is
-bounded to 10 congestion iterations. With these, a trial still gave 564
-overflows, and the flow run of 20:2x had not finished global routing when
-this record was written. No routed database, GDS or sign-off run exists yet.
+and global routing is bounded to 10 congestion iterations. With 341 trunk
+nets on the double-width rule, a trial still gave 564 overflows, and the
+flow run did not converge: global routing drops the rule from one congested
+net at a time and restarts its extra iterations each time (177 iterations
+and 39 of the 341 nets in 50 minutes).
+
+With the rule on the 21 trunks over 1,000 um only (commit 5a9691e),
+global routing of the flow run finished in 2.5 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            828507        207204           25.01%             1 /  1 / 8
+   met2            619560        202805           32.73%             1 /  2 / 36
+   met3            509969         94140           18.46%             4 /  1 / 267
+   met4            484638         63229           13.05%             0 /  1 / 7
+   Total          2442674        567378           23.23%             6 /  5 / 318
+   [INFO GRT-0012] Found 1097 antenna violations.
+
+Detailed routing of that database was started at 21:15 and had not finished
+when this record was written, so no DRC count, extracted timing or GDS is
+recorded here.
 
 Not yet tried, and the next steps: soft blockages or lower density over the
 two hotspots, keeping the NLMS and transform logic off the channel south of

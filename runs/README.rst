@@ -72,4 +72,13 @@ unless the stage says routed. Records of the runs follow the table.
      - 468 (bounded trial)
      - -
      - -
+   * - 05-first-full-pass
+     - 5a9691e
+     - global routing, antenna repair; detailed routing started
+     - -
+     - -
+     - -
+     - 318
+     - -
+     - -
 

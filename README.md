@@ -17,7 +17,7 @@ purple, registers grey, clock and reset control black, SRAMs light grey
 (four tap banks and the history on the west, weights on the south-east,
 subband history and secondary path on the north-east).
 
-**Status: not signed off.** The flow reaches the clock tree and timing repair; routing is open. See "Open" below.
+**Status: not signed off.** The flow reaches global routing; detailed routing and sign-off are open. See "Open" below.
 
 ## Test command
 
@@ -67,13 +67,15 @@ are from placement with estimated parasitics; nothing is routed yet.
 | Insertion, ff, every mode | 3.8 ns | at most 1.97 ns | runs/04 |
 | Skew per domain, every mode and corner | 0.6 ns | at most 0.44 ns | runs/04 |
 | cfg_clk against the AXI port registers | 0.25 ns | +0.065 ns | runs/04 |
-| Routing, DRC, LVS, IR drop, power, idle ratio | requirements section 6 | not measured: global routing has not converged | runs/05 |
+| Global routing overflow | 0 | 318 (met3 267), 2.5 minutes | runs/05 |
+| Routing DRC, LVS, IR drop, power, idle ratio | requirements section 6 | not measured: detailed routing not finished | runs/05 |
 
 ## Open
 
-- Global routing overflows around the core root and at the weight SRAMs'
-  pins (runs/05); no routed database, GDS, extracted timing, power, IR
-  drop, DRC or LVS yet, so `make signoff` has not been run to a verdict.
+- Global routing ends with 318 overflows (met3 267) and 1,097 antenna
+  violations before repair (runs/05); detailed routing had not finished, so
+  there is no routed database, GDS, extracted timing, power, IR drop, DRC or
+  LVS yet, and `make signoff` has not been run to a verdict.
 - Clock insertion misses 3.8 ns at ss by 0.19 ns (clk_core) and 0.02 ns
   (clk_cfg) in func and capture, and by about 1 ns in shift, where scan_clk
   must travel from the south edge to both OCCs (runs/04). 166 register clock
