@@ -60,9 +60,12 @@ global routing of the flow run finished in 2.5 minutes:
    Total          2442674        567378           23.23%             6 /  5 / 318
    [INFO GRT-0012] Found 1097 antenna violations.
 
-Detailed routing of that database was started at 21:15 and had not finished
-when this record was written, so no DRC count, extracted timing or GDS is
-recorded here.
+Antenna repair then inserted diodes and re-routed the touched nets
+incrementally, which stopped on the overflow left (``[ERROR GRT-0232]
+Routing congestion too high``, 809 antenna violations at the second
+iteration). The route stage now repairs antennas after detailed routing and
+routes a second time; that run was started but had not finished when this
+record was written, so no DRC count, extracted timing or GDS is recorded.
 
 Not yet tried, and the next steps: soft blockages or lower density over the
 two hotspots, keeping the NLMS and transform logic off the channel south of
