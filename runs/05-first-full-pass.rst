@@ -64,8 +64,21 @@ Antenna repair then inserted diodes and re-routed the touched nets
 incrementally, which stopped on the overflow left (``[ERROR GRT-0232]
 Routing congestion too high``, 809 antenna violations at the second
 iteration). The route stage now repairs antennas after detailed routing and
-routes a second time; that run was started but had not finished when this
-record was written, so no DRC count, extracted timing or GDS is recorded.
+routes a second time. That run (commit 7ddf212) reached detailed routing,
+whose first iterations read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55007.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 22680.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 20596.
+
+It had not finished when this record was written, so no final DRC count,
+extracted timing or GDS is recorded. At this rate of convergence the
+overflow left by global routing has to be removed before detailed routing
+is worth its time.
 
 Not yet tried, and the next steps: soft blockages or lower density over the
 two hotspots, keeping the NLMS and transform logic off the channel south of

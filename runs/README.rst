@@ -74,7 +74,7 @@ unless the stage says routed. Records of the runs follow the table.
      - -
    * - 05-first-full-pass
      - 5a9691e
-     - global routing; antenna repair stopped (GRT-0232)
+     - detailed routing started, 20,596 violations after 2 iterations
      - -
      - -
      - -
