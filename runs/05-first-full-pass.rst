@@ -75,8 +75,13 @@ whose first iterations read:
    [INFO DRT-0195] Start 2nd optimization iteration.
    [INFO DRT-0199]   Number of violations = 20596.
 
-It had not finished when this record was written, so no final DRC count,
-extracted timing or GDS is recorded. At this rate of convergence the
+The second detailed route, after antenna repair, then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+So no routed database, DRC count, extracted timing or GDS exists. At this rate of convergence the
 overflow left by global routing has to be removed before detailed routing
 is worth its time.
 

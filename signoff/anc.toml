@@ -17,14 +17,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched after placement, so the RTL has no chains; functional mode holds scan_en and test_mode at 0"
 
-# The idle ratio repeats the power check with -D power_test=idle -D power_from=idle_from_ns.
-# Its window then runs to the end of the idle run, 3.3 us past idle_to_ns with four register reads,
-# because to_ns taken from [vars] must name a figure and the workload run prints none at its end.
 [vars]
 stage = "final"
 power_test = "workload"
 power_from = "workload_from_ns"
 
+# The idle ratio repeats the power check with -D power_test=idle -D power_from=idle_from_ns.
+# Its window then runs to the end of the idle run, 3.3 us past idle_to_ns with four register reads,
+# because to_ns taken from [vars] must name a figure and the workload run prints none at its end.
 [power]
 workload = "test=$power_test"
 from_ns = "$power_from"

@@ -80,8 +80,10 @@ are from placement with estimated parasitics; nothing is routed yet.
   (clk_cfg) in func and capture, and by about 1 ns in shift, where scan_clk
   must travel from the south edge to both OCCs (runs/04). 166 register clock
   pins are estimated over the 150 ps slew limit.
-- The idle ratio has no script in the repository yet; `make own-checks`
-  reports it as failed until one lands. It needs the final database.
+- The idle ratio (`make idle-ratio`: signoff's power check on the workload
+  and idle runs, then scripts/idle_ratio.py over standard cells) has not run,
+  since no final database exists; its bad-input test ran on made-up report
+  folders only.
 - The cell count is about twice the requirements' estimate; the locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
   LANES stays at 8 (6 and 7 need a lane crossbar the architecture lacks).
