@@ -1,7 +1,10 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 STAGES = $(FLOW_BUILD)/anc
-NUM_CORES ?= 4
+# Runs repeat exactly only at a fixed thread count: stages run on NUM_CORES
+# threads and detailed routing on ROUTE_CORES.
+NUM_CORES ?= 6
+ROUTE_CORES ?= 8
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -65,8 +68,11 @@ $(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tre
 $(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
 
-$(STAGES)/route.odb: $(STAGES)/repair.odb $(call hashed,flow/route.tcl)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
+$(STAGES)/groute.odb: $(STAGES)/repair.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
+
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl)
+	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
 $(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
@@ -92,8 +98,9 @@ views: $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib $(STAGES)/final.gds
 	cp $(STAGES)/final.gds $(VIEWS)/anc.gds
 	@ls -l $(VIEWS)
 
-.PHONY: floorplan pdn place cts repair route final gds
+.PHONY: floorplan pdn place cts repair groute route final gds
 repair: $(STAGES)/repair.odb
+groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds

@@ -56,11 +56,20 @@ set_output_delay {*}$cfg_outside -min [expr {-$cfg_clk_offset}] $axi_out
 # which are ignored while scan_en is low, and scan_out shows a register that
 # the tester does not strobe. Both are bounded like asynchronous pins; scan_in
 # is clocked by scan_clk at zero delay only so that its paths count as timed.
-set_input_delay -clock scan_clk 0.0 [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 11.904 -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 11.904 -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The flow's constraints (scan_en free) give them the shift budgets instead,
+# so that repair sees the hold of scan_in behind the tree's insertion.
+if {[info exists ::flow_scan_ports] && $::flow_scan_ports} {
+  set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*]}]
+  set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
+  set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
+} else {
+  set_input_delay -clock scan_clk 0.0 [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency 11.904 -from [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency 11.904 -to [get_ports {scan_out[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # resets
 # Both reset pins are asynchronous. In func they reach only the first

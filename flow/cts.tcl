@@ -81,7 +81,7 @@ foreach iterm [$cfg_net getITerms] {
 
 # trunks
 foreach net $root_nets {
-  set depth [build_tree $net $trunk_cluster $trunk_masters -step $trunk_step -near $root_near]
+  set depth [build_tree $net $trunk_cluster $trunk_masters -step $trunk_step -near $root_local]
   puts "trunk [$net getName]: depth $depth"
 }
 
@@ -180,7 +180,7 @@ proc clock_groups {} {
 }
 
 proc balance {fraction} {
-  global balance_margin balance_aim
+  global balance_margin balance_aim balance_share dbu
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set latest [dict create]
@@ -207,7 +207,13 @@ proc balance {fraction} {
   if {[dict exists $latest clk_core] && [dict exists $latest clk_cfg]} {
     dict set latest clk_cfg [expr {max([dict get $latest clk_cfg], [dict get $latest clk_core])}]
   }
+  # Groups on one net that need the same delay and stand within one square of
+  # balance_share share one chain: the transform store's 64 word gates stand
+  # together, and a chain each piled some 250 delay cells onto one spot of
+  # the store (global routing overflow). Chains shared across the die added
+  # their wire to the delay.
   set padded 0
+  set chains [dict create]
   foreach entry $timed {
     lassign $entry loads clock late
     set short [expr {([dict get $latest $clock] - $balance_aim - $late) * $fraction}]
@@ -217,7 +223,15 @@ proc balance {fraction} {
     # unit delays at the slow corner, the last cell a clkbuf_4 for the slew
     set short [expr {$short - 0.25}]
     set long [expr {int($short / 0.85)}]
-    set fine [expr {int(($short - 0.85 * $long) / 0.22)}]
+    set fine [expr {max(int(($short - 0.85 * $long) / 0.22), 0)}]
+    set points [lmap iterm $loads {list $iterm {*}[pin_point $iterm]}]
+    lassign [centroid $points] x y
+    set bin [list [expr {$x / ($balance_share * $dbu)}] [expr {$y / ($balance_share * $dbu)}]]
+    dict lappend chains [list [[[lindex $loads 0] getNet] getName] $long $fine {*}$bin] {*}$loads
+    incr padded
+  }
+  dict for {key loads} $chains {
+    lassign $key net long fine
     if {$long} {
       insert_delay $loads [clock_master clkdlybuf4s50_1] $long
     }
@@ -225,9 +239,8 @@ proc balance {fraction} {
       insert_delay $loads [clock_master clkbuf_2] $fine
     }
     insert_delay $loads [clock_master clkbuf_4] 1
-    incr padded
   }
-  puts "balance: [llength $timed] groups, $padded padded, latest [dict map {clock late} $latest {format %.3f $late}]"
+  puts "balance: [llength $timed] groups, $padded padded by [dict size $chains] chains, latest [dict map {clock late} $latest {format %.3f $late}]"
 }
 balance 0.9
 balance 1.0

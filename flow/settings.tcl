@@ -61,15 +61,22 @@ set trunk_masters {clkinv_16}
 set trunk_step 1200
 set trunk_cluster 16
 set root_near 100
+# Sinks this close to a root gate, among them the gates moved onto the ring,
+# hang on buffers beside it instead of going out along the trunk and back.
+set root_local 250
 set spread_sinks 90
 set spread_span 1200
 set root_reach 900
 set gate_ring 150
 set trunk_min_length 1000
-set leaf_cluster 21
+# A gated net of up to 40 registers (the transform store's words) gets one
+# clkbuf_16 beside its gate; at 21 each word took five clkinv_16, which with
+# the word gates side by side overflowed global routing in the store.
+set leaf_cluster 40
 set leaf_masters {clkinv_16}
 set balance_margin 0.2
 set balance_aim 0.15
+set balance_share 100
 set insertion_limit 3.8
 set skew_limit 0.6
 set cfg_clk_alignment_limit 0.25

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage repair
+set ::clock_tree_built 1
+read_mode flow
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use {*probe* *lpflow*}
+
+# Lower layers are derated for the pin access of the dense logic, the upper
+# ones only a little; the stock 0.5 everywhere overflowed the SRAM channels.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Without -allow_congestion the router stops with an error if overflow is
+# left: detailed routing is not started on an overflowing route.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $stage_dir congestion.rpt]
+
+proc report_stage {label} {
+  puts "== $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# Repair with the global route's parasitics; each round legalizes and
+# re-routes the nets it touched.
+estimate_parasitics -global_routing
+report_stage "global route"
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_design.rpt]
+
+estimate_parasitics -global_routing
+set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_timing.rpt]
+
+# Antennas are repaired on the global route (diodes, then the touched nets
+# re-routed). The SRAM inputs carry antenna areas from the LEF copies, so
+# their nets are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_stage "after repair"
+report_design_area
+save_stage groute
