@@ -74,7 +74,10 @@ $(STAGES)/groute.odb: $(STAGES)/repair.odb $(call hashed,flow/groute.tcl $(CONST
 $(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl)
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
-$(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
+$(STAGES)/antenna.odb: $(STAGES)/route.odb $(call hashed,flow/antenna.tcl)
+	openroad -no_init -exit -threads $(ROUTE_CORES) flow/antenna.tcl 2>&1 | tee $(STAGES)/antenna.log
+
+$(STAGES)/final.odb: $(STAGES)/antenna.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
 
 # The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
@@ -98,10 +101,11 @@ views: $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib $(STAGES)/final.gds
 	cp $(STAGES)/final.gds $(VIEWS)/anc.gds
 	@ls -l $(VIEWS)
 
-.PHONY: floorplan pdn place cts repair groute route final gds
+.PHONY: floorplan pdn place cts repair groute route antenna final gds
 repair: $(STAGES)/repair.odb
 groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
+antenna: $(STAGES)/antenna.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb
@@ -153,14 +157,14 @@ signoff: views
 	-$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/anc
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: $(STAGES)/final.odb
+own-checks: $(STAGES)/final.odb $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib
 	rm -rf $(OWN) && mkdir -p $(OWN)
 	-$(MAKE) --no-print-directory test > $(OWN)/test.txt 2>&1 || echo "FAIL  OCC, four-state, gating and RAM-init tests" >> $(OWN)/summary.txt
 	-python3 tests/scan/run_shift.py --odb $(STAGES)/final.odb --chains $(STAGES)/chains.txt --build $(OWN)/shift > $(OWN)/shift.txt 2>&1 || echo "FAIL  scan shift through every chain" >> $(OWN)/summary.txt
 	-openroad -python scripts/check_chains.py $(STAGES)/final.odb $(STAGES)/chains.txt > $(OWN)/chains.txt 2>&1 || echo "FAIL  chain balance and lockups" >> $(OWN)/summary.txt
 	-openroad -python scripts/check_floorplan.py flow/settings.tcl $(STAGES)/floorplan.odb $(STAGES)/final.odb > $(OWN)/floorplan.txt 2>&1 || echo "FAIL  starting utilization, aspect and floorplan" >> $(OWN)/summary.txt
 	-for clock in $(FINAL_CLOCKS); do \
-	  ODB=$(STAGES)/final.odb MODE=$${clock%_*} CORNER=$${clock#*_} $(OPENROAD) scripts/clock_report.tcl > $(OWN)/clock_$$clock.txt 2>&1 \
+	  ODB=$(STAGES)/final.odb MODE=$${clock%_*} CORNER=$${clock#*_} SPEF=$(VIEWS)/anc_$${clock#*_}.spef $(OPENROAD) scripts/clock_report.tcl > $(OWN)/clock_$$clock.txt 2>&1 \
 	    || echo "FAIL  insertion and skew, $$clock" >> $(OWN)/summary.txt; \
 	done
 	-$(MAKE) --no-print-directory idle-ratio > $(OWN)/idle_ratio.txt 2>&1 || echo "FAIL  idle ratio" >> $(OWN)/summary.txt

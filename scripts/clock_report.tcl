@@ -1,5 +1,6 @@
 # Clock insertion delay and skew per domain, for one mode and one corner.
 #   ODB=build/flow/anc/cts.odb MODE=func CORNER=slow openroad -no_init -exit scripts/clock_report.tcl
+# On a routed database, SPEF names the corner's extracted parasitics.
 # Insertion is the propagated arrival of each register's active clock edge,
 # measured from the block's clock pin through the OCC, the root gate and the
 # tree. A domain is the tree behind one OCC, and in func and capture clk_cfg
@@ -26,17 +27,28 @@ if {$corner ni {slow fast}} {
 read_views [list $corner]
 read_db $::env(ODB)
 source $platform_dir/setRC.tcl
-# estimate_parasitics -placement takes every net's wire from the signal
-# setting and ignores set_wire_rc -clock. This report times clock nets only,
-# so the trunk wire is given to both.
-foreach kind {-signal -clock} {
-  set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
-    -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
-}
 set ::clock_tree_built 1
 read_mode $mode
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  # a routed database: the corner's extracted parasitics
+  if {![file exists $::env(SPEF)]} {
+    puts "clock_report: no parasitics file $::env(SPEF)"
+    exit 1
+  }
+  read_spef $::env(SPEF)
+  puts "clock_report: parasitics from $::env(SPEF)"
+} else {
+  # estimate_parasitics -placement takes every net's wire from the signal
+  # setting and ignores set_wire_rc -clock. This report times clock nets
+  # only, so the trunk wire is given to both.
+  foreach kind {-signal -clock} {
+    set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
+      -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
+  }
+  estimate_parasitics -placement
+  puts "clock_report: parasitics estimated from placement"
+}
 sta::worst_slack_cmd max
 
 # tree of a clock pin: walk back through buffers and gates to an OCC output
