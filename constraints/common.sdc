@@ -6,7 +6,8 @@ set_load 0.020 [all_outputs]
 # electrical limits
 # The SRAM views give their address, data and mask inputs a 0.04 ns slew
 # limit that no cell meets. The flow reads copies without it, and those pins
-# are held to this limit like every other pin.
+# are held to this limit like every other pin (an SDC limit names ports and
+# designs, not pins).
 set_max_transition 1.5 [current_design]
 
 # on-chip variation

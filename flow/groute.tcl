@@ -30,7 +30,7 @@ proc report_stage {label} {
 # re-routes the nets it touched.
 estimate_parasitics -global_routing
 report_stage "global route"
-repair_design -verbose
+repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_design.rpt]

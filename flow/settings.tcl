@@ -69,10 +69,11 @@ set spread_span 1200
 set root_reach 900
 set gate_ring 150
 set trunk_min_length 1000
-# A gated net of up to 40 registers (the transform store's words) gets one
-# clkbuf_16 beside its gate; at 21 each word took five clkinv_16, which with
-# the word gates side by side overflowed global routing in the store.
-set leaf_cluster 40
+# Leaves of up to 21 registers. At 40 the transform store's words needed one
+# buffer each instead of five, but sign-off on the routed database then found
+# 3,881 register clock pins over 150 ps of slew at tt (worst 1.25 ns, a
+# leaf of 39 registers over 734 um).
+set leaf_cluster 21
 set leaf_masters {clkinv_16}
 set balance_margin 0.2
 set balance_aim 0.15
@@ -82,8 +83,13 @@ set skew_limit 0.6
 set cfg_clk_alignment_limit 0.25
 
 # timing repair
-set setup_margin 0.05
-set hold_margin 0.10
+# Margins for repair after the tree and at global routing. Sign-off on the
+# first routed database read 0.45 ns less setup and 0.15 ns less hold than the
+# global route's estimate on a few paths, and found slew and capacitance
+# misses on nets that repair had left just under their limits.
+set setup_margin 0.30
+set hold_margin 0.15
+set design_margin 20
 
 # routing
 set route_adjustments {met1 0.30 met2 0.45 met3 0.35 met4 0.10}

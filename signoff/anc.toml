@@ -18,6 +18,7 @@ stage = "layout"
 reason = "scan is stitched after placement, so the RTL has no chains; functional mode holds scan_en and test_mode at 0"
 
 [vars]
+flow = "build/flow"
 stage = "final"
 power_test = "workload"
 power_from = "workload_from_ns"
@@ -32,9 +33,9 @@ from_ns = "$power_from"
 # implementation
 
 [files]
-synth = "build/flow/orfs/results/sky130hd/anc/base/1_2_yosys.v"
-odb = "build/flow/anc/$stage.odb"
-gds = "build/flow/anc/final.gds"
+synth = "$flow/orfs/results/sky130hd/anc/base/1_2_yosys.v"
+odb = "$flow/anc/$stage.odb"
+gds = "$flow/anc/final.gds"
 
 [[mode]]
 name = "func"
@@ -53,6 +54,10 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored as the interface specification states"
 
+
+[[timing.macro_pin]]
+name = ["u_fir/u_tap*/u_ram/*", "u_fir/u_hist/u_ram/*", "u_nlms/u_wre/u_ram/*", "u_nlms/u_wim/u_ram/*", "u_nlms/u_sbhist/u_ram/*", "u_nlms/u_spath/u_ram/*"]
+reason = "the SRAM views limit every input to 0.04 ns of slew, which no cell meets (their tables end there); these pins are held to the constraints' 1.5 ns like every other pin"
 
 [[allow]]
 what = "latch"
