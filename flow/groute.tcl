@@ -9,6 +9,9 @@ set_dont_use {*probe* *lpflow*}
 
 # Lower layers are derated for the pin access of the dense logic, the upper
 # ones only a little; the stock 0.5 everywhere overflowed the SRAM channels.
+# With 0.35 on met3 the transform store's clock leaves overflowed met3
+# (runs/06), and detailed routing had cleared 57,785 violations in seven
+# iterations with room to spare, so met2 and met3 are derated less.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

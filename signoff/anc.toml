@@ -1,5 +1,7 @@
 include = "signoff/anc.limits.toml"
 design = "design.json"
+# about 90,000 cells flat: every tool gets four times its usual time-out
+patience = 4
 
 # function
 
@@ -54,6 +56,11 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored as the interface specification states"
 
+
+[[allow]]
+what = "unread_input"
+names = ["smp_in_data[0]", "smp_in_data[1]", "smp_in_data[2]", "smp_in_data[3]", "smp_in_data[4]", "smp_in_data[5]", "smp_in_data[6]"]
+reason = "each sample is rounded to 16 bits (ANC block architecture, Units and data flow) by adding 2^7 and dropping eight bits, so bits 6:0 cannot change the result"
 
 [[timing.macro_pin]]
 name = ["u_fir/u_tap*/u_ram/*", "u_fir/u_hist/u_ram/*", "u_nlms/u_wre/u_ram/*", "u_nlms/u_wim/u_ram/*", "u_nlms/u_sbhist/u_ram/*", "u_nlms/u_spath/u_ram/*"]
