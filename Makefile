@@ -71,13 +71,10 @@ $(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAI
 $(STAGES)/groute.odb: $(STAGES)/repair.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
 
-$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl)
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
-$(STAGES)/eco.odb: $(STAGES)/route.odb $(call hashed,flow/eco.tcl flow/reroute.tcl $(CONSTRAINTS))
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(STAGES)/eco.log
-
-$(STAGES)/final.odb: $(STAGES)/eco.odb $(call hashed,flow/finish.tcl)
+$(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
 
 # The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
@@ -101,11 +98,10 @@ views: $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib $(STAGES)/final.gds
 	cp $(STAGES)/final.gds $(VIEWS)/anc.gds
 	@ls -l $(VIEWS)
 
-.PHONY: floorplan pdn place cts repair groute route eco final gds
+.PHONY: floorplan pdn place cts repair groute route final gds
 repair: $(STAGES)/repair.odb
 groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
-eco: $(STAGES)/eco.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb
