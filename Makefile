@@ -148,10 +148,12 @@ ci-flow: $(foreach mode,func shift capture,$(STAGES)/constraints_$(mode).txt) $(
 OWN = build/signoff/own
 FINAL_CLOCKS = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-run own-checks
 signoff: views
-	-$(SIGNOFF) -j $(SIGNOFF_JOBS) --out build/signoff/anc
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -j 2 signoff-run own-checks
+
+signoff-run: views
+	-$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/anc
 
 own-checks: $(STAGES)/final.odb $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib
 	rm -rf $(OWN) && mkdir -p $(OWN)
@@ -169,8 +171,10 @@ own-checks: $(STAGES)/final.odb $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib
 	@echo "own checks: PASS (reports in $(OWN))"
 
 # function and own checks
-SIGNOFF = signoff run signoff/anc.toml
+SIGNOFF = signoff run signoff/anc.toml -D flow=$(FLOW_BUILD)
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, which the record check compares with
+SIGNOFF_RECORD ?=
 
 .PHONY: bench function test units ci early signoff vectors
 vectors:

@@ -12,7 +12,15 @@ clk_core) and the south edge (scan and test), and none on the east edge.
 What each port and register does is given in the ANC block interface.
 
 The block is handed over as GDS, LEF, Liberty, netlist, SPEF and the SDC of
-each mode (func, shift and capture).
+each mode (func, shift and capture). ``make views`` writes them to
+build/flow/views: anc.gds, anc.lef (abstract), anc.v, anc_slow.lib and
+anc_fast.lib (timing models, each written in a session with only its own
+corner loaded, from the func constraints without the ports' driving
+cells), anc_slow.spef and anc_fast.spef, and sdc/. The first complete set
+came from the run of runs/06 (commit 4369362), which is not signed off: its
+measured clock insertion is 4.19 ns (clk_core) and 4.05 ns (clk_fir) at ss
+in func, above the 3.8 ns stated below, and the SoC must balance against
+the views' latencies until the block meets it.
 
 Clocks
 ------

@@ -121,3 +121,98 @@ a clkinv_16 with 39 registers over 62 x 734 um and 3,415 um of routed wire.
 Leaves went back to 21 registers (the shared chains and root buffers stay),
 and the repair margins rose: setup 0.30 ns, hold 0.15 ns, slew and
 capacitance 20% (flow5).
+
+flow5: the run signed off (commit 4369362)
+------------------------------------------
+
+Built in an empty folder by ``make signoff FLOW_BUILD=build/flow5
+SIGNOFF_RECORD=--record`` from commit 4369362 (stages on 6 threads,
+routing on 8), synthesis to sign-off.
+
+Clock stage estimate (ss, func, placement parasitics): latest core 3.822,
+fir 3.691 ns after balancing; cfg_clk pin 3.398 ns against 3.447 ns at the
+AXI port registers. Repair after the tree: 414 hold buffers at a hold margin
+of 0.10 ns (1,784 at 0.15 in a trial on the same placement).
+
+Global routing with met2 0.35 and met3 0.15 (leaves of 21, branches as
+before): 0 overflow; with 0.45 and 0.35 the same database overflowed by 162
+(met3 140) at the transform store, and 532 with leaf repeaters at their
+registers' centroid.
+
+.. code-block:: text
+
+   Total          2706163        551428           20.38%             0 /  0 /  0
+   == global route
+   worst slack max -1.54
+   worst slack min -0.01
+   == after repair
+   worst slack max 0.28
+   worst slack min 0.05
+
+Route stage, one session (87 minutes):
+
+.. code-block:: text
+
+   detailed routing   60327 26170 24465 3733 228 24 13 2 2 0 violations (27:43)
+   antenna round 1    78 nets, 530 diodes, re-route 9278 ... 0 (7:09)
+   antenna round 2    14 nets, 128 diodes, re-route 2126 ... 0
+   antenna round 3    2 nets; 1 left
+   == routed, extracted
+   worst slack max 0.59
+   worst slack min -0.02
+   ECO: 111 slew, 34 capacitance and 2 fanout misses (96 resized, 26
+        buffers), 107 hold endpoints (108 hold buffers);
+        eco: 438 cells new, resized or moved; 848 nets routed again
+   antenna round 1    13 nets; round 2: 1 net; then 0
+
+Sign-off (``make signoff``, 38 minutes for signoff's run at -j 8):
+
+.. code-block:: text
+
+   PASS  lock design size bench structure equiv coverage placement crossings
+         grid gatesim parasitics slack corners antenna power macros
+         constrained exceptions sdc mutants ir routing rtl lvs drc goals
+   FAIL  electrical   12 of 28 items passed
+         fail slew/func/ss_100C_1v60: 21 pins over; worst u_fir/u_hist/u_ram/addr1[7] 4.074 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_fir/u_hist/u_ram/dout1[24] 30.69 fF (at most 27.56)
+   FAIL  clocks       18 of 21 items passed
+         fail slew/func/tt_025C_1v80: 718.07 ps (at most 150), u_fir/drop_count[1]$_DFFE_PN0P_/CLK; 205 of 21304 pins over
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=19.564 period_ns=11.904 setup_slack_ns=0.09625 hold_slack_ns=0.050182 ...
+   SIGNOFF FAIL anc (not signed off): 27 passed; failed: clocks, electrical
+
+Static IR drop at the workload's power, fed at the 80 VDD and 81 VSS met5
+pin shapes: VDD 0.274 mV (0.02%), VSS 0.177 mV (0.01%).
+
+Own checks (build/signoff/own): scan shift through all 8 chains on the
+final netlist passed (562 s in Icarus); chain balance, lockups and chain
+ends passed; floorplan targets passed; OCC, four-state, gating and RAM-init
+tests passed (37 of 37 in the last). Insertion and skew failed in every
+mode and corner (extracted views, the flow's extraction rules):
+
+.. code-block:: text
+
+   func     ss_100C_1v60   core       18766     3.458     4.189     0.731  fail (insertion over 3.8 ns)
+   func     ss_100C_1v60   fir         2234     3.193     4.051     0.858  fail (insertion over 3.8 ns)
+   func     ss_100C_1v60   cfg          304     3.449     3.589     0.140  pass
+   func     ff_n40C_1v95   core       18766     1.248     1.782     0.534  pass
+   func     ff_n40C_1v95   fir         2234     1.202     1.831     0.630  fail (skew over 0.6 ns)
+   shift    ss_100C_1v60   core       19070     4.632     5.457     0.826  fail (insertion over 3.8 ns)
+   shift    ss_100C_1v60   fir         2234     4.413     5.271     0.858  fail (insertion over 3.8 ns)
+   func     ss_100C_1v60   cfg_clk pin 3.510 ns, mean of 105 AXI4-Lite port registers (clk_cfg) 3.512 ns, difference -0.002 ns  pass
+
+The idle ratio first stopped on its own parser (signoff 1.6 writes each
+figure as a table with a value); fixed, and its eight bad-input cases
+caught again. On the two power reports of this run:
+
+.. code-block:: text
+
+   run               window ns   cells mW   clock mW  clock %  leakage mW
+   test=workload       8288825     1.3471     0.6512     48.3      0.0013
+   test=idle            817150     0.3797     0.3082     81.2      0.0013
+   idle ratio 28.19% (limit 15%)
+   IDLE RATIO FAIL
+
+The misses are listed in signoff/pending. Not yet tried: splitting clock
+leaves by span as well as count, tie cells split per load, and tracing the
+idle run's clock power to its nets.

@@ -82,3 +82,21 @@ unless the stage says routed. Records of the runs follow the table.
      - -
      - -
 
+   * - 06-routing-closure (flow2)
+     - a0d9029
+     - detailed routing, 0 violations; 65 antenna nets
+     - -0.448 routed (sign-off)
+     - -
+     - -0.049 routed (sign-off)
+     - 0
+     - 0
+     - -
+   * - 06-routing-closure (flow5)
+     - 4369362
+     - GDS and full sign-off
+     - met (sign-off, every mode and corner)
+     - 0
+     - met
+     - 0
+     - 0 (routing); drc see record
+     - 90,932 cells without taps and fill

@@ -43,6 +43,9 @@ def read_report(folder, run):
     figures = {}
     for name in FIGURES:
         value = check.get("figures", {}).get(name, report.get("figures", {}).get(name))
+        # signoff 1.6 writes each figure as {"value": ..., "recorded": ..., "scale": ...}
+        if isinstance(value, dict):
+            value = value.get("value")
         if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
             raise Unusable(f"{path}: figure {name} is missing or not a number ({value!r})")
         figures[name] = float(value)
