@@ -175,6 +175,7 @@ Sign-off (``make signoff``, 38 minutes for signoff's run at -j 8):
    FAIL  electrical   12 of 28 items passed
          fail slew/func/ss_100C_1v60: 21 pins over; worst u_fir/u_hist/u_ram/addr1[7] 4.074 ns (at most 1.5)
          fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_fir/u_hist/u_ram/dout1[24] 30.69 fF (at most 27.56)
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: clk_core, clk_fir
    FAIL  clocks       18 of 21 items passed
          fail slew/func/tt_025C_1v80: 718.07 ps (at most 150), u_fir/drop_count[1]$_DFFE_PN0P_/CLK; 205 of 21304 pins over
    N/A   record       18 figures were written to runs/signoff.csv, not compared
@@ -213,6 +214,8 @@ caught again. On the two power reports of this run:
    idle ratio 28.19% (limit 15%)
    IDLE RATIO FAIL
 
-The misses are listed in signoff/pending. Not yet tried: splitting clock
+The misses are listed in signoff/pending. ``signoff run --only
+clocks,electrical`` on the same database then read clocks OPEN and
+electrical FAIL, on port_buffers alone, which was added to the list. Not yet tried: splitting clock
 leaves by span as well as count, tie cells split per load, and tracing the
 idle run's clock power to its nets.

@@ -20,7 +20,9 @@ north-east).
 
 **Status: not signed off.** `make signoff` ran from an empty build folder to
 GDS and through every check (commit 4369362, run record runs/06): SIGNOFF
-__VERDICT__. Setup and hold are met in func, shift and capture at every corner,
+FAIL, on the checks clocks and electrical alone. Their misses are now in
+signoff/pending, and a re-run of those two checks on the same database reads
+both OPEN. Setup and hold are met in func, shift and capture at every corner,
 routing, antennas, DRC and LVS are clean; clock-pin slew, SRAM-pin slew and
 capacitance, clock insertion and skew, and the idle ratio miss their
 targets. See "Open" below and signoff/pending.
@@ -79,6 +81,7 @@ build folder flow5, commit 4369362 (runs/06).
 | cfg_clk against the AXI port registers | 0.25 ns | -0.002 ns (ss), +0.032 ns (ff) | scripts/clock_report.tcl; port skew passes in signoff clocks |
 | Clock-pin slew at tt | 150 ps | 205 of 21,304 pins over, worst 718 ps | signoff clocks |
 | Slew and capacitance | Liberty, 1.5 ns | 21 pins over at ss (tie net, 4.07 ns), 2 SRAM outputs over 27.56 fF | signoff electrical |
+| A buffer at each switching port | every port | clk_core and clk_fir have none | signoff electrical |
 | Global routing overflow | 0 | 0 | runs/06 |
 | Routing rules, antennas | clean | clean | signoff routing, antenna |
 | DRC, LVS | clean | DRC clean (3 of 3), LVS clean | signoff drc, lvs |
@@ -100,6 +103,8 @@ build folder flow5, commit 4369362 (runs/06).
 - A conb_1 tie output drives u_hist's constant wmask and addr1[7] pins and
   the tap wrappers' constants over 4,250 um (slew 4.07 ns at ss); two
   u_hist read-data pins carry 28.7 and 30.7 fF against 27.56 fF.
+- clk_core and clk_fir reach the OCCs without a port buffer (the flow buffers
+  the other inputs, and scan_en and test_mode by hand, but not the clocks).
 - Idle ratio 28.2% against 15%: in the idle run 0.308 of 0.380 mW is clock
   power; not yet traced to its nets.
 - The cell count is about twice the requirements' estimate; the locked
