@@ -25,7 +25,8 @@ signoff/pending, and a re-run of those two checks on the same database reads
 both OPEN. Setup and hold are met in func, shift and capture at every corner,
 routing, antennas, DRC and LVS are clean; clock-pin slew, SRAM-pin slew and
 capacitance, clock insertion and skew, and the idle ratio miss their
-targets. See "Open" below and signoff/pending.
+targets, and the two clock inputs lack port buffers. See "Open" below and
+signoff/pending.
 
 ## Test command
 
