@@ -109,3 +109,7 @@ max = 140
 [[goal]]
 figure = "bench_block_cycles"
 max = 336000
+
+[[goal]]
+figure = "die_area_um2"
+max = 6340000
