@@ -194,12 +194,7 @@ test:
 	python3 tests/raminit/run_raminit.py
 
 units:
-	bash tests/unit/nlms/run.sh
-	python3 tests/unit/fbank/run.py
-	python3 tests/unit/xform/run.py
-	bash tests/unit/fir/run.sh
-	bash tests/unit/cdc/run.sh
-	bash tests/unit/regs/run.sh
+	bash tests/unit/run.sh
 
 early: $(STAGES)/place.odb
 	$(SIGNOFF) --early $(STAGES)/place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -210,6 +205,8 @@ idle-ratio: $(STAGES)/final.odb
 	$(SIGNOFF) --only power -j $(SIGNOFF_JOBS) --out build/signoff/power_workload
 	$(SIGNOFF) --only power -D power_test=idle -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle
 	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle
+	$(SIGNOFF) --only power -D power_test=idle_block -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle_block
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle_block --idle-run test=idle_block
 
-ci: function test ci-flow early
+ci: function test units ci-flow early
 	@echo "ci: function, own checks, flow through placement and early sign-off done"

@@ -49,6 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
+      "+test=idle_block",
       "+test=regs",
       "+test=adapt",
       "+test=burst",

@@ -51,7 +51,7 @@ OP = {
     "end": 0x0F,
 }
 
-MARKS = {"workload_from_ns": 1, "idle_from_ns": 2, "idle_to_ns": 3}
+MARKS = {"workload_from_ns": 1, "idle_from_ns": 2, "power_to_ns": 3}
 
 REG = {
     "ID": 0x0000, "CTRL": 0x0004, "STATUS": 0x0008, "IRQ_STATUS": 0x000C,
@@ -548,6 +548,10 @@ def run_workload():
     run.emit("mark", MARKS["workload_from_ns"])
     period = 18432
     for index in range(34):
+        # the power window holds 32 periods with the work of blocks 5 and 6
+        if index == 32:
+            run.wait(run.last_ch3 + period - 20 - run.t)
+            run.emit("mark", MARKS["power_to_ns"])
         run.period(period)
         if index == 24:
             run.wait(T_SAFE)
@@ -566,7 +570,25 @@ def run_idle():
     run.wait(2 * T_SAFE)
     run.emit("mark", MARKS["idle_from_ns"])
     run.emit("quiet", 60000)
-    run.emit("mark", MARKS["idle_to_ns"])
+    run.emit("mark", MARKS["power_to_ns"])
+    run.check_counters()
+    return run.finish()
+
+
+def run_idle_block():
+    # samples stop at the end of block 4. Block 3's set waits for the check
+    # that would open block 5 and block 4's set fills the tap fifo behind it,
+    # so the transform waits with the core clock stopped
+    run = new_run("idle_block", 1111)
+    run.start()
+    adapt_start(run, 0)
+    pre_adapt(run, 5)
+    run.flush_tail()
+    run.wait(T_SAFE)
+    run.write("CTRL", 0x003)
+    run.emit("mark", MARKS["idle_from_ns"])
+    run.emit("quiet", 60000)
+    run.emit("mark", MARKS["power_to_ns"])
     run.check_counters()
     return run.finish()
 
@@ -1007,7 +1029,7 @@ def run_fir_slow():
     return run.finish()
 
 
-RUNS = [run_workload, run_idle, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_core, run_overrun,
+RUNS = [run_workload, run_idle, run_idle_block, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_core, run_overrun,
         run_fir_slow]
 
 

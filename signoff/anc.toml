@@ -25,12 +25,13 @@ stage = "final"
 power_test = "workload"
 power_from = "workload_from_ns"
 
-# The idle ratio repeats the power check with -D power_test=idle -D power_from=idle_from_ns.
-# Its window then runs to the end of the idle run, 3.3 us past idle_to_ns with four register reads,
-# because to_ns taken from [vars] must name a figure and the workload run prints none at its end.
+# The idle ratio repeats the power check with -D power_test=idle -D power_from=idle_from_ns, and with
+# -D power_test=idle_block. Every power run ends its window at power_to_ns, before any register read
+# that follows it.
 [power]
 workload = "test=$power_test"
 from_ns = "$power_from"
+to_ns = "power_to_ns"
 
 # implementation
 

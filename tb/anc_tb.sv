@@ -148,6 +148,9 @@ module anc_tb;
   bit          quiet_on = 1'b0;
   int          ready_window = 0;
   bit          core_in_reset = 1'b0;
+  bit          window_open = 1'b0;
+  bit          window_closed = 1'b0;
+  bit          idle_window = 1'b0;
   bit          failed = 1'b0;
   bit          finished = 1'b0;
 
@@ -291,6 +294,9 @@ module anc_tb;
   endtask
 
   task automatic drive_word(input logic [2:0] ch, input logic [23:0] data, input bit burst);
+    if (idle_window) begin
+      fail($sformatf("sample word on channel %0d inside the idle power window", ch));
+    end
     smp_in_valid = 1'b1;
     smp_in_ch = ch;
     smp_in_data = data;
@@ -343,6 +349,9 @@ module anc_tb;
     rdata = 32'h0;
     rresp = 2'b00;
     for (int i = 0; i < 6; i++) edges[i] = -1;
+    if (idle_window) begin
+      fail($sformatf("register access to %04x/%04x inside the idle power window", waddr, raddr));
+    end
     at_fir_edge = 1'b0;
     if (!now) begin
       @(posedge cfg_clk);
@@ -658,13 +667,23 @@ module anc_tb;
           fail($sformatf("irq is %b, expected %b", irq, fa[0]));
         end
       end
+      // power window, ended under one figure name in every power run
       OP_MARK: begin
         case (fa)
           1: $display("FIGURE workload_from_ns %0d", $time);
           2: $display("FIGURE idle_from_ns %0d", $time);
-          3: $display("FIGURE idle_to_ns %0d", $time);
+          3: $display("FIGURE power_to_ns %0d", $time);
           default: fail("unknown mark");
         endcase
+        if (fa == 3) begin
+          if (!window_open || window_closed) fail("power window ended without a start");
+          window_closed = 1'b1;
+          idle_window = 1'b0;
+        end else if (fa == 1 || fa == 2) begin
+          if (window_open) fail("second start of the power window");
+          window_open = 1'b1;
+          idle_window = fa == 2;
+        end
       end
       OP_IDENT: begin
         axi_read(REG_DROP, 0, 0, 1'b0, drops, rresp);
@@ -735,9 +754,13 @@ module anc_tb;
       fe = cmd[31:0];
       if (op == OP_END) begin
         if (failed) break;
+        if (window_open && !window_closed) begin
+          fail("power window started and never ended");
+        end
         if (out_rd != out_count || burst_rd != burst_count || burst_wr != burst_count) begin
           fail($sformatf("%0d of %0d anti-noise samples and %0d of %0d bursts seen", out_rd, out_count, burst_rd, burst_count));
         end
+        if (failed) break;
         if (burst_count > 0) begin
           $display("FIGURE latency_cycles %0d", latency_max);
         end

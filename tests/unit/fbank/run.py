@@ -16,7 +16,7 @@ CORE_RESET = 1 << 22
 BLOCK_END = 1 << 23
 QUIET = 1 << 24
 
-BUILD = ROOT / "build" / "fbank" / "unit"
+BUILD = Path(os.environ.get("UNIT_BUILD", ROOT / "build" / "unit")).resolve() / "fbank"
 CELLS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SOURCES = [
     ROOT / "rtl/clock_gate.sv",

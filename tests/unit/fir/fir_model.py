@@ -28,7 +28,7 @@ def stored_sample(x24):
 @dataclass
 class Segment:
     words: list = field(default_factory=list)      # (edge, ch, x24)
-    taps: list = field(default_factory=list)       # (avail, parity, first, tap16)
+    taps: list = field(default_factory=list)       # (avail, parity, first, tap16, block or None)
     mute: list = field(default_factory=list)       # (edge, value), holds from that edge on
     space: list = field(default_factory=list)      # (edge, value)
     quiet: list = field(default_factory=list)      # edges at which both units must be idle
@@ -42,7 +42,9 @@ class Result:
     outputs: list = field(default_factory=list)    # (edge, speaker, data24, ch3 edge)
     pushes: list = field(default_factory=list)     # (edge, word21)
     drops: list = field(default_factory=list)      # edges
-    checks: list = field(default_factory=list)     # (edge, outcome)
+    checks: list = field(default_factory=list)     # (edge, outcome, block of the swapped set)
+    check_flags: list = field(default_factory=list)  # (parity, expected) of each check
+    completed: dict = field(default_factory=dict)  # block: edge at which its set was complete
     counts: tuple = (0, 0, 0)
 
 
@@ -59,7 +61,12 @@ class ModelError(Exception):
 
 
 def run_framing(seg):
-    """Framing, history writes, block counting and check times."""
+    """Framing, history writes, block counting and check times.
+
+    Returns the accepted channel 3 words, the checks as (edge, parity,
+    expected), the sample FIFO pushes, the drops and the edge at which the
+    last word of each block was pushed.
+    """
     good = False
     next_ch = 0
     store = [0] * 8
@@ -72,6 +79,7 @@ def run_framing(seg):
     checks = []
     pushes = []
     drops = []
+    block_ends = []
     last_edge = None
 
     for edge, ch, x24 in sorted(seg.words):
@@ -112,19 +120,28 @@ def run_framing(seg):
                     pushes.append((done + j, word))
                 period_count = (period_count + 1) % 16
                 if period_count == 0:
+                    block_ends.append(done + 7)
                     parity ^= 1
                     check_due = True
                     blocks_done = min(2, blocks_done + 1)
-    return accepts, checks, pushes, drops
+    return accepts, checks, pushes, drops, block_ends
 
 
 def run_tapload(seg, checks):
-    """Set assembly and check outcomes. Takes are at most one every two edges."""
+    """Set assembly and check outcomes, by the check table of the tap loader.
+
+    A check of parity q ends the set tagged q, which swaps in when it is
+    complete and is abandoned when it is partly written. A set tagged with
+    the other parity is kept for the next check. Takes are at most one every two edges, and none
+    while a complete set waits.
+    """
     outcomes = []
+    completed = {}
     state = "hunt"
     count = 0
     set_parity = 0
     set_taps = []
+    set_label = None
     swapped_sets = []
     prev_take = -100
     pending = 0
@@ -134,21 +151,20 @@ def run_tapload(seg, checks):
         nonlocal state, pending
         edge, parity, expected = checks[pending]
         if state == "complete" and set_parity == parity:
-            outcomes.append((edge, "swap"))
+            outcomes.append((edge, "swap", set_label))
             swapped_sets.append(list(set_taps))
-        elif expected:
-            outcomes.append((edge, "overrun"))
-            swapped_sets.append(None)
+            state = "hunt"
         else:
-            outcomes.append((edge, "none"))
+            outcomes.append((edge, "overrun" if expected else "none", None))
             swapped_sets.append(None)
-        state = "hunt"
+            if state == "fill" and set_parity == parity:
+                state = "hunt"
         pending += 1
 
     def near_check(edge):
         return any(abs(edge - c) <= MARGIN for c in check_edges)
 
-    for avail, parity, first, tap in seg.taps:
+    for avail, parity, first, tap, label in seg.taps:
         take = max(avail + 1, prev_take + 2)
         forced = False
         while True:
@@ -178,6 +194,7 @@ def run_tapload(seg, checks):
             count = 1
             set_parity = parity
             set_taps = [tap]
+            set_label = label
         elif state == "fill":
             set_taps.append(tap)
             count += 1
@@ -187,9 +204,11 @@ def run_tapload(seg, checks):
             if near_check(take):
                 raise ModelError(f"set completed at edge {take}, too close to a check")
             state = "complete"
+            if set_label is not None:
+                completed[set_label] = take
     while pending < len(checks):
         do_check()
-    return outcomes, swapped_sets
+    return outcomes, swapped_sets, completed
 
 
 def speaker_outputs(taps, history):
@@ -209,8 +228,8 @@ def run_segment(seg):
     res = Result()
     if seg.init_reset:
         return res
-    accepts, checks, pushes, drops = run_framing(seg)
-    outcomes, swapped_sets = run_tapload(seg, checks)
+    accepts, checks, pushes, drops, _ = run_framing(seg)
+    outcomes, swapped_sets, completed = run_tapload(seg, checks)
     active = [0] * 1024
     history = [[], [], [], []]
     for edge, muted, refs, check in accepts:
@@ -228,10 +247,14 @@ def run_segment(seg):
             res.outputs.append((edge + BURST_LATENCY - 1, 0, y[0] & 0xFFFFFF, edge))
             res.outputs.append((edge + BURST_LATENCY, 1, y[1] & 0xFFFFFF, edge))
     last = seg.end - 1
+    if any(c[0] == seg.end for c in checks):
+        raise ModelError(f"the segment ends at edge {seg.end}, on a check")
     res.outputs = [o for o in res.outputs if o[0] <= last]
     res.pushes = [p for p in pushes if p[0] <= last]
     res.drops = [d for d in drops if d <= last]
     res.checks = [c for c in outcomes if c[0] <= last]
+    res.check_flags = [(c[1], c[2]) for c in checks if c[0] <= last]
+    res.completed = {block: edge for block, edge in completed.items() if edge <= last}
     overruns = sum(1 for c in res.checks if c[1] == "overrun")
     swaps = sum(1 for c in res.checks if c[1] == "swap")
     res.counts = (len(res.drops) & 0xFFFF, overruns & 0xFFFF, swaps & 0xFFFF)

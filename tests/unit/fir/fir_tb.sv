@@ -14,6 +14,7 @@ module fir_tb;
   record_t outputs [DEPTH];
   record_t pushes [DEPTH];
   record_t counts [DEPTH];
+  record_t check_records [DEPTH];
 
   logic        clk_fir = 1'b0;
   logic        clk_fir_root;
@@ -54,6 +55,12 @@ module fir_tb;
   int tap_index = 0;
   int out_index = 0;
   int push_index = 0;
+  int check_index = 0;
+  int checks_seen = 0;
+  int check_outcome = -1;
+  logic [15:0] swaps_before;
+  logic [15:0] overruns_before;
+  logic bank_before;
   int errors = 0;
   int samples_seen = 0;
   int pushes_seen = 0;
@@ -169,6 +176,21 @@ module fir_tb;
     return i;
   endfunction
 
+  function automatic int next_check(int from, int seg);
+    int i = from;
+    while (field_segment(check_records[i]) < seg) i++;
+    return i;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      0: return "nothing";
+      1: return "a swap";
+      2: return "an overrun";
+      default: return "an inconsistent change";
+    endcase
+  endfunction
+
   function automatic int next_tap(int from, int seg);
     int i = from;
     while (field_segment(taps[i]) < seg) i++;
@@ -217,6 +239,7 @@ module fir_tb;
         out_index++;
       end
     end
+    check_swap();
     if (smp_push) begin
       record_t e = pushes[push_index];
       pushes_seen++;
@@ -230,16 +253,55 @@ module fir_tb;
     end
   endtask
 
+  // check edge, parity and outcome
+  task automatic check_swap();
+    if (check_outcome >= 0) begin
+      int outcome;
+      outcome = 0;
+      if (swap_count != swaps_before || active_bank != bank_before) outcome = 1;
+      if (overrun_count != overruns_before) outcome = outcome == 0 ? 2 : 3;
+      if (outcome == 1 && (swap_count != swaps_before + 16'd1 || active_bank == bank_before)) outcome = 3;
+      if (outcome == 2 && overrun_count != overruns_before + 16'd1) outcome = 3;
+      if (outcome != check_outcome) begin
+        fail($sformatf("check %0d gave %s (swap count %0d to %0d, overrun count %0d to %0d, bank %0d to %0d), expected %s",
+                       checks_seen - 1, outcome_name(outcome), swaps_before, swap_count, overruns_before, overrun_count,
+                       bank_before, active_bank, outcome_name(check_outcome)));
+      end
+      check_outcome = -1;
+    end
+    if (swap_check) begin
+      record_t e = check_records[check_index];
+      checks_seen++;
+      if (field_segment(e) != segment) begin
+        fail($sformatf("unexpected check, parity %0d", swap_parity));
+      end else begin
+        if (field_edge(e) != now) fail($sformatf("check %0d processed at edge %0d, expected at edge %0d", checks_seen - 1, now, field_edge(e)));
+        if (swap_parity != e[0] || swap_expected != e[1]) begin
+          fail($sformatf("check %0d with parity %0d and swap_expected %0d, expected %0d and %0d",
+                         checks_seen - 1, swap_parity, swap_expected, e[0], e[1]));
+        end
+        check_outcome = field_kind(e);
+        swaps_before = swap_count;
+        overruns_before = overrun_count;
+        bank_before = active_bank;
+        check_index++;
+      end
+    end
+  endtask
+
   task automatic end_segment();
     record_t c = counts[segment];
     if (field_segment(outputs[out_index]) == segment) fail($sformatf("sample for edge %0d missing", field_edge(outputs[out_index])));
     if (field_segment(pushes[push_index]) == segment) fail($sformatf("push for edge %0d missing", field_edge(pushes[push_index])));
+    if (field_segment(check_records[check_index]) == segment) fail($sformatf("check at edge %0d missing", field_edge(check_records[check_index])));
     if (drop_count != c[47:32]) fail($sformatf("drop count %0d, expected %0d", drop_count, c[47:32]));
     if (overrun_count != c[31:16]) fail($sformatf("overrun count %0d, expected %0d", overrun_count, c[31:16]));
     if (swap_count != c[15:0]) fail($sformatf("swap count %0d, expected %0d", swap_count, c[15:0]));
-    $display("segment %0d: drop %0d overrun %0d swap %0d, %0d samples, %0d pushes", segment, drop_count, overrun_count, swap_count, samples_seen, pushes_seen);
+    $display("segment %0d: drop %0d overrun %0d swap %0d, %0d samples, %0d pushes, %0d checks", segment, drop_count, overrun_count, swap_count, samples_seen, pushes_seen, checks_seen);
     out_index = next_output(out_index, segment + 1);
     push_index = next_push(push_index, segment + 1);
+    check_index = next_check(check_index, segment + 1);
+    check_outcome = -1;
   endtask
 
   initial begin : watchdog
@@ -263,6 +325,7 @@ module fir_tb;
     $readmemh({case_dir, "/outputs.hex"}, outputs);
     $readmemh({case_dir, "/pushes.hex"}, pushes);
     $readmemh({case_dir, "/counts.hex"}, counts);
+    $readmemh({case_dir, "/checks.hex"}, check_records);
 
     // let every process arm before the first reset edge
     #1ns;

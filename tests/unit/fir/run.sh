@@ -2,7 +2,7 @@
 # usage: tests/unit/fir/run.sh [--break] [--icarus] [--netlist]
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/fir/bench
+build=${UNIT_BUILD:-build/unit}/fir
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models="rtl/clock_gate.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $kit/primitives.v $kit/sky130_fd_sc_hd.v"
 units="rtl/fir.sv rtl/fir_lane.sv rtl/fir_booth.sv rtl/tapload.sv rtl/sram_256x32.sv"
@@ -10,7 +10,7 @@ cases="basic framing swap mute reset"
 failed=0
 
 mkdir -p $build
-python3 tests/unit/fir/fir_cases.py $build/cases >$build/cases.log
+python3 -B tests/unit/fir/fir_cases.py $build/cases >$build/cases.log || { tail -5 $build/cases.log; exit 1; }
 
 verilate() {
   verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= -j 2 \
@@ -34,11 +34,16 @@ done
 
 for option in "$@"; do
   case $option in
-    # a wrong expected sample must fail
+    # a wrong expected sample and a wrong check outcome must each fail
     --break)
-      python3 tests/unit/fir/fir_cases.py $build/broken --break >/dev/null
-      $build/obj/fir_tb +verilator+rand+reset+2 +case=$build/broken/basic >$build/broken.log 2>&1 || true
-      judge "basic with one wrong expected sample" $build/broken.log "BENCH FAIL"
+      python3 -B tests/unit/fir/fir_cases.py $build/broken --break >/dev/null
+      for name in basic swap; do
+        $build/obj/fir_tb +verilator+rand+reset+2 +case=$build/broken/$name >$build/broken_$name.log 2>&1 || true
+      done
+      judge "basic with one wrong expected sample" $build/broken_basic.log "BENCH FAIL"
+      grep -m1 "^ERROR" $build/broken_basic.log || true
+      judge "swap with one wrong check outcome" $build/broken_swap.log "BENCH FAIL"
+      grep -m1 "^ERROR" $build/broken_swap.log || true
       ;;
     # four-state, so that an unknown unit output fails
     --icarus)

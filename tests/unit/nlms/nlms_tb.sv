@@ -293,7 +293,7 @@ module nlms_tb;
     sp_wdata = '0;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "build/nlms/vectors";
+      directory = "build/unit/nlms/vectors";
     end
     $readmemh({directory, "/control.hex"}, control);
     $readmemh({directory, "/samples.hex"}, samples);

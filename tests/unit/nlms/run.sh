@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 simulator=${1:-verilator}
 [ $# -gt 0 ] && shift
-build=build/nlms
+build=${UNIT_BUILD:-build/unit}/nlms
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 python3 model/nlms.py

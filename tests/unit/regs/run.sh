@@ -3,7 +3,7 @@
 # edit listed in mutants.txt is applied to a copy of the RTL and must fail.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/cdc/regs
+build=${UNIT_BUILD:-$root/build/unit}/regs
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 bench=$root/tests/unit/regs
 mkdir -p "$build"

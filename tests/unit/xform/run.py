@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import xform  # noqa: E402
 
-BUILD = ROOT / "build" / "xform" / "unit"
+BUILD = Path(os.environ.get("UNIT_BUILD", ROOT / "build" / "unit")).resolve() / "xform"
 CELLS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SOURCES = [
     ROOT / "rtl/clock_gate.sv",

@@ -557,7 +557,7 @@ module xform_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/xform/unit";
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/unit/xform";
     if (!$value$plusargs("sets=%d", sets)) sets = 8;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall_pct=%d", stall_pct)) stall_pct = 0;
