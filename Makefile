@@ -56,13 +56,13 @@ $(STAGES)/floorplan.odb: $(NETLIST) $(call hashed,flow/floorplan.tcl $(STAGE_SCR
 $(STAGES)/pdn.odb: $(STAGES)/floorplan.odb $(call hashed,flow/pdn.tcl)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/pdn.log
 
-$(STAGES)/global.odb: $(STAGES)/pdn.odb $(call hashed,flow/place.tcl flow/scan.tcl $(CONSTRAINTS))
+$(STAGES)/global.odb: $(STAGES)/pdn.odb $(call hashed,flow/place.tcl flow/scan.tcl flow/domains.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
 
-$(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl $(CONSTRAINTS))
+$(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl flow/domains.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
-$(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tree.tcl)
+$(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tree.tcl flow/domains.tcl)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/cts.log
 
 $(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAINTS))

@@ -97,6 +97,12 @@ proc quarter_sinks {sinks} {
   return $groups
 }
 
+proc group_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # One branch of the tree: a repeater at the branch point drives the wire to
 # the centroid of its sinks, where the next four branches start. Each
 # repeater then loads its input with one pin rather than with four wires.
@@ -138,19 +144,20 @@ proc build_chain {input_net from to masters} {
 # Replaces the buffering of a clock net by a tree of uniform depth:
 # repeaters every step from the source to the centroid of the sinks, then
 # levels of four-way splits down to clusters of at most cluster_size sinks.
-# Sinks within near of the source hang on one buffer beside it. With
-# inverting repeaters the first stage becomes a buffer when the count of
-# stages is odd.
+# Sinks within near of the source hang on buffers beside it, local of them
+# to a buffer, or stay on the source with a local of 0. The direct loads
+# stay on the source as they are. With inverting repeaters the first stage
+# becomes a buffer when the count of stages is odd.
 proc build_tree {net cluster_size level_masters args} {
   global dbu
-  set options [dict merge {-step 1200 -buffer clkbuf_16 -near 0 -local 12} $args]
+  set options [dict merge {-step 1200 -buffer clkbuf_16 -near 0 -local 12 -direct {}} $args]
   set driver [net_driver $net]
   set source [pin_point $driver]
   set near [expr {[dict get $options -near] * $dbu}]
   set sinks {}
   set local {}
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} {
+    if {$iterm eq $driver || $iterm in [dict get $options -direct]} {
       continue
     }
     set point [pin_point $iterm]
@@ -163,11 +170,15 @@ proc build_tree {net cluster_size level_masters args} {
   if {[llength [$net getBTerms]]} {
     error "build_tree: [$net getName] has a port"
   }
-  foreach iterm $local {
-    $iterm disconnect
+  set size [dict get $options -local]
+  if {$size} {
+    foreach iterm $local {
+      $iterm disconnect
+    }
+  } else {
+    set local {}
   }
   set local [lsort -command compare_x $local]
-  set size [dict get $options -local]
   for {set i 0} {$i < [llength $local]} {incr i $size} {
     set local_net [add_repeater [clock_master [dict get $options -buffer]] $net $source]
     foreach iterm [lrange $local $i [expr {$i + $size - 1}]] {

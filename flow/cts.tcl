@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] domains.tcl]
 
 open_stage place
 read_mode func
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
 # A gate whose registers spread widely, or lie near the root gate, is moved
 # beside the root gate. Its own tree then starts there, and no trunk leads to
 # the middle of the domain and back first.
+set ringed {}
 foreach net $leaf_nets {
   set gate [net_driver $net]
   set sinks {}
@@ -38,18 +40,24 @@ foreach net $leaf_nets {
     }
   }
   set root [net_driver [[[$gate getInst] findITerm CLK] getNet]]
-  if {![llength $sinks] || ![string match *root_gate* [[$root getInst] getName]]} {
+  if {![llength $sinks] || ![regexp {root_gate|cfg_gate} [[$root getInst] getName]]} {
     continue
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set span [expr {[group_span $sinks] / $dbu}]
   lassign [pin_point $root] x y
   lassign [centroid $sinks] cx cy
   set reach [expr {(abs($cx - $x) + abs($cy - $y)) / $dbu}]
   if {[llength $sinks] < $spread_sinks && $span < $spread_span && $reach > $root_reach} {
     continue
   }
+  # stages below the gate: repeaters out to the registers' centroid, then
+  # one level for every four-way split down to a leaf
+  set levels 0
+  for {set count [llength $sinks]} {$count > $leaf_cluster} {set count [expr {($count + 3) / 4}]} {
+    incr levels
+  }
+  set stages [expr {max(int(ceil($reach / $trunk_step)), 1) + $levels}]
+  lappend ringed [list $gate [$root getNet] $stages $cx $cy]
   # Gates stand on a ring around the root gate, each toward its registers,
   # so that their enables and trunks do not all meet in one routing cell.
   set offset [expr {min($reach, $gate_ring) * $dbu}]
@@ -58,6 +66,38 @@ foreach net $leaf_nets {
   set gy [expr {round($y + ($cy - $y) / $length * $offset)}]
   [$gate getInst] setLocation $gx $gy
   puts "gate [[$gate getInst] getName]: [llength $sinks] sinks over $span um, [expr {round($reach)}] um from the root gate, moved beside it"
+}
+
+# critical gates
+# The gates with the most stages below them take the latest paths. They
+# stand right beside the root gate and hang on it directly, without the
+# local buffer that the other gates on the ring share.
+set direct [dict create]
+set deepest [dict create]
+foreach entry $ringed {
+  lassign $entry gate net stages
+  set name [$net getName]
+  if {![dict exists $deepest $name] || $stages > [dict get $deepest $name]} {
+    dict set deepest $name $stages
+  }
+}
+set taken [dict create]
+foreach entry [lsort -integer -decreasing -index 2 $ringed] {
+  lassign $entry gate net stages cx cy
+  set name [$net getName]
+  dict incr taken $name
+  if {[[[net_driver $net] getInst] getName] ni $critical_roots} {
+    continue
+  }
+  if {$stages < [dict get $deepest $name] - $critical_stages || [dict get $taken $name] > $critical_count} {
+    continue
+  }
+  lassign [pin_point [net_driver $net]] x y
+  set length [expr {max(1.0, hypot($cx - $x, $cy - $y))}]
+  set offset [expr {$critical_ring * $dbu}]
+  [$gate getInst] setLocation [expr {round($x + ($cx - $x) / $length * $offset)}] [expr {round($y + ($cy - $y) / $length * $offset)}]
+  dict lappend direct $name [[$gate getInst] findITerm CLK]
+  puts "critical gate [[$gate getInst] getName]: $stages stages below it"
 }
 
 # repair buffers on the clk_cfg net
@@ -80,10 +120,17 @@ foreach iterm [$cfg_net getITerms] {
 }
 
 # trunks
+# clk_cfg gets a trunk of its own: its gates stand beside the cfg gate, and
+# it reaches the AXI4-Lite registers and the cfg_clk pin on the north edge.
 foreach net $root_nets {
-  set depth [build_tree $net $trunk_cluster $trunk_masters -step $trunk_step -near $root_local]
+  set loads [expr {[dict exists $direct [$net getName]] ? [dict get $direct [$net getName]] : {}}]
+  set depth [build_tree $net $trunk_cluster $trunk_masters -step $trunk_step -near $root_local -direct $loads]
   puts "trunk [$net getName]: depth $depth"
 }
+# The cfg gate drives its near loads itself, since a buffer there would
+# toggle in idle.
+set depth [build_tree $cfg_net $trunk_cluster $trunk_masters -step $trunk_step -near $root_local -local 0]
+puts "trunk [$cfg_net getName]: depth $depth"
 
 # leaves
 foreach net $leaf_nets {
@@ -148,6 +195,19 @@ foreach kind {-signal -clock} {
     -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
 }
 
+# nets that toggle while the root gates are closed
+proc always_on {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[clock_repeater $inst]} {
+    return [always_on [[input_iterm $inst] getNet]]
+  }
+  return [regexp {^u_clkrst/(u_\w+_occ/u_clock_or/u_or|u_cfg_gate/u_icg)$} [$inst getName]]
+}
+
 proc clock_groups {} {
   set block [ord::get_db_block]
   set groups {}
@@ -160,6 +220,16 @@ proc clock_groups {} {
     set registers [net_registers [[$inst findITerm GCLK] getNet]]
     if {[string match u_clkrst/* $name]} {
       lappend sources {*}$registers
+    } elseif {[llength $registers] && [always_on [[$inst findITerm CLK] getNet]]} {
+      # behind a gate on an always-on net, the delay goes after the gate
+      set gated [[$inst findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      lappend groups [list $loads $registers]
     } elseif {[llength $registers]} {
       lappend groups [list [list [$inst findITerm CLK]] $registers]
     }
@@ -220,10 +290,20 @@ proc balance {fraction} {
     if {$short < $balance_margin} {
       continue
     }
-    # unit delays at the slow corner, the last cell a clkbuf_4 for the slew
-    set short [expr {$short - 0.25}]
-    set long [expr {int($short / 0.85)}]
-    set fine [expr {max(int(($short - 0.85 * $long) / 0.22), 0)}]
+    # unit delays at the slow corner with the late derate, as the arrivals
+    # are, the last cell a clkbuf_4 for the slew; the second pass only tops
+    # up with clkbuf_2, since a further clkbuf_4 overshot the latest arrival
+    # (runs record 07)
+    if {$fraction < 1.0} {
+      set short [expr {$short - 0.27}]
+      set long [expr {int($short / 0.90)}]
+    } else {
+      set long 0
+    }
+    set fine [expr {max(int(($short - 0.90 * $long) / 0.23), 0)}]
+    if {!$long && !$fine} {
+      continue
+    }
     set points [lmap iterm $loads {list $iterm {*}[pin_point $iterm]}]
     lassign [centroid $points] x y
     set bin [list [expr {$x / ($balance_share * $dbu)}] [expr {$y / ($balance_share * $dbu)}]]
@@ -238,7 +318,9 @@ proc balance {fraction} {
     if {$fine > 0} {
       insert_delay $loads [clock_master clkbuf_2] $fine
     }
-    insert_delay $loads [clock_master clkbuf_4] 1
+    if {$fraction < 1.0} {
+      insert_delay $loads [clock_master clkbuf_4] 1
+    }
   }
   puts "balance: [llength $timed] groups, $padded padded by [dict size $chains] chains, latest [dict map {clock late} $latest {format %.3f $late}]"
 }
@@ -267,6 +349,7 @@ foreach pass {1 2} {
   }
 }
 detailed_placement
+keep_domains [[odb::dbDoubleProperty_find $block domain_boundary] getValue]
 check_placement -verbose
 
 # trunk wires

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
+source [file join [file dirname [info script]] domains.tcl]
 
 open_stage global
 read_mode flow
@@ -23,6 +24,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock gates: $resized resized to drive strength 4"
 
+# tie cells
+# One tie output used to serve constant pins across the west half (a 4,250 um
+# net in the first routed pass). Every constant pin gets a tie cell of its own
+# beside it.
+foreach port {HI LO} {
+  repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/$port
+}
+
 # fanout trees
 # Resets, scan_en and wide enables get placement-aware trees before repair.
 build_fanout_trees $fanout_limit $fanout_leaf_buffer $fanout_trunk_buffer
@@ -38,8 +47,37 @@ repair_design
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
 estimate_parasitics -placement
 repair_design -verbose
+# SRAM read data
+# Each output pin drives one cell, which is moved to the pin so that the pin
+# sees a short wire and no antenna diode (the pins' limit is 27.6 fF).
+set at_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1} {
+      lassign [$iterm getAvgXY] - x y
+      set cell [[lindex $loads 0] getInst]
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      incr at_pins
+    }
+  }
+}
+puts "sram outputs: $at_pins loads moved to their pins"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+keep_domains [[odb::dbDoubleProperty_find [ord::get_db_block] domain_boundary] getValue]
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

@@ -122,14 +122,37 @@ if {[llength $macro_places] / 5 != [llength $macros]} {
   error "[llength $macros] macros in the netlist, [expr {[llength $macro_places] / 5}] planned"
 }
 
-# clock roots
-# clk_fir enters in the middle of the west edge and clk_core in the AXI gap,
-# and each OCC and root gate sits beside its pin.
+# domain regions
+# The fir macros fill the west and the core macros the east. The boundary
+# runs midway between them, and every register of a domain is kept on its
+# own side (flow/place.tcl), so that no tree reaches across the die.
+set fir_east 0.0
+set core_west $core_right
+foreach {name x y row domain} $macro_places {
+  lassign [size $name] width height
+  if {$domain eq "fir"} {
+    set fir_east [expr {max($fir_east, $x + $width)}]
+  } else {
+    set core_west [expr {min($core_west, $x)}]
+  }
+}
+set boundary_x [expr {round(($fir_east + $core_west) / 2.0 / $site_width) * $site_width}]
+puts [format "domain boundary at x = %.2f um" $boundary_x]
+odb::dbDoubleProperty_create $block domain_boundary $boundary_x
+
 set axi_gap_left [expr {$sbhist_x + $large_width}]
 set axi_gap_right $spath_x
+
+# clock roots
+# clk_fir and scan_clk stand together on the south edge at the domain
+# boundary, so that the fir tree starts at the same place in func and in
+# shift. clk_core stays in the AXI gap, where the always-on clk_cfg net and
+# the cfg_clk pin are short. Each OCC and root gate sits beside its pin.
+set fir_pin_x [expr {$boundary_x - $clock_pin_spacing}]
+set gap_middle [expr {($axi_gap_left + $axi_gap_right) / 2.0}]
 set roots [dict create \
-  fir [list $core_left $core_middle] \
-  core [list [expr {($axi_gap_left + $axi_gap_right) / 2.0}] $core_top]]
+  fir [list $fir_pin_x $core_bottom] \
+  core [list $gap_middle $core_top]]
 
 # orientation
 # The south row is upright and the north row mirrored, so read data and the
@@ -316,9 +339,9 @@ proc pin_region {side low high names} {
 set sample_in [ports {smp_in_valid smp_in_ch[*] smp_in_data[*]}]
 set sample_out [ports {anc_out_valid anc_out_ch anc_out_data[*]}]
 set axi [ports {axi_aw* axi_w* axi_b* axi_ar* axi_r* irq cfg_clk}]
-set scan [ports {scan_clk scan_en test_mode test_occ_sel scan_in[*] scan_out[*]}]
-set fir_clock [ports {clk_fir rst_fir_n}]
-set core_clock [ports {clk_core rst_core_n}]
+set scan [ports {scan_en test_mode test_occ_sel scan_in[*] scan_out[*]}]
+set fir_clock [ports {rst_fir_n}]
+set core_clock [ports {rst_core_n}]
 
 # Each group's region is twice as long as its pins need, so that the pin
 # placer can keep every pin on a free track.
@@ -327,14 +350,25 @@ proc span {names} {
   return [expr {[llength $names] * $pin_pitch}]
 }
 
-set gap_middle [expr {($axi_gap_left + $axi_gap_right) / 2.0}]
 set die_middle [expr {$die_width / 2.0}]
 pin_region top [expr {$gap_middle - [span $axi]}] [expr {$gap_middle + [span $axi]}] $axi
 pin_region top [expr {$gap_middle - [span $core_clock]}] [expr {$gap_middle + [span $core_clock]}] $core_clock
 pin_region left [expr {$core_middle - [span $fir_clock]}] [expr {$core_middle + [span $fir_clock]}] $fir_clock
 pin_region left [expr {$core_middle - 2 * [span $fir_clock] - 2 * [span $sample_in]}] [expr {$core_middle - 2 * [span $fir_clock]}] $sample_in
 pin_region left [expr {$core_middle + 2 * [span $fir_clock]}] [expr {$core_middle + 2 * [span $fir_clock] + 2 * [span $sample_out]}] $sample_out
-pin_region bottom [expr {$die_middle - [span $scan]}] [expr {$die_middle + [span $scan]}] $scan
+set scan_start [expr {$boundary_x + 2 * $clock_pin_spacing}]
+pin_region bottom $scan_start [expr {$scan_start + 2 * [span $scan]}] $scan
+
+# The clock pins are placed on met2 at their exact points, ahead of the rest.
+proc on_track {x} {
+  global site_width
+  return [expr {round(($x - $site_width / 2.0) / $site_width) * $site_width + $site_width / 2.0}]
+}
+set pin_width [expr {[[$tech findLayer met2] getWidth] / double($dbu)}]
+set pin_size [list $pin_width [expr {2 * $pin_width}]]
+place_pin -pin_name clk_fir -layer met2 -location [list [on_track $fir_pin_x] 0] -pin_size $pin_size -force_to_die_boundary
+place_pin -pin_name scan_clk -layer met2 -location [list [on_track $boundary_x] 0] -pin_size $pin_size -force_to_die_boundary
+place_pin -pin_name clk_core -layer met2 -location [list [on_track [expr {$gap_middle + 2 * $pin_pitch}]] $die_height] -pin_size $pin_size -force_to_die_boundary
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance $pin_pitch
 

@@ -19,7 +19,51 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
     -buffer_name input_$port -net_name ${port}_buffered
 }
+
+# clock port buffers
+# buffer_ports leaves clock inputs out as well. scan_clk gets its buffer
+# with its repeaters in the clock stage.
+foreach port {clk_core clk_fir} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__$clock_port_buffer -net [$net getName] \
+    -buffer_name input_$port -net_name ${port}_buffered
+}
 global_connect
+
+# core fence
+# The core domain's cells are fenced east of the domain boundary, and every
+# other cell is kept west of it, for global placement only. Cells added later
+# join no group, and the legalizer would push them out of a fence, so the
+# fence goes once the cells stand on their sides.
+source [file join [file dirname [info script]] domains.tcl]
+set boundary_x [[odb::dbDoubleProperty_find $block domain_boundary] getValue]
+set core [$block getCoreArea]
+set fence [odb::dbRegion_create $block core_region]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {round($boundary_x * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set core_group [odb::dbGroup_create $fence core_group]
+set core_cells [dict create]
+foreach port [concat [get_ports axi_*] [get_ports irq] [get_ports cfg_clk] [get_ports rst_core_n] [get_ports clk_core]] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    dict set core_cells [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [dict get [domain_registers] core] {
+  dict set core_cells [$inst getName] 1
+}
+set fenced 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_(fbank|nlms|xform|regs)/} $name] || [dict exists $core_cells $name]} {
+    $core_group addInst $inst
+    incr fenced
+  }
+}
+puts "core fence: $fenced cells"
 
 # global placement
 # Neither the timing nor the routability mode is used: both judge the design
@@ -27,6 +71,8 @@ global_connect
 # trees, whose thousand-pin nets then dominate the estimates. Congestion is
 # judged by global routing after the tree.
 global_placement -density $place_density
+odb::dbGroup_destroy $core_group
+odb::dbRegion_destroy $fence
 
 # clock roots
 # Each OCC, its root gate, wake synchronizer and reset synchronizers are
@@ -54,8 +100,58 @@ proc inside_core {point} {
   return [list $x $y]
 }
 
-set roots [dict create fir [inside_core [pin_center clk_fir]] core [inside_core [pin_center clk_core]]]
+# The fir OCC stands a little west of its pin, on its own side of the
+# domain boundary, and the port buffers right at the pins.
+proc offset {point dx} {
+  global dbu
+  lassign $point x y
+  return [list [expr {$x + round($dx * $dbu)}] $y]
+}
+set roots [dict create \
+  fir [offset [inside_core [pin_center clk_fir]] -$root_offset] \
+  core [inside_core [pin_center clk_core]]]
 set moved 0
+foreach port {clk_core clk_fir} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setLocation {*}[inside_core [pin_center $port]]
+    incr moved
+  }
+}
+
+# Always-on loads outside clkrst (the sample capture gate, the capture valid
+# register, the AXI4-Lite valid registers and the gates of the cfg units)
+# stand beside the OCC too, so that no always-on wire leaves it. Only the
+# cfg_clk port buffer stays at its pin.
+# Synthesis buffered the clk_cfg net, so loads are followed through plain
+# buffers.
+proc move_loads {net point} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match output* [$inst getName]]} {
+      continue
+    }
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          incr moved [move_loads [$output getNet] $point]
+        }
+      }
+    }
+    if {![string match u_clkrst/* [$inst getName]]} {
+      $inst setLocation {*}$point
+      incr moved
+    }
+  }
+  return $moved
+}
+foreach {domain driver pin} {
+  fir u_clkrst/u_fir_occ/u_clock_or/u_or X
+  core u_clkrst/u_core_occ/u_clock_or/u_or X
+  core u_clkrst/u_cfg_gate/u_icg GCLK
+} {
+  incr moved [move_loads [[[$block findInst $driver] findITerm $pin] getNet] [dict get $roots $domain]]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_clkrst/* $name]} {

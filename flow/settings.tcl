@@ -27,6 +27,7 @@ set macro_halo 5.0
 set mouth_depth 40.0
 set corner_keepout 300.0
 set pin_pitch 1.38
+set clock_pin_spacing 13.8
 
 # power grid
 set rail_width 0.48
@@ -40,6 +41,8 @@ set met5_offset 13.6
 # placement
 set place_density 0.5
 set root_inset 20.0
+set root_offset 30.0
+set clock_port_buffer clkbuf_8
 set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
@@ -68,6 +71,15 @@ set spread_sinks 90
 set spread_span 1200
 set root_reach 900
 set gate_ring 150
+# Under the fir root gate the deepest gates, at most critical_count of them
+# and within critical_stages of the deepest, hang on the root gate directly,
+# this far from it. Under the core root gate the latest registers hang on
+# the trunk (the transform store's word gates), and direct gates there only
+# loaded the root gate (runs record 07).
+set critical_roots {u_clkrst/u_fir_root_gate/u_icg}
+set critical_stages 1
+set critical_count 3
+set critical_ring 20
 set trunk_min_length 1000
 # Leaves of up to 21 registers. At 40 the transform store's words needed one
 # buffer each instead of five, but sign-off on the routed database then found
@@ -75,8 +87,8 @@ set trunk_min_length 1000
 # leaf of 39 registers over 734 um).
 set leaf_cluster 21
 set leaf_masters {clkinv_16}
-set balance_margin 0.2
-set balance_aim 0.15
+set balance_margin 0.15
+set balance_aim 0.05
 set balance_share 100
 set insertion_limit 3.8
 set skew_limit 0.6

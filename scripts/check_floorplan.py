@@ -27,10 +27,11 @@ MIDDLE = ["u_fir/u_hist/u_ram"]
 FIR_MACROS = ["u_fir/u_tap0/u_ram", "u_fir/u_tap1/u_ram", "u_fir/u_tap2/u_ram", "u_fir/u_tap3/u_ram", "u_fir/u_hist/u_ram"]
 
 PIN_SIDES = [
-    (r"smp_in_.*|anc_out_.*|clk_fir|rst_fir_n", "west"),
+    (r"smp_in_.*|anc_out_.*|rst_fir_n", "west"),
     (r"axi_.*|irq|cfg_clk|clk_core|rst_core_n", "north"),
-    (r"scan_.*|test_.*", "south"),
+    (r"scan_.*|test_.*|clk_fir", "south"),
 ]
+OCC_DOMAINS = {"u_clkrst/u_fir_occ/": "fir", "u_clkrst/u_core_occ/": "core"}
 
 failures = []
 
@@ -99,6 +100,64 @@ def pin_center(block, inst, pin_name):
         y = height - y
     bbox = inst.getBBox()
     return microns(block, bbox.xMin() + x), microns(block, bbox.yMin() + y)
+
+
+def clock_domain(net, known):
+    """The OCC that a clock net comes from, back through buffers and gates."""
+    if net is None:
+        return None
+    name = net.getName()
+    if name in known:
+        return known[name]
+    known[name] = None
+    domain = None
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        prefix = next((p for p in OCC_DOMAINS if inst.getName().startswith(p)), None)
+        if prefix:
+            domain = OCC_DOMAINS[prefix]
+            break
+        for pin in ("CLK", "A"):
+            source = inst.findITerm(pin)
+            if source is not None:
+                domain = clock_domain(source.getNet(), known)
+                break
+    known[name] = domain
+    return domain
+
+
+def domain_regions(block, macro_boxes):
+    """Registers and macros on the wrong side of the domain boundary."""
+    found = odb.dbDoubleProperty.find(block, "domain_boundary")
+    if found is None:
+        check("domain boundary", False, "the database has no domain_boundary property")
+        return
+    boundary = found.getValue()
+    fir_east = max(macro_boxes[name][2] for name in FIR_MACROS)
+    core_west = min(b[0] for name, b in macro_boxes.items() if name not in FIR_MACROS)
+    check("domain boundary", fir_east < boundary < core_west,
+          f"x {boundary:.2f}, between the fir macros (to {fir_east:.2f}) and the core macros (from {core_west:.2f})")
+    limit = round(boundary * block.getDbUnitsPerMicron())
+    known = {}
+    counts = {"fir": 0, "core": 0}
+    outside = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        pin = "clk1" if master.isBlock() else "CLK"
+        if master.findMTerm(pin) is None or re.search(r"dlclkp|dlxtn", master.getName()):
+            continue
+        domain = clock_domain(inst.findITerm(pin).getNet(), known)
+        if domain is None:
+            continue
+        counts[domain] += 1
+        bbox = inst.getBBox()
+        if (domain == "fir" and bbox.xMax() > limit) or (domain == "core" and bbox.xMin() < limit):
+            outside.append(f"{inst.getName()} ({domain}, x {microns(block, bbox.xMin()):.2f})")
+    check("domain regions", not outside and counts["fir"] and counts["core"],
+          f"{counts['fir']} fir and {counts['core']} core registers and macros, "
+          f"{len(outside)} on the wrong side of x {boundary:.2f} {outside[:3]}")
 
 
 def main():
@@ -192,6 +251,10 @@ def main():
         check(f"orientation {name}", facing and nearer,
               f"{inst.getOrient()}, read data {'faces' if facing else 'turns away from'} the band, "
               f"clk1 {'nearer' if nearer else 'farther'} to the root at x {root[0]:.0f}")
+
+    # domain regions
+    if all(name in boxes for name in planned):
+        domain_regions(placed, boxes)
 
     # keep-outs
     intruders = []
