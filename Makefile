@@ -85,18 +85,70 @@ $(STAGES)/final.gds: $(STAGES)/final.odb
 	$(ORFS) do-gds 2>&1 | tee $(STAGES)/gds.log
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# hand-off views: LEF, Liberty and SPEF at each corner, netlist, constraints
+# hand-off views: GDS, LEF and netlists, with Liberty, SPEF and constraints at
+# each corner, every one read back by its own reader
 VIEWS = $(FLOW_BUILD)/views
-$(VIEWS)/anc_%.lib: $(STAGES)/final.odb flow/views.tcl $(CONSTRAINTS)
+READBACK = $(VIEWS)/readback
+VIEW_CORNERS = slow typical fast
+VIEW_SDC = $(foreach mode,func shift capture,$(VIEWS)/sdc/anc_$(mode).sdc)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/anc_$(corner).lib)
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/anc_$(corner).spef)
+# The SRAMs have a typical view only, which every corner reads.
+VIEW_ENV = VIEWS=$(VIEWS) TYPICAL_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)"
+
+$(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v &: $(STAGES)/final.odb $(call hashed,flow/views.tcl $(STAGE_SCRIPTS))
+	mkdir -p $(VIEWS)/logs
+	$(VIEW_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/logs/views.log
+
+$(VIEWS)/anc.gds: $(STAGES)/final.gds
 	mkdir -p $(VIEWS)
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+	cp $< $@
+
+$(VIEWS)/anc_%.spef: $(STAGES)/final.odb $(call hashed,flow/parasitics.tcl $(STAGE_SCRIPTS))
+	mkdir -p $(VIEWS)/logs
+	CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(VIEWS)/logs/parasitics_$*.log
+
+# mean clock arrival at the port registers, in the modes whose budgets use it
+measure_arrival = MODE=$(1) CORNER=$(2) $(VIEW_ENV) $(OPENROAD) flow/arrival.tcl 2>&1 | tee $(VIEWS)/logs/arrival_$(1)_$(2).log
+ARRIVALS = $(foreach mode,func capture,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/work/arrival_$(mode)_$(corner).txt))
+$(VIEWS)/work/arrival_func_%.txt: $(VIEWS)/anc_%.spef $(call hashed,flow/arrival.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	mkdir -p $(VIEWS)/logs
+	$(call measure_arrival,func,$*)
+$(VIEWS)/work/arrival_capture_%.txt: $(VIEWS)/anc_%.spef $(call hashed,flow/arrival.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	mkdir -p $(VIEWS)/logs
+	$(call measure_arrival,capture,$*)
+
+$(VIEW_SDC) $(VIEWS)/work/model_func.sdc &: $(ARRIVALS) $(call hashed,flow/handoff_sdc.tcl $(CONSTRAINTS))
+	COMMIT=$$(git -C $(PROJECT_DIR) rev-parse HEAD) $(VIEW_ENV) tclsh flow/handoff_sdc.tcl
+
+$(VIEWS)/anc_%.lib: $(VIEWS)/anc_%.spef $(VIEWS)/work/model_func.sdc $(call hashed,flow/timing_model.tcl $(STAGE_SCRIPTS))
+	mkdir -p $(VIEWS)/logs
+	CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(VIEWS)/logs/timing_model_$*.log
+
+# read-back
+$(READBACK)/layout.txt: $(VIEWS)/anc.lef $(VIEW_LIBERTY) $(VIEWS)/anc_pg.v $(call hashed,scripts/read_views.tcl $(STAGE_SCRIPTS))
+	mkdir -p $(@D)
+	rm -f $@
+	$(VIEW_ENV) $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(READBACK)/netlist_%.txt: $(VIEWS)/anc.v $(VIEWS)/anc_%.spef $(VIEW_SDC) $(call hashed,scripts/read_netlist.tcl)
+	mkdir -p $(@D)
+	rm -f $@
+	CORNER=$* $(VIEW_ENV) sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/read_netlist.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+$(READBACK)/gds.txt: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(call hashed,scripts/read_gds.py)
+	mkdir -p $(@D)
+	rm -f $@
+	klayout -zz -r scripts/read_gds.py -rd gds=$(VIEWS)/anc.gds -rd lef=$(VIEWS)/anc.lef -rd netlist=$(VIEWS)/anc.v -rd macro_lefs="$(ADDITIONAL_LEFS)" 2>&1 | tee $@.log
+	mv $@.log $@
 
 .PHONY: views
-views: $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib $(STAGES)/final.gds
-	mkdir -p $(VIEWS)/sdc
-	cp constraints/*.sdc $(VIEWS)/sdc/
-	cp $(STAGES)/final.gds $(VIEWS)/anc.gds
-	@ls -l $(VIEWS)
+views: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC) \
+  $(READBACK)/layout.txt $(foreach corner,$(VIEW_CORNERS),$(READBACK)/netlist_$(corner).txt) $(READBACK)/gds.txt
+	@grep -h "^read-back" $(READBACK)/*.txt
+	@ls -l $(VIEWS) $(VIEWS)/sdc
 
 .PHONY: floorplan pdn place cts repair groute route final gds
 repair: $(STAGES)/repair.odb
