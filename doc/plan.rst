@@ -515,9 +515,25 @@ and the north row, and the speaker sums and the output registers at the
 west edge. The east half holds the clk_core logic. The FIFOs lie at the
 boundary between the halves with the filterbank next to them, and NLMS and
 the transform lie between the weight and history RAMs. ``regs`` and the
-core OCC lie below the AXI gap, and each OCC with its always-on logic
-beside its clock pin. Read-address drivers sit in the channels and edge
-strips beside each macro.
+core OCC lie below the AXI gap, the fir OCC at the south end of the
+boundary, and each OCC with its always-on logic beside its clock pin.
+Read-address drivers sit in the channels and edge strips beside each macro.
+
+Domain regions
+~~~~~~~~~~~~~~
+
+The boundary between the domains is the vertical line midway between the
+east edge of the fir macros and the west edge of the core macros, at
+x = 1,120.1 um. Every register and macro clocked from the fir OCC lies west
+of it, and every one clocked from the core OCC (clk_core and clk_cfg) east
+of it, so that no tree reaches across the die. A crossing register stands on
+the side of the clock that captures it: the FIFO words and write pointers on
+the writing side, the synchronizers on the reading side. Global placement
+fences the core domain's cells east of the boundary and keeps every other
+cell west of it. Registers that legalization later leaves on the wrong side
+are moved back across it. The floorplan check traces every register's clock
+back to its OCC and fails on one that stands on the wrong side (on the
+placement of the first full pass it found 2,079).
 
 Every macro has a halo free of cells, and the mouths of the channels and
 edge strips get soft blockages so that the placer does not fill them. No
@@ -534,11 +550,12 @@ Pins are placed at a pitch of 1.38 um, three met2 tracks.
    ===== ==== ======================================================= ======
    Side  Pins Groups                                                  Length
    ===== ==== ======================================================= ======
-   west  56   sample in (28), anti-noise out (26), ``clk_fir`` and    77 um
-              ``rst_fir_n``, at the middle of the edge
+   west  55   sample in (28), anti-noise out (26) and ``rst_fir_n``,  76 um
+              at the middle of the edge
    north 118  AXI4-Lite (114), ``irq``, ``cfg_clk``, ``clk_core`` and 163 um
               ``rst_core_n``, in the AXI gap
-   south 20   scan and test, at the middle of the edge                28 um
+   south 21   ``clk_fir`` and ``scan_clk`` at the domain boundary,    29 um
+              then scan and test
    east  0
    ===== ==== ======================================================= ======
 
@@ -552,12 +569,14 @@ at least.
    ==================== ===== ======== =============================================================
    sample in            west  clk_fir  ``smp_in_data[23:0]``, ``smp_in_ch[2:0]``, ``smp_in_valid``
    anti-noise out       west  clk_fir  ``anc_out_data[23:0]``, ``anc_out_ch``, ``anc_out_valid``
-   FIR clock and reset  west           ``clk_fir``, ``rst_fir_n``
+   FIR clock            south          ``clk_fir``, 13.8 um west of ``scan_clk``
+   FIR reset            west           ``rst_fir_n``
    AXI4-Lite            north clk_cfg  ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``,
                                        ``irq``, ``cfg_clk``
    core clock and reset north          ``clk_core``, ``rst_core_n``
-   scan and test        south scan_clk ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_sel``,
-                                       ``scan_in[7:0]``, ``scan_out[7:0]``
+   scan and test        south scan_clk ``scan_clk`` at the domain boundary, then ``scan_en``,
+                                       ``test_mode``, ``test_occ_sel``, ``scan_in[7:0]``,
+                                       ``scan_out[7:0]``
    ==================== ===== ======== =============================================================
 
 Power grid
@@ -654,38 +673,86 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The insertion delay from the block pin, through the OCC and root gate to
-every register, must be 3.8 ns or less in every mode. At ss the port
-buffer, the OCC and the two gates in series take about 1.8 ns, which
-leaves about 2.0 ns for the trunk and the tree buffers.
+every register, must be 3.8 ns or less in every mode. The clock report
+measures it as the late arrival at ss_100C_1v60 with the 5% derate, so a
+path of 3.62 ns before the derate is the limit. The routed insertion of the
+first full pass came out about 0.2 ns over the clock stage's estimate, so a
+tree must reach its registers in about 3.6 ns at the clock stage.
 
-On the core outline the far corners are about 4.0 mm from the middle of the
-west edge and about 3.6 mm from the middle of the north or south edge. No
-register is placed within 300 um of a die corner, which takes 0.6 mm off
-both, so the farthest register is about 3.4 mm from the middle of an edge.
-2.0 ns over 3.4 mm leaves about 0.5 to 0.6 ns per mm of trunk. The trunks
-are therefore built on met3 and met4 with double-width non-default rules
-and clkbuf_16 repeaters.
+Every path has the same fixed part: the pin with its port buffer, the OCC's
+gate and OR, and the root gate. Below the root gate a unit gate either
+stands on a ring beside the root gate with its own tree out to its
+registers, or near its registers on the root gate's trunk. The table gives
+each stage of the latest path of each domain at ss, late, as
+``scripts/clock_stages.tcl`` measured it on the placed database of the
+chosen arrangement (runs, record 07).
 
-In func and capture each tree starts beside its own pin. The fir tree
-spans the west half, about 2.2 mm from the middle of the west edge to its
-farthest register, and the core tree about 2.5 to 3 mm from the AXI gap.
-In shift every path starts at the ``scan_clk`` pin in the middle of the
-south edge and runs first to the OCC beside the functional clock pin,
-about 2.5 mm to the fir OCC and 2.8 mm to the core OCC. Its longest routes
-are then about 4.8 mm in the fir tree and 5.5 mm in the core tree, which
-must fit in the same 2.0 ns at about 0.4 ns per mm. Shift is therefore the
-tightest case of the insertion limit.
+.. table:: Clock budget at ss_100C_1v60, late, from the pin (ns)
 
-The clock stage builds its own trees: clkinv_16 trunks with a repeater about
-every 1.2 mm and at each branch point, unit gates whose registers spread
-widely moved to a ring around the root gate, leaves of 21 registers and
-balancing cells ahead of early branches. The clock report measured, at ss
-on the placed database (runs, record 04), clk_core 3.99 ns, clk_fir 3.62 ns
-and clk_cfg 3.82 ns in func and capture with skew of 0.38, 0.44 and 0.16 ns,
-and 5.00 and 4.67 ns in shift. At ff every domain is under 2.0 ns. The fixed
-part to the root gate output is 1.35 ns, and the scan_clk route to the OCCs
-adds about 1.0 ns in shift, which no tree below the OCC recovers. Shift
-needs the OCCs nearer the scan_clk pin, or that pin nearer the OCCs.
+   ================================= ============ ============ ============ ============
+   Stage                             core, func   core, shift  fir, func    fir, shift
+   ================================= ============ ============ ============ ============
+   port buffer and wire              0.41                      0.39
+   ``scan_clk`` route to the OCC                  1.29                      0.42
+   OCC gate and OR                   0.62         0.66         0.60         0.59
+   root gate                         0.41         0.41         0.37         0.37
+   trunk to the unit gate            1.62         1.62         0.33         0.33
+   unit gate                         0.53         0.53         0.35         0.35
+   tree below the unit gate          0.57         0.57         1.81         1.81
+   insertion                         4.15         5.07         3.85         3.88
+   ================================= ============ ============ ============ ============
+
+The core's latest registers are the transform store's words, whose 64 small
+gates stand near the store on the root gate's trunk. The fir's latest are
+in the lanes below the fir unit gate, whose tree of 1,337 registers starts
+at the ring. The fixed part before the unit gate is 1.4 ns in func, so about
+2.2 ns are left for the trunk, the unit gate and the tree. That covers the
+fir domain, whose farthest register is 2.9 mm from its OCC, but not the
+core domain at 3.0 mm with its deeper trees. In shift, ``scan_clk`` adds its
+route to the OCC: 0.4 ns to the fir OCC beside it, and 1.3 ns over the
+3.1 mm to the core OCC.
+
+.. table:: Reach and always-on clock load, placed database (runs, record 07)
+
+   ======== ========================== ===================== ===================
+   Clock    OCC                        Farthest register     Always-on load
+   ======== ========================== ===================== ===================
+   clk_fir  south edge, x 1,076 um     2.92 mm               113 fF at 73.7 MHz
+   clk_core AXI gap, x 2,078 um        3.04 mm (scan_clk:    152 fF at 84 MHz
+                                       3.14 mm more)
+   clk_cfg  with the core OCC          \-                    157 fF at 42 MHz
+   ======== ========================== ===================== ===================
+
+The always-on load is every net from the clock pin through the port buffer,
+the OCC and the cfg gate to the gates that idle closes and to the always-on
+registers, as ``scripts/always_on.tcl`` sums it. At 1.8 V it switches about
+90 uW.
+
+Two arrangements bound the choice, and both were measured at the clock
+stage (runs, record 07). With all three clock pins on the south edge at the
+domain boundary, func and shift take the same path (core 4.33 ns, fir
+3.85 ns), but the always-on clk_cfg net then runs 3 mm north to ``cfg_clk``:
+718 fF at 42 MHz, about 98 uW of switching in idle, against an allowance of
+about 0.1 mW for all clock power in idle. With the clock pins where the
+first pass had them, shift adds 1.0 to 1.3 ns of ``scan_clk`` route to both
+OCCs (core 5.02 ns, fir 4.56 ns). The block therefore takes ``clk_fir`` to
+the south edge beside ``scan_clk``, at the domain boundary, and keeps
+``clk_core`` in the AXI gap. The fir domain then meets the limit in every
+mode at the clock stage with 0.05 ns to spare, and the core domain misses it
+by about 0.4 ns in func and capture and by about 1.3 ns in shift. The core
+OCC must stay by the AXI gap for idle power, and ``scan_clk`` must stay on
+the south edge with the other test pins, so no arrangement of pins meets
+both limits for clk_core. Meeting it would take a faster structure below
+the root gate (fewer stages than the present trunk, unit gate and four-way
+levels) or a ``scan_clk`` pin on the north edge, which the requirements
+place on the south edge.
+
+The clock stage builds its own trees: clkinv_16 trunks with a repeater
+about every 1.2 mm and at each branch point, unit gates whose registers
+spread widely moved to a ring around the root gate, the three deepest fir
+gates on the fir root gate directly, leaves of 21 registers, and balancing
+cells ahead of early branches, after the gate where the gate hangs on an
+always-on net. At ff every domain is under 2.1 ns.
 
 RTL freeze
 ----------
