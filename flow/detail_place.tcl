@@ -47,14 +47,20 @@ repair_design
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
 estimate_parasitics -placement
 repair_design -verbose
-# SRAM read data
-# Each output pin drives one cell, which is moved to the pin so that the pin
-# sees a short wire and no antenna diode (the pins' limit is 27.6 fF).
+# SRAM outputs
+# An output pin that drives its one cell over a long wire (two u_hist read
+# data pins were over their 27.6 fF in the first routed pass, with antenna
+# diodes on the wire) gets that cell moved to sram_load_offset outside the
+# pin. Cells moved right onto the pins crowded the routing cells along the
+# macro edges (global-route overflow on four read data nets).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set at_pins 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -65,15 +71,27 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend loads $load
       }
     }
-    if {[llength $loads] == 1} {
-      lassign [$iterm getAvgXY] - x y
-      set cell [[lindex $loads 0] getInst]
-      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
-      incr at_pins
+    if {[llength $loads] != 1} {
+      continue
     }
+    lassign [$iterm getAvgXY] - x y
+    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) < $sram_load_reach * $dbu} {
+      continue
+    }
+    set offset [expr {round($sram_load_offset * $dbu)}]
+    set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+      0 { set y [expr {[$box yMin] - $offset}] }
+      1 { set y [expr {[$box yMax] + $offset}] }
+      2 { set x [expr {[$box xMin] - $offset}] }
+      3 { set x [expr {[$box xMax] + $offset}] }
+    }
+    [[lindex $loads 0] getInst] setLocation $x $y
+    incr at_pins
   }
 }
-puts "sram outputs: $at_pins loads moved to their pins"
+puts "sram outputs: $at_pins loads moved beside their pins"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

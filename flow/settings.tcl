@@ -41,6 +41,8 @@ set met5_offset 13.6
 # placement
 set place_density 0.5
 set root_inset 20.0
+set sram_load_reach 100.0
+set sram_load_offset 20.0
 set root_offset 30.0
 set clock_port_buffer clkbuf_8
 set fanout_limit 100
