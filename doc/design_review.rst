@@ -106,3 +106,74 @@ by their ``+test`` value.
      - medium
      - The block count lives in the fir domain; the sample FIFO carries a block-start flag and its parity, the taps return the parity, and the swap check uses it
      - ``reset_core``, ``adapt`` with periods spread and bunched
+
+The revision of the clock distribution after the first full pass (clk_fir
+beside ``scan_clk`` on the south edge, domain regions, the clock budget by
+stage) was read by one more reviewer, with the requirements and the
+specification alone. Severity and cases are the reviewer's, recomputed from
+the specification's tables; the fixes and coverage are the project's.
+
+.. list-table:: Third reading, clock distribution revision
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The clock budget's fir column summed to 3.85 ns (func) and 3.88 ns (shift) against 3.8 ns, while the text said the fir domain met the limit with 0.05 ns to spare; with 0.2 ns of routing growth it is about 4.05 ns
+     - high
+     - The table is now the chosen trees' (3.75 and 3.78 ns at the clock stage), and the text says plainly that 0.05 ns does not cover the routing growth. The reviewer's fix, the fir OCC at the middle of the west edge, was measured as arrangement B2: 3.72 ns in func but 4.56 ns in shift. Open in signoff/pending with the routed figure
+     - clock report on the routed database of the sign-off run (runs, record 08)
+   * - 18
+     - The core domain misses 3.8 ns in every mode (4.16 ns in func, 5.08 ns in shift at the clock stage); OCC, root gate, trunk, unit gate and tree alone take 3.75 ns, so no pin arrangement meets func
+     - high
+     - None within this revision. Measured alternatives (runs, record 07) either fail shift by more or put 0.1 mW more on always-on nets (clk_core on the south edge). The reviewer's core OCC in the middle of the east half was estimated at 3.6 ns in func for about 72 uW more in idle and was not run. Open in signoff/pending with its figure and cause
+     - clock report, every mode and corner; runs, record 07
+   * - 19
+     - On the specification's own figures the always-on cells (92 uW) and wires (90 uW) make about 0.18 mW, 30 to 36% of the planning estimate of the workload (0.5 to 0.6 mW)
+     - high
+     - The workload is measured, not estimated: 1.35 mW at tt in the first full pass, so 0.18 mW is about 13%. The idle ratio is judged on the sign-off run's own workload and idle runs
+     - idle ratio script on the sign-off run (runs, record 08)
+   * - 20
+     - clk_cfg during a core reset was described two ways (running at the clk_core rate, and held low), and a short cfg_clk period at the release would reach the SoC's AXI4-Lite master
+     - medium
+     - The specification follows the RTL (gate enable ``cfg_divider | ~core_rst_n``): clk_cfg runs at the clk_core rate while ``core_rst_n`` is low, and at the release one edge is blocked, so no period after the reset is shorter than two clk_core periods. The master is held in reset while ``rst_core_n`` is low
+     - read from the RTL; the OCC simulation does not time cfg_clk across a reset release (open)
+   * - 21
+     - clk_cfg is declared with ``-divide_by 2``, a 50% clock, while the cfg gate passes every other clk_core high phase, a 25% clock (master edges 1, 2 and 5); its fall is declared 5.95 ns late
+     - medium
+     - No path uses the fall of clk_cfg: no falling-edge register or latch times on it in func, and the secondary-path RAM's port 0 pulse width (0.90 ns) is met by 5.95 ns. The declaration is to become ``-edges {1 2 5}`` at the next change of the constraints, which rebuilds from placement; not done in this run
+     - open
+   * - 22
+     - The fence as worded kept every cell outside the core domain west of the boundary, the clk_core and north port buffers too, which would put about 1.9 mm of always-on wire on clk_core
+     - medium
+     - The fence holds the core domain's cells with the port buffers of the north pins and of ``clk_core`` (flow/place.tcl); the wording of the specification now says so
+     - floorplan check (domain regions) and the always-on load of the placed database (152 fF on clk_core)
+   * - 23
+     - The budget had no clk_cfg or capture column, no skew and only "under 2.1 ns" at ff
+     - medium
+     - The specification gives clk_cfg's latest arrival, says that capture takes the func path, and gives skew at ss and ff from the clock stage
+     - clock report, every mode and corner
+   * - 24
+     - A change of ``test_mode`` while ``scan_clk`` is high can join the last functional pulse and the first ``scan_clk`` pulse at an OCC's OR with a low phase of 0.22 ns
+     - low
+     - Tester rule added: ``scan_clk`` low from 20 ns before to 20 ns after every change of ``test_mode``
+     - open: the OCC simulation does not yet drive a ``test_mode`` change with ``scan_clk`` high
+   * - 25
+     - The moved clk_fir pin is about 1.1 mm farther from the audio subsystem on the west, which the SoC must route
+     - low
+     - Stated in the integration notes with the pin's position
+     - -
+   * - 26
+     - The 300 um corner keep-out cited a reason that the clock insertion section no longer gave
+     - low
+     - The reason is given again in the clock insertion section
+     - floorplan check (die corners)
+   * - 27
+     - ``FIGURE block_cycles`` counts root-gated edges, so the swap wait with the core clock stopped is left out of the figure compared with the limit
+     - low
+     - The specification says so; the limit of 336,000 cycles holds with one sample period added to the figure
+     - ``workload`` (``FIGURE block_cycles``)

@@ -370,7 +370,10 @@ Adaptation time
 
 ``block_cycles`` runs from ``blk_last_pop`` to the last tap push of the
 block, as the transform unit defines it. Its limit is 16 sample periods,
-336,000 clk_core cycles at 4 kHz. The work of the three core units was
+336,000 clk_core cycles at 4 kHz. It counts edges of the root-gated clock,
+so a wait with the core clock stopped (the swap wait below) is not in the
+figure, and the figure can fall short of the time by up to one sample
+period. The limit holds with that period added. The work of the three core units was
 measured by their unit testbenches, and the two waits are derived.
 
 .. table:: Cycles from the end of a block to its last tap push
@@ -529,7 +532,8 @@ of it, and every one clocked from the core OCC (clk_core and clk_cfg) east
 of it, so that no tree reaches across the die. A crossing register stands on
 the side of the clock that captures it: the FIFO words and write pointers on
 the writing side, the synchronizers on the reading side. Global placement
-fences the core domain's cells east of the boundary and keeps every other
+fences the core domain's cells, with the port buffers of the north pins and
+of ``clk_core``, east of the boundary and keeps every other
 cell west of it. Registers that legalization later leaves on the wrong side
 are moved back across it. The floorplan check traces every register's clock
 back to its OCC and fails on one that stands on the wrong side (on the
@@ -659,7 +663,8 @@ pin, in shift, so the insertion delay is part of the path.
    ============================= ======== ======== =============================================
    sample in                     clk_fir  5.4 ns   7.81 ns, pin to register with setup
    anti-noise out                clk_fir  5.4 ns   7.81 ns, clock-to-output and route to the pin
-   AXI4-Lite in and out, ``irq`` clk_cfg  11 ns    12.11 ns after 0.70 ns uncertainty
+   AXI4-Lite in and out, ``irq`` clk_cfg  11 ns    11.86 ns after 0.70 ns uncertainty and
+                                                   the 0.25 ns ``cfg_clk`` alignment
    ``scan_in``                   scan_clk 16 ns    23.65 ns plus the insertion delay
                                                    of the first chain register
    ``scan_out``                  scan_clk 16 ns    23.65 ns, insertion delay included
@@ -695,20 +700,30 @@ chosen arrangement (runs, record 07).
    port buffer and wire              0.41                      0.39
    ``scan_clk`` route to the OCC                  1.29                      0.42
    OCC gate and OR                   0.62         0.66         0.60         0.59
-   root gate                         0.41         0.41         0.37         0.37
-   trunk to the unit gate            1.62         1.62         0.33         0.33
-   unit gate                         0.53         0.53         0.35         0.35
-   tree below the unit gate          0.57         0.57         1.81         1.81
-   insertion                         4.15         5.07         3.85         3.88
+   root gate                         0.41         0.41         0.42         0.42
+   trunk to the unit gate            1.62         1.62         1.53         1.53
+   unit gate                         0.54         0.54         0.42         0.42
+   tree below the unit gate          0.58         0.58         0.40         0.40
+   insertion                         4.18         5.10         3.75         3.78
    ================================= ============ ============ ============ ============
 
-The core's latest registers are the transform store's words, whose 64 small
-gates stand near the store on the root gate's trunk. The fir's latest are
-in the lanes below the fir unit gate, whose tree of 1,337 registers starts
-at the ring. The fixed part before the unit gate is 1.4 ns in func, so about
-2.2 ns are left for the trunk, the unit gate and the tree. That covers the
-fir domain, whose farthest register is 2.9 mm from its OCC, but not the
-core domain at 3.0 mm with its deeper trees. In shift, ``scan_clk`` adds its
+In both domains the latest registers hang on small gates that stand near
+their registers on the root gate's trunk: the transform store's 64 words in
+the core, the sample FIFO's words in the fir domain. The trees of the large
+gates on the ring come within 0.1 ns of them, and the balancing cells bring
+the rest of each domain up to within the skew limit.
+
+Capture takes the func path. clk_cfg, on the core OCC, has its latest
+register at 3.96 ns in func and capture. At the clock stage the skew was
+0.63 ns (core), 0.36 ns (fir) and 0.22 ns (cfg) at ss, and at ff every
+domain was under 2.01 ns with skew under 0.27 ns (runs, record 07). No
+register stands within 300 um of a die corner, which takes about 0.3 mm off
+the reach of a tree that starts at an edge.
+
+The fixed part before the trunk is 1.4 ns in func, so about 2.2 ns are left
+for the trunk, the unit gate and the tree. That covers the fir domain, whose
+farthest register is 2.9 mm from its OCC, with 0.05 ns to spare, but not the
+core domain at 3.0 mm, whose trunk alone takes 1.6 ns. In shift, ``scan_clk`` adds its
 route to the OCC: 0.4 ns to the fir OCC beside it, and 1.3 ns over the
 3.1 mm to the core OCC.
 

@@ -141,6 +141,10 @@ The tester must keep these rules:
 - ``clk_core`` and ``clk_fir`` run throughout test mode.
 - ``test_mode`` and ``test_occ_sel`` change only while ``scan_en`` is high,
   and a capture always follows a shift.
+- ``scan_clk`` is low from at least 20 ns before to at least 20 ns after
+  every change of ``test_mode``. Otherwise the OR of an OCC can join the
+  last functional pulse and the first ``scan_clk`` pulse with a low phase of
+  a fraction of a nanosecond.
 
 ``scan_clk`` may run or be held low during a capture. The shift branch is
 closed, so it has no effect.
@@ -151,7 +155,7 @@ clk_cfg gate and divider
 clk_cfg is made by ``u_cfg_gate``, a ``sky130_fd_sc_hd__sdlclkp`` on
 clk_core_aon. Its enable is the divider register ``cfg_divider``, which
 toggles on every clk_core_aon edge and is held at 0 while ``scan_en`` is
-high, or the core reset. Its test enable is ``scan_en``. ``cfg_clk`` is the
+high or ``core_rst_n`` is low. Its test enable is ``scan_en``. ``cfg_clk`` is the
 same net as clk_cfg. While ``core_rst_n`` is low the gate is held open, so
 clk_cfg and ``cfg_clk`` run at the clk_core rate and every cfg register takes
 its reset on a clock edge. The AXI4-Lite master must therefore be held in
@@ -163,12 +167,16 @@ reset while ``rst_core_n`` is low.
    Condition               clk_cfg
    ======================= ================================================================
    func                    every other clk_core rising edge
-   ``core_rst_n`` low      held low, and the first rising edge comes on the second
-                           clk_core_aon edge after ``core_rst_n`` is released
+   ``core_rst_n`` low      every clk_core rising edge, the gate held open by the reset
    shift                   scan_clk, through the test enable
    core capture            one pulse, on the second capture pulse of clk_core
    fir capture             no pulse
    ======================= ================================================================
+
+When ``core_rst_n`` rises, the edge that releases it still passes the gate,
+the next edge is blocked because the divider was held at 0, and every other
+edge passes from then on. After the reset ``cfg_clk`` therefore has no
+period shorter than two clk_core periods.
 
 Because the divider is 0 when ``scan_en`` falls, the first capture pulse of
 clk_core sets it, and the second passes through the gate. The cfg domain
