@@ -182,13 +182,17 @@ $(foreach m,$(SLACK_MODES),$(STAGES)/slack_place_$(m).txt): $(STAGES)/slack_plac
 	MODE=$* STAGE=place $(OPENROAD) flow/report_slack.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
-.PHONY: slack picture
+.PHONY: slack picture placement-picture
 slack: $(foreach m,$(SLACK_MODES),$(STAGES)/slack_place_$(m).txt)
 
-# The README's picture, from the placed database.
-picture: $(STAGES)/place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+# The README's picture of the routed layout, from the final GDS, and a
+# picture of the placed cells coloured by unit.
+picture: $(STAGES)/final.gds scripts/routed_picture.py
+	klayout -zz -r scripts/routed_picture.py -rd gds=$(STAGES)/final.gds -rd out=doc/layout.png
+
+placement-picture: $(STAGES)/place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	ODB=$(STAGES)/place.odb OUT=$(STAGES)/boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(STAGES)/boxes.txt -rd out=doc/layout.png
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(STAGES)/boxes.txt -rd out=$(STAGES)/placement.png
 
 # ci
 .PHONY: ci-flow

@@ -713,6 +713,16 @@ the core, the sample FIFO's words in the fir domain. The trees of the large
 gates on the ring come within 0.1 ns of them, and the balancing cells bring
 the rest of each domain up to within the skew limit.
 
+The always-on registers (the reset and wake synchronizers and the clk_cfg
+divider) hang on the always-on nets without balancing cells, as the
+architecture's revision requires, so their clock arrives about 3 ns before
+the trees'. The clock report lists them as groups of their own, judged for
+insertion and not for skew. Their paths into the trees are reset recovery
+and removal and clock-gating checks, which sign-off times. The always-on
+port registers (``capture_valid`` and the three AXI4-Lite valid registers)
+are balanced to the other registers of their ports, because the port
+budgets count from the mean arrival at the port registers.
+
 Capture takes the func path. clk_cfg, on the core OCC, has its latest
 register at 3.96 ns in func and capture. At the clock stage the skew was
 0.63 ns (core), 0.36 ns (fir) and 0.22 ns (cfg) at ss, and at ff every

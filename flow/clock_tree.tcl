@@ -289,18 +289,15 @@ proc insert_delay {loads master count {point {}}} {
   }
 }
 
-# clock pins of the registers that the AXI4-Lite inputs reach, or that drive
-# the AXI4-Lite outputs and irq, through logic alone
-proc axi_port_registers {} {
-  set block [ord::get_db_block]
-  set inputs [get_ports -filter "direction == input" axi_*]
-  set outputs [concat [get_ports -filter "direction == output" axi_*] [get_ports irq]]
+# clock pins of the registers that the given inputs reach, or that drive the
+# given outputs, through logic alone
+proc port_registers {inputs outputs} {
   set registers {}
   set pins {}
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+  foreach end [find_timing_paths -from [get_ports -filter "direction == input" $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
     lappend pins [get_property $end endpoint]
   }
-  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+  foreach end [find_timing_paths -to [get_ports -filter "direction == output" $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
     lappend pins [get_property $end startpoint]
   }
   foreach pin $pins {
@@ -317,6 +314,10 @@ proc axi_port_registers {} {
     }
   }
   return [dict values $registers]
+}
+
+proc axi_port_registers {} {
+  return [port_registers {axi_*} {axi_* irq}]
 }
 
 # arrival of the forwarded clock at the cfg_clk pin and the mean arrival at

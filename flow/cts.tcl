@@ -237,11 +237,24 @@ proc clock_groups {} {
   foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
     lappend sources {*}[net_registers [[output_iterm [$block findInst $name]] getNet]]
   }
+  # The always-on synchronizers and the divider get no balancing cell, which
+  # would toggle in idle (about 0.07 mW in the first full pass). Their paths
+  # into the trees are reset recovery and removal and gating checks, which
+  # the timing repair covers. Always-on port registers are balanced, since
+  # the port budgets count from the mean arrival at the port registers.
+  set ports [dict create]
+  foreach iterm [port_registers {axi_* smp_in_*} {axi_* irq anc_out_*}] {
+    dict set ports [[$iterm getInst] getName] 1
+  }
   set direct [dict create]
   foreach iterm $sources {
-    if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N clk0 clk1}} {
-      dict lappend direct [[$iterm getNet] getName] $iterm
+    if {[[$iterm getMTerm] getName] ni {CLK GATE GATE_N clk0 clk1}} {
+      continue
     }
+    if {[always_on [$iterm getNet]] && ![dict exists $ports [[$iterm getInst] getName]]} {
+      continue
+    }
+    dict lappend direct [[$iterm getNet] getName] $iterm
   }
   dict for {net registers} $direct {
     lappend groups [list $registers $registers]

@@ -4,7 +4,8 @@
 # Insertion is the propagated arrival of each register's active clock edge,
 # measured from the block's clock pin through the OCC, the root gate and the
 # tree. A domain is the tree behind one OCC, and in func and capture clk_cfg
-# is a domain of its own. The cfg_clk edge at its pin is held to the mean
+# is a domain of its own. The always-on registers of each domain form a
+# group of their own. The cfg_clk edge at its pin is held to the mean
 # arrival at the AXI4-Lite port registers. The script exits 1 when a domain
 # or cfg_clk misses a limit or when anything it needs is missing.
 
@@ -89,6 +90,37 @@ proc tree_of {net} {
   return $tree
 }
 
+# The always-on registers hang on the OCC output or on clk_cfg ahead of its
+# gates, through repeaters only. They are not balanced to the trees, so they
+# form groups of their own, judged for insertion and not for skew.
+proc always_on_register {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_clkrst/(u_\w+_occ/u_clock_or/u_or|u_cfg_gate/u_icg)$} [$inst getName]]} {
+      return 1
+    }
+    if {![regexp {__(clk)?(buf|inv|dlybuf4s50)_} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # arrival of the active edge, late side
 proc latency {pin} {
   set edge [expr {[regexp {_N$} [get_name $pin]] ? "fall" : "rise"}]
@@ -134,6 +166,9 @@ foreach pin [all_registers -clock_pins] {
   lassign $found clock time
   set tree [tree_of [$iterm getNet]]
   set domain [expr {$clock eq "clk_cfg" ? "cfg" : $tree}]
+  if {$domain in {core fir cfg} && [always_on_register [$iterm getNet]]} {
+    set domain ${domain}_aon
+  }
   if {[[$inst getMaster] isBlock]} {
     dict lappend macros $domain [list $time [get_full_name $pin]]
   } else {
@@ -163,10 +198,12 @@ dict for {domain entries} $groups {
     set verdict "fail (not behind an OCC)"
   } elseif {[lindex $high 0] > $insertion_limit * 1e-9} {
     set verdict "fail (insertion over $insertion_limit ns)"
+  } elseif {[string match *_aon $domain]} {
+    set verdict "pass (always-on, skew not judged)"
   } elseif {$skew > $skew_limit * 1e-9} {
     set verdict "fail (skew over $skew_limit ns)"
   }
-  if {$verdict ne "pass"} {
+  if {![string match pass* $verdict]} {
     set failed 1
   }
   puts [format "%-8s %-14s %-6s %9d %9.3f %9.3f %9.3f  %s" $mode $corner_name $domain [llength $entries] \

@@ -203,7 +203,8 @@ Always-on logic
 
 The registers of ``clkrst`` that are clocked by clk_core_aon or clk_fir_aon
 are the divider, the wake synchronizers and the reset synchronizers of those
-clocks. The OCC registers do not toggle in func mode. ``core_wake`` is
+clocks. They stand beside their OCC and get no balancing cell, since any
+cell on an always-on net toggles in idle. The OCC registers do not toggle in func mode. ``core_wake`` is
 ``wake_to_core`` after a two-stage synchronizer on clk_core_aon, and
 ``fir_wake`` is ``wake_to_fir`` after one on clk_fir_aon. Both synchronizers
 reset to 1, so each root gate stays open while its domain is in reset and for
