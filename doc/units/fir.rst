@@ -22,7 +22,12 @@ valid bit is registered on ``clk_fir_aon`` as ``capture_valid``, which is
 is therefore accepted at the edge that ends cycle ``t`` and processed one
 edge later. All other state of each unit is clocked by the unit's own gate
 below ``clk_fir_root``. The RAM wrappers take ``clk_fir_root`` and gate
-their ports themselves. Every clock gate has ``scan_en`` as its test enable.
+their ports themselves. A RAM port gate passes the edge of each access of
+its port and, after a read, the next edge, which captures the data. Every
+clock gate of the fir domain, the RAM port gates with them, is also held
+open through its test enable, ``scan_en | ~fir_rst_n``, in shift and while
+the domain's own reset is asserted, so that every register takes its reset
+on a clock edge. A RAM port gate passes no other edge.
 
 .. table:: Busy terms
 

@@ -22,8 +22,10 @@ Each root gate is open while its domain has work or a wake request. Inside
 the gated trees every unit and every RAM port has its own gate. A unit is
 busy only while it can make progress in its own domain. A unit that waits on
 the other domain is not busy, and the other domain's wake request restarts
-it. In particular the transform stops with its clock when the tap FIFO is
-full, and tapload stops while a complete set waits for its swap. The sample
+it. In particular, while a tap waits on a full tap FIFO the transform's
+clock stops, unless ``block_cycles`` is counting, a block is held or
+offered, or ``fir_rst_in_core_n`` is low, and tapload stops while a complete
+set waits for its swap. The sample
 capture registers are clocked through a gate enabled by ``smp_in_valid``.
 
 The idle ratio is measured on the final netlist with extracted parasitics,
