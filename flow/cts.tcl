@@ -157,22 +157,21 @@ foreach gate $gates {
   $gate connect [build_chain $scan_net $pin_point $point $masters]
 }
 
-# always-on loads away from the OCC
-# The OR of each OCC drives its root gate and the registers beside it
-# directly. Loads farther away get their own buffer, which keeps the OR's
-# slew off the root gate.
+# always-on loads
+# The OR of each OCC drives its root gate, and on the core side the cfg
+# gate, by itself. Its other loads (the always-on registers and the sample
+# capture gate) hang on one small buffer beside it: on the OR itself they
+# slowed the OR and the root gate by 0.1 ns.
 foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
   set driver [output_iterm [$block findInst $name]]
-  set source [pin_point $driver]
-  set far {}
+  set others {}
   foreach iterm [[$driver getNet] getITerms] {
-    lassign [pin_point $iterm] x y
-    if {$iterm ne $driver && abs($x - [lindex $source 0]) + abs($y - [lindex $source 1]) > $root_near * $dbu} {
-      lappend far $iterm
+    if {$iterm ne $driver && ![regexp {root_gate|cfg_gate} [[$iterm getInst] getName]]} {
+      lappend others $iterm
     }
   }
-  if {[llength $far]} {
-    insert_delay $far [clock_master $trunk_buffer] 1 $source
+  if {[llength $others]} {
+    insert_delay $others [clock_master clkbuf_2] 1 [pin_point $driver]
   }
 }
 

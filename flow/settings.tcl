@@ -65,7 +65,6 @@ set trunk_buffer clkbuf_16
 set trunk_masters {clkinv_16}
 set trunk_step 1200
 set trunk_cluster 16
-set root_near 100
 # Sinks this close to a root gate, among them the gates moved onto the ring,
 # hang on buffers beside it instead of going out along the trunk and back.
 set root_local 250
