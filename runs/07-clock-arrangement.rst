@@ -197,7 +197,26 @@ What decided
   count. H6 has 20 leaves spanning over 500 um and 182 over 300 um (the
   first pass had 7 and 123); their clock slew is judged by sign-off.
 
-Chosen: H2's pins with the H6 trees (commit 49832a7). At the clock stage
+Two changes followed on the sign-off run's own placement (K1, commits
+e95d226 and fb59b65). The always-on synchronizers and the clk_cfg divider
+lost their balancing chains (0.073 mW in idle in the first pass); only the
+always-on port registers (``capture_valid``, the AXI4-Lite valid registers)
+stay balanced. With those registers on the OR's own net the OR and the root
+gate slowed every tree by 0.1 ns (core 4.28 ns), so they now hang on one
+clkbuf_2 beside each OCC:
+
+.. code-block:: text
+
+   func  ss_100C_1v60  core      18759  3.570  4.179  0.609  fail (insertion over 3.8 ns)
+   func  ss_100C_1v60  fir        2228  3.352  3.706  0.354  pass
+   func  ss_100C_1v60  cfg         298  3.756  3.918  0.162  fail (insertion over 3.8 ns)
+   func  ss_100C_1v60  core_aon      7  1.383  1.383  0.000  pass (always-on, skew not judged)
+   func  ss_100C_1v60  fir_aon       7  1.289  3.450  2.161  pass (always-on, skew not judged)
+   shift ss_100C_1v60  core      19057  4.493  5.103  0.609  fail (insertion over 3.8 ns)
+   shift ss_100C_1v60  fir        2228  3.378  3.732  0.354  pass
+   always-on clk_core 108.8 fF, clk_fir 104.9 fF, clk_cfg 155.2 fF: 75.8 uW switching
+
+Chosen: H2's pins with the H6 trees and these two changes. At the clock stage
 the fir domain meets 3.8 ns in func and shift with about 0.05 ns to spare,
 and the core misses by 0.4 ns in func and capture and 1.3 ns in shift. The
 stage budget is in the specification (Timing budgets, Clock insertion).
