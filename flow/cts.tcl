@@ -335,9 +335,53 @@ proc balance {fraction} {
     }
   }
   puts "balance: [llength $timed] groups, $padded padded by [dict size $chains] chains, latest [dict map {clock late} $latest {format %.3f $late}]"
+  set ::latest_arrival $latest
 }
 balance 0.9
 balance 1.0
+
+# reset release delay
+# The reset synchronizers stand on the always-on clock, about 3 ns ahead of
+# the trees whose registers they release, so every removal check would miss
+# by most of that. A chain of delay cells after each synchronizer's output
+# (ahead of its fanout tree) takes the difference, less the
+# synchronizer's clock-to-output and the fanout tree; the repair after the
+# tree mends the rest. The chains switch only at a reset.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {sync clock} {
+  u_clkrst/u_core_reset clk_core
+  u_clkrst/u_cfg_reset clk_cfg
+  u_clkrst/u_fir_reset clk_fir
+  u_clkrst/u_fir_reset_in_core clk_core
+  u_clkrst/u_core_reset_in_fir clk_fir
+} {
+  set register [$block findInst "$sync/u_sync/q\$_DFF_PN0_"]
+  if {$register eq "NULL"} {
+    error "reset release delay: no register $sync/u_sync/q"
+  }
+  set found [clock_arrival [$register findITerm CLK]]
+  set short [expr {[dict get $::latest_arrival $clock] - [lindex $found 1] - $reset_path}]
+  set count [expr {int($short / 1.05)}]
+  # the test-mode multiplexer after the synchronizer drives the reset net
+  set output [[output_iterm $register] getNet]
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $sync/* [$inst getName]]} {
+      set output [[output_iterm $inst] getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$count > 0 && [llength $loads]} {
+    insert_delay $loads [clock_master dlygate4sd3_1] $count [pin_point [output_iterm $register]]
+  }
+  puts [format "reset release delay %s: %d dlygate4sd3_1 for %.2f ns" $sync $count $short]
+}
 
 # cfg_clk
 # The forwarded clock leaves from the ungated clk_cfg net, ahead of the tree.

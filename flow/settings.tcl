@@ -91,6 +91,9 @@ set leaf_masters {clkinv_16}
 set balance_margin 0.15
 set balance_aim 0.05
 set balance_share 100
+# clock-to-output, multiplexer and fanout tree of a reset synchronizer's
+# output at ss, ahead of its release delay chain
+set reset_path 0.6
 set insertion_limit 3.8
 set skew_limit 0.6
 set cfg_clk_alignment_limit 0.25
