@@ -246,6 +246,26 @@ module fbank_tb;
     end
   end
 
+  // line taps while rst_n is low. The first check comes 1 ns after rst_n
+  // falls, ahead of any clock edge, because the reset is asynchronous.
+  int reset_checks = 0;
+
+  for (genvar c = 0; c < 8; c++) begin : g_line_reset
+    always @(negedge clk or negedge rst_n) begin
+      #1;
+      if (!rst_n) begin
+        reset_checks++;
+        // kept rolled, since unrolled it makes the build half as long again
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 64; i++) begin
+          if (dut.g_line[c].u_line.taps[i] !== 16'd0) begin
+            fail($sformatf("line %0d tap %0d is %04h while rst_n is low", c, i, dut.g_line[c].u_line.taps[i]));
+          end
+        end
+      end
+    end
+  end
+
   initial begin : finish
     wait (source_done);
     while (received < samples || busy) begin
@@ -258,10 +278,14 @@ module fbank_tb;
     if (received != samples) begin
       fail($sformatf("%0d subband samples, expected %0d", received, samples));
     end
+    if (reset_checks == 0) begin
+      fail("no line tap was checked while rst_n was low");
+    end
     if (block_pulses != samples / 64 || last_pops != samples / 64) begin
       fail($sformatf("%0d sb_block_done and %0d blk_last_pop pulses for %0d blocks",
                      block_pulses, last_pops, samples / 64));
     end
+    $display("line tap checks while rst_n was low: %0d", reset_checks);
     $display("FIGURE fbank_blocks %0d", block_pulses);
     $display("FIGURE fbank_block_cycles_min %0d", fewest_cycles);
     $display("FIGURE fbank_block_cycles_max %0d", most_cycles);

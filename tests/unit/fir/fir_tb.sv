@@ -67,8 +67,15 @@ module fir_tb;
   int worst_latency = 0;
   bit in_traffic = 0;
   string case_dir;
+  bit reset_test_enable = 0;
+  logic test_enable;
 
   always #(HALF_PERIOD) clk_fir = ~clk_fir;
+
+  // +reset_test_enable=1 raises the unit's test enable while rst_n is low, as the top level does outside shift
+  initial void'($value$plusargs("reset_test_enable=%d", reset_test_enable));
+
+  assign test_enable = reset_test_enable & ~rst_n;
 
   // root gate as the clock controller builds it
   clock_gate u_root_gate (
@@ -82,7 +89,7 @@ module fir_tb;
     .clk_fir_aon   (clk_fir),
     .clk_fir_root  (clk_fir_root),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (test_enable),
     .smp_in_data   (smp_in_data),
     .smp_in_ch     (smp_in_ch),
     .smp_in_valid  (smp_in_valid),
@@ -111,7 +118,7 @@ module fir_tb;
   tapload u_tapload (
     .clk_fir_root  (clk_fir_root),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (test_enable),
     .tap_valid     (tap_valid),
     .tap_rdata     (tap_rdata),
     .tap_pop       (tap_pop),
@@ -162,6 +169,53 @@ module fir_tb;
       tap_index <= tap_index + 1;
     end
   end
+
+`ifndef NETLIST
+  // ram port gates pass each access edge, the capture edge after a read and
+  // every edge with the test enable high, and no other edge
+  localparam int PORTS = 10;
+
+  logic [PORTS-1:0] port_clock;
+  logic [PORTS-1:0] port_access;
+  logic [PORTS-1:0] port_read;
+  logic [PORTS-1:0] read_before = '0;
+  int port_edges = 0;
+  int test_enable_edges = 0;
+
+  assign port_clock = {u_fir.u_tap3.gclk1, u_fir.u_tap3.gclk0, u_fir.u_tap2.gclk1, u_fir.u_tap2.gclk0,
+                       u_fir.u_tap1.gclk1, u_fir.u_tap1.gclk0, u_fir.u_tap0.gclk1, u_fir.u_tap0.gclk0,
+                       u_fir.u_hist.gclk1, u_fir.u_hist.gclk0};
+  assign port_access = {u_fir.u_tap3.en1, u_fir.u_tap3.en0, u_fir.u_tap2.en1, u_fir.u_tap2.en0,
+                        u_fir.u_tap1.en1, u_fir.u_tap1.en0, u_fir.u_tap0.en1, u_fir.u_tap0.en0,
+                        u_fir.u_hist.en1, u_fir.u_hist.en0};
+  assign port_read = {u_fir.u_tap3.en1, u_fir.u_tap3.en0 & ~u_fir.u_tap3.we0, u_fir.u_tap2.en1, u_fir.u_tap2.en0 & ~u_fir.u_tap2.we0,
+                      u_fir.u_tap1.en1, u_fir.u_tap1.en0 & ~u_fir.u_tap1.we0, u_fir.u_tap0.en1, u_fir.u_tap0.en0 & ~u_fir.u_tap0.we0,
+                      u_fir.u_hist.en1, u_fir.u_hist.en0 & ~u_fir.u_hist.we0};
+
+  function automatic string port_name(int p);
+    if (p < 2) return $sformatf("hist RAM port %0d", p);
+    return $sformatf("tap%0d RAM port %0d", p / 2 - 1, p % 2);
+  endfunction
+
+  // enables are taken as the root edge samples them, the gated clocks just
+  // after it. rst_n clears the read flag, so a reset between a read and its
+  // capture edge drops that edge.
+  always @(posedge clk_fir_root) begin : port_gates
+    logic [PORTS-1:0] expected;
+    string problem;
+    expected = port_access | (read_before & {PORTS{rst_n}}) | {PORTS{test_enable}};
+    read_before = port_read & {PORTS{rst_n}};
+    if (test_enable) test_enable_edges++;
+    #0.1ns;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_clock[p] !== expected[p]) begin
+        problem = expected[p] ? "missed an access, capture or test enable edge" : "clocked with no access, capture or test enable";
+        fail($sformatf("%s %s", port_name(p), problem));
+      end
+      if (port_clock[p] === 1'b1) port_edges++;
+    end
+  end
+`endif
 
   // first record of a segment; the end marker has segment 0xff
   function automatic int next_output(int from, int seg);
@@ -414,6 +468,11 @@ module fir_tb;
 
     if (worst_latency > LATENCY_LIMIT) fail($sformatf("latency %0d above %0d", worst_latency, LATENCY_LIMIT));
     if (samples_seen == 0) fail("no anti-noise sample seen");
+`ifndef NETLIST
+    if (port_edges == 0) fail("no ram port edge seen");
+    if (reset_test_enable && test_enable_edges == 0) fail("no root edge with the test enable high");
+    $display("ram port edges %0d, root edges with the test enable high %0d", port_edges, test_enable_edges);
+`endif
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -13,7 +13,7 @@ mkdir -p $build
 python3 -B tests/unit/fir/fir_cases.py $build/cases >$build/cases.log || { tail -5 $build/cases.log; exit 1; }
 
 verilate() {
-  verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= -j 2 \
+  verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= -j 2 ${3:-} \
     --top-module fir_tb -Mdir $1 -o fir_tb tests/unit/fir/fir_tb.sv $2 $models >$1.log 2>&1 || { tail -20 $1.log; exit 1; }
 }
 
@@ -31,6 +31,10 @@ for name in $cases; do
   $build/obj/fir_tb +verilator+rand+reset+2 +case=$build/cases/$name >$build/$name.log 2>&1 || true
   judge $name $build/$name.log "BENCH PASS"
 done
+
+# the unit's test enable as the top level forms it, high while rst_n is low
+$build/obj/fir_tb +verilator+rand+reset+2 +case=$build/cases/reset +reset_test_enable=1 >$build/reset_test_enable.log 2>&1 || true
+judge "reset, test enable in reset" $build/reset_test_enable.log "BENCH PASS"
 
 for option in "$@"; do
   case $option in
@@ -62,7 +66,8 @@ for option in "$@"; do
           read_slang --top $top $units rtl/clock_gate.sv; synth -flatten -top $top; opt_clean -purge;
           write_verilog -noattr $build/netlist_$top.v" >$build/netlist_$top.log 2>&1 || { tail -20 $build/netlist_$top.log; exit 1; }
       done
-      verilate $build/netlist_obj "$build/netlist_fir.v $build/netlist_tapload.v"
+      # the ram port gate check reads wrapper nets, which the flat netlist does not keep
+      verilate $build/netlist_obj "$build/netlist_fir.v $build/netlist_tapload.v" -DNETLIST
       for name in $cases; do
         $build/netlist_obj/fir_tb +verilator+rand+reset+2 +case=$build/cases/$name >$build/netlist_$name.log 2>&1 || true
         judge "$name, netlist" $build/netlist_$name.log "BENCH PASS"

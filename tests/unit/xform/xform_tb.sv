@@ -144,6 +144,39 @@ module xform_tb;
     tap_full = !free_sink && pushes - pops >= DEPTH;
   end
 
+  // unit clock while a tap waits on a full tap fifo. The terms are read as
+  // the root edge samples them, and the falling edge after it tells whether
+  // the unit clock had an edge.
+  bit waiting = 1'b0;
+  bit unit_edge = 1'b0;
+  int waiting_edges = 0;
+
+  always @(posedge clk_core_root) begin
+    bit tap_waits;
+    bit excepted;
+    tap_waits = dut.tap_valid && tap_full && !busy;
+
+    // a second expected set is a held block, and the edge that samples
+    // blk_last_pop is let through because it starts the block_cycles count
+    excepted = measuring || queue_tail - queue_head > 1 || wts_ready || blk_last_pop || !fir_rst_in_core_n;
+    waiting = tap_waits && !excepted;
+  end
+
+  always @(posedge dut.clk) unit_edge = 1'b1;
+
+  always @(negedge clk_core_root) begin
+    if (waiting) begin
+      waiting_edges++;
+      if (unit_edge) begin
+        if (errors < 10) begin
+          $display("ERROR unit clocked at %0t while a tap waits on a full tap fifo", $time);
+        end
+        errors++;
+      end
+    end
+    unit_edge = 1'b0;
+  end
+
   // everything the core side takes at the next root edge
   bit tag;
 
@@ -601,8 +634,8 @@ module xform_tb;
     if (free_sink) begin
       $display("FIGURE xform_cycles %0d", first_span);
     end
-    $display("checked %0d taps of %0d sets, %0d block_cycles checks, root clock on %0d of %0d cycles, %0d errors",
-             checked, finished_sets, measured_blocks, core_cycle, clk_cycles, errors);
+    $display("checked %0d taps of %0d sets, %0d block_cycles checks, root clock on %0d of %0d cycles, %0d root edges with a tap waiting, %0d errors",
+             checked, finished_sets, measured_blocks, core_cycle, clk_cycles, waiting_edges, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
