@@ -74,10 +74,7 @@ $(STAGES)/groute.odb: $(STAGES)/repair.odb $(call hashed,flow/groute.tcl $(CONST
 $(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
-$(STAGES)/eco.odb: $(STAGES)/route.odb $(call hashed,flow/eco.tcl flow/extract.tcl $(CONSTRAINTS))
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(STAGES)/eco.log
-
-$(STAGES)/final.odb: $(STAGES)/eco.odb $(call hashed,flow/finish.tcl)
+$(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
 
 # The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
@@ -107,7 +104,7 @@ $(VIEWS)/anc.gds: $(STAGES)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/anc_%.spef: $(STAGES)/final.odb $(call hashed,flow/parasitics.tcl flow/extract.tcl $(STAGE_SCRIPTS))
+$(VIEWS)/anc_%.spef: $(STAGES)/final.odb $(call hashed,flow/parasitics.tcl $(STAGE_SCRIPTS))
 	mkdir -p $(VIEWS)/logs
 	CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(VIEWS)/logs/parasitics_$*.log
 
@@ -153,11 +150,10 @@ views: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v $(VIEW
 	@grep -h "^read-back" $(READBACK)/*.txt
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
-.PHONY: floorplan pdn place cts repair groute route eco final gds
+.PHONY: floorplan pdn place cts repair groute route final gds
 repair: $(STAGES)/repair.odb
 groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
-eco: $(STAGES)/eco.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb
@@ -264,10 +260,9 @@ early: $(STAGES)/place.odb
 idle-ratio: $(STAGES)/final.odb
 	$(SIGNOFF) --only power -j $(SIGNOFF_JOBS) --out build/signoff/power_workload
 	$(SIGNOFF) --only power -D power_test=idle -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle
 	$(SIGNOFF) --only power -D power_test=idle_block -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle_block
-	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle; first=$$?; \
-	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle_block --idle-run test=idle_block; \
-	second=$$?; test $$first -eq 0 -a $$second -eq 0
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle_block --idle-run test=idle_block
 
 ci: function test units ci-flow early
 	@echo "ci: function, own checks, flow through placement and early sign-off done"
