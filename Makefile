@@ -260,9 +260,10 @@ early: $(STAGES)/place.odb
 idle-ratio: $(STAGES)/final.odb
 	$(SIGNOFF) --only power -j $(SIGNOFF_JOBS) --out build/signoff/power_workload
 	$(SIGNOFF) --only power -D power_test=idle -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle
-	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle
 	$(SIGNOFF) --only power -D power_test=idle_block -D power_from=idle_from_ns -j $(SIGNOFF_JOBS) --out build/signoff/power_idle_block
-	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle_block --idle-run test=idle_block
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle; first=$$?; \
+	python3 scripts/idle_ratio.py build/signoff/power_workload build/signoff/power_idle_block --idle-run test=idle_block; \
+	second=$$?; test $$first -eq 0 -a $$second -eq 0
 
 ci: function test units ci-flow early
 	@echo "ci: function, own checks, flow through placement and early sign-off done"
