@@ -100,3 +100,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 (routing); drc see record
      - 90,932 cells without taps and fill
+   * - 07-clock-arrangement
+     - fb59b65 (K1)
+     - clock stage, arrangements A to H and K1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 08-signoff-run
+     - 39e9855
+     - GDS, views and full sign-off (release 1.0)
+     - -0.012 (shift, ss; func +0.001)
+     - -0.012
+     - -0.076 (shift, ff; func +0.058)
+     - 0
+     - 0
+     - 1,074,086 um2 of cells, 93,660 placed cells
+   * - 08-signoff-run (sign-off ECO)
+     - 31c00c6
+     - ECO repaired before routing; detailed routing stopped, reverted
+     - +0.09 (shift, before routing)
+     - -
+     - +0.05 (shift, before routing)
+     - -
+     - 186,871 in the first iteration
+     - -

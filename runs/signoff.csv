@@ -1,19 +1,19 @@
 name,figure,value
 anc,bench_block_cycles,18438
 anc,bench_idle_from_ns,911680
-anc,bench_idle_to_ns,1.72552e+06
 anc,bench_latency_cycles,137
+anc,bench_power_to_ns,9.88598e+06
 anc,bench_workload_from_ns,1.8508e+06
-anc,cell_area_um2,1.05271e+06
+anc,cell_area_um2,1.07409e+06
 anc,core_area_um2,6.23064e+06
 anc,die_area_um2,6.33732e+06
-anc,excepted_endpoints,30742
+anc,excepted_endpoints,31088
 anc,exceptions,36
-anc,hold_slack_ns,0.050182
+anc,hold_slack_ns,-0.075614
 anc,max_delays_ns,65.467
 anc,period_ns,11.904
-anc,power_mw,19.5639
-anc,setup_slack_ns,0.09625
+anc,power_mw,19.4558
+anc,setup_slack_ns,-0.011651
 anc,synth_cells,81539
-anc,timed_endpoints,164065
-anc,wire_length_um,3.92174e+06
+anc,timed_endpoints,164238
+anc,wire_length_um,4.50544e+06
