@@ -130,8 +130,8 @@ the specification's tables; the fixes and coverage are the project's.
    * - 18
      - The core domain misses 3.8 ns in every mode (4.16 ns in func, 5.08 ns in shift at the clock stage); OCC, root gate, trunk, unit gate and tree alone take 3.75 ns, so no pin arrangement meets func
      - high
-     - None within this revision. Measured alternatives (runs, record 07) either fail shift by more or put 0.1 mW more on always-on nets (clk_core on the south edge). The reviewer's core OCC in the middle of the east half was estimated at 3.6 ns in func for about 72 uW more in idle and was not run. Open in signoff/pending with its figure and cause
-     - clock report, every mode and corner; runs, record 07
+     - None within this revision. Measured alternatives (runs, record 07) either fail shift by more or put 0.1 mW more on always-on nets (clk_core on the south edge). The reviewer's core OCC in the middle of the east half was run at the clock stage: 4.53 ns in func and 4.50 ns in shift, with 164 uW of always-on switching against 76 uW, because the pin's route to the OCC adds what the shorter trunk saves. Open in signoff/pending with its figure and cause
+     - clock report, every mode and corner; runs, records 07 and 08
    * - 19
      - On the specification's own figures the always-on cells (92 uW) and wires (90 uW) make about 0.18 mW, 30 to 36% of the planning estimate of the workload (0.5 to 0.6 mW)
      - high

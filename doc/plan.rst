@@ -683,6 +683,10 @@ measures it as the late arrival at ss_100C_1v60 with the 5% derate, so a
 path of 3.62 ns before the derate is the limit. The routed insertion of the
 first full pass came out about 0.2 ns over the clock stage's estimate, so a
 tree must reach its registers in about 3.6 ns at the clock stage.
+In the release run the routed core tree came out 0.73 ns over its estimate
+and the fir tree 0.27 ns (runs, record 08): the router put vertical trunk
+and leaf runs on minimum-width met2, which the double-width rule does not
+cover, and the clock stage gives every clock net the wide trunk wire.
 
 Every path has the same fixed part: the pin with its port buffer, the OCC's
 gate and OR, and the root gate. Below the root gate a unit gate either
@@ -771,6 +775,15 @@ both limits for clk_core. Meeting it would take a faster structure below
 the root gate (fewer stages than the present trunk, unit gate and four-way
 levels) or a ``scan_clk`` pin on the north edge, which the requirements
 place on the south edge.
+
+A third arrangement put the core OCC in the middle of the core domain, with
+the clk_core port buffer at its pin and two clkinv_16 on the 1.17 mm between
+them (runs, record 08). The trunk to the transform store then took 1.41 ns
+in place of 1.62 ns, but the route from the pin added 0.53 ns, so func came
+to 4.53 ns and shift to 4.50 ns, and the always-on clock load doubled
+(164 uW). The latest core path has 11 cells from the pin, each 0.27 to
+0.61 ns at ss_100C_1v60, and a tree of 18,759 registers behind one root
+needs that many stages wherever the root stands.
 
 The clock stage builds its own trees: clkinv_16 trunks with a repeater
 about every 1.2 mm and at each branch point, unit gates whose registers
