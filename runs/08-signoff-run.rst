@@ -75,7 +75,18 @@ eight chains on the final netlist (5,332 shift cycles, 370 s); chains 17
 checks passed (2,661 flops a chain, 2 lockups, no chain end on a
 synchronizer); floorplan all checks passed, among them the domain regions
 (2,244 fir and 19,077 core registers and macros, none on the wrong side of
-x 1,120.1 um). The clock report and the idle ratio failed:
+x 1,120.1 um). The OCC simulation, a deliverable, ran every capture in
+both domains, with the functional clock held and running and the fall of
+``scan_en`` at eight phases; a few of its lines:
+
+.. code-block:: text
+
+   PASS good/shift
+   PASS good/capture_core_held_phase0_window240 (scan_en high 892.8 ns before; 2 pulses, narrowest high 5952 ps, low 5952 ps; ...
+   PASS good/capture_fir_held_phase0_window240 (scan_en high 485.7 ns before; 2 pulses, narrowest high 6782 ps, low 6782 ps; ...
+   103 passed, 0 failed
+
+The clock report and the idle ratio failed:
 
 .. code-block:: text
 
@@ -115,7 +126,7 @@ everywhere in runs/06, now miss in shift by 12 and 76 ps.
 signoff/pending then held stale rows, among them one for the port buffers
 that now pass, and none for the shift timing. With the renewed list,
 ``signoff run --only slack,electrical,clocks`` on the same database
-(commit df193a0's pending list) read all three OPEN:
+(the pending list of commit 06ce5dc) read all three OPEN:
 
 .. code-block:: text
 
@@ -330,8 +341,19 @@ their own arrival; that alone would give about 15.2%.
 Not run
 -------
 
-``signoff run signoff/anc.toml --release`` ran on the same database; its
-result is in the release section of the README. The sign-off ECO was not
+``signoff run signoff/anc.toml --release`` ran on the same database, in
+the clone at commit 39e9855:
+
+.. code-block:: text
+
+   FAIL  record       14 of 19 items passed
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_power_to_ns
+         fail wire_length_um: 4.5054e+06, recorded as 3.9217e+06 (within 7.84e+04)
+   SIGNOFF FAIL anc (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+Under the release bars the open clock items fail too. The record check
+compared the run with the runs/signoff.csv of that commit, from runs/06; the
+file now holds this run's figures. The sign-off ECO was not
 finished, the met3-and-met4 clock layers were not routed, and the third
 arrangement was judged at the clock stage only. The flow's global-route and
 clock-stage figures above are from scratch clones that were not committed.

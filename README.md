@@ -9,31 +9,32 @@ in sky130hd. The specification is doc/plan.rst, the port and register
 behaviour doc/interface.rst, the integration notes doc/integration.rst and
 the review table doc/design_review.rst. Run records are in runs/.
 
-![Placed design, cells coloured by unit](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-Placement of the signed-off run (runs/06, flow5, commit 4369362), 2,866 x
-2,211 um die: FIR lanes and tapload blue, filterbank green, NLMS red,
-transform orange, clock-crossing purple, registers grey, clock and reset
-control black, SRAMs light grey (four tap banks and the history on the
-west, weights on the south-east, subband history and secondary path on the
-north-east).
+The routed layout of release 1.0 (final GDS of runs/08, commit 39e9855),
+2,866 x 2,211 um: the four tap RAMs and the history RAM on the west in the
+fir domain, the subband-history and secondary-path RAMs on the north-east
+and the two weight RAMs on the south-east in the core domain, signal routing
+on met1 to met4 under the met5 supply straps.
 
-**Status: not signed off.** `make signoff` ran from an empty build folder to
-GDS and through every check (commit 4369362, run record runs/06): SIGNOFF
-FAIL, on the checks clocks and electrical alone. Their misses are now in
-signoff/pending, and a re-run of those two checks on the same database reads
-both OPEN. Setup and hold are met in func, shift and capture at every corner,
-routing, antennas, DRC and LVS are clean; clock-pin slew, SRAM-pin slew and
-capacitance, clock insertion and skew, and the idle ratio miss their
-targets, and the two clock inputs lack port buffers. See "Open" below and
-signoff/pending.
+**Status: not signed off.** `make signoff` from a fresh clone (runs/08,
+commit 39e9855) ends SIGNOFF FAIL: 25 checks pass, among them equivalence, crossings,
+routing, antennas, DRC, LVS and IR drop; slack and electrical fail and
+clocks is open. Func and capture meet setup and hold at every corner, and
+shift misses by 12 ps of setup at ss and 76 ps of hold at ff on 15
+endpoints. Clock insertion and skew, register clock-pin slew, 14 slew and 3
+capacitance pins, and the idle ratio miss their targets. Every miss now
+stands in signoff/pending with its figure and cause, and with that list
+slack, electrical and clocks read OPEN on the same database; see "Open"
+below.
 
 ## Test command
 
 `make ci` (called by .ci/run). It runs `signoff run signoff/anc.toml --only
 lock,design,bench,coverage,mutants`, the project's own checks (OCC
 simulation, four-state simulation, clock-gating test, RAM-init test), the
-flow from synthesis through scan stitching and detailed placement with the
+unit benches under tests/unit (`make units`, about 45 s), the flow from
+synthesis through scan stitching and detailed placement with the
 constraint check per mode and the floorplan check (`make ci-flow`), and
 `signoff run --early` on the placed database (`make early`). The installed
 `signoff` command is the project's sign-off and a required tool, together
@@ -50,75 +51,109 @@ timing ECO in one session. Stages run on 6 threads and detailed routing on
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
 own-checks`: the tests above, scan shift through every chain on the final
 netlist, chain balance, floorplan targets, insertion and skew per mode and
-corner from the extracted views, idle ratio), whatever each finds.
+corner from the extracted views, idle ratio in the idle run and after a block end), whatever each finds.
 FLOW_BUILD names another build folder; SIGNOFF_RECORD=--record renews
 runs/signoff.csv.
 
 ## Targets against results
 
-SRAM-based figures are estimates (the kit's SRAMs have typical-only
-models). Unless the row says otherwise, figures are from `make signoff` on
-build folder flow5, commit 4369362 (runs/06).
+Figures are from `make signoff` in a fresh clone of commit 39e9855
+(runs/08) unless the row names another source. Figures that rest on the
+SRAMs' typical-only models are marked *estimate*: every timing path that
+starts or ends at an SRAM, the SRAM power (2 mW each, from the
+configuration) and so the power and IR-drop figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Bench, bit exact to model/anc.py | pass, under 40 s | pass, 15 items | signoff bench |
-| Coverage, lines and branches | 90% | 98.2% and 96.9% | signoff coverage, commit 8e574f2 |
-| Mutants caught | 85% of 30, 70% of 20 control | pass (survivors 12, 15, 104 listed in its notes) | signoff mutants |
-| Gate-level bench, synthesized and final netlists | pass | pass, 20 items | signoff gatesim |
+| Bench, bit exact to model/anc.py | pass, under 40 s | pass, 16 items | signoff bench |
+| Coverage, lines and branches | 90% | 98.2% and 96.9% | signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% and 95% (survivors 12, 15, 104 caught by the unit benches) | signoff mutants; make units |
+| Gate-level bench, synthesized and final netlists | pass | pass, 22 items | signoff gatesim |
 | Equivalence final to synthesized, netlist to RTL | proved | pass | signoff equiv, rtl |
-| Latency, last reference to speaker 1 | 140 clk_fir cycles | 137 | FIGURE latency_cycles |
-| Adaptation time | 336,000 clk_core cycles | 18,438 (workload run) | FIGURE block_cycles |
-| OCC, four-state, gating, RAM-init tests | pass | 103, 9, 32, 37 passed | make test (own checks) |
-| Starting utilization, aspect | 46%, 1.3:1 | 45.95%, core 2,845.6 x 2,189.6 um (1.2996:1) | scripts/check_floorplan.py |
-| Cells | about 38,000 (planned 76,000) | 81,539 synthesized; 83,908 placed and 90,932 final without taps and fill (3,208 clock, 760 hold, 3,600 diodes) | signoff size; final database |
-| Scan chains | 8, within 10% | 8 of 2,661 to 2,662 flops, 2 lockups | scripts/check_chains.py on the final database |
+| Latency, last reference to speaker 1 | 140 clk_fir cycles | 137 | signoff bench figure |
+| Adaptation time | 336,000 clk_core cycles | 18,438 (workload run) | signoff bench figure |
+| OCC simulation, both domains; four-state, gating, RAM-init tests | pass | 103, 9, 32, 37 passed | make test (own checks) |
+| Die outline (goal) | 6,340,000 um2 | 6,337,315 um2, 2,865.8 x 2,211.4 um | signoff placement |
+| Starting utilization, aspect | 46%, 1.3:1 | pass, core 2,845.6 x 2,189.6 um | scripts/check_floorplan.py |
+| Domain regions | every register in its domain | 2,244 fir and 19,077 core, none outside | scripts/check_floorplan.py |
+| Cells | about 38,000 (planned 76,000) | 81,539 synthesized; 93,660 placed at the end (2,258 clock, 1,671 hold, 4,692 diodes) | signoff size; final database |
+| Scan chains | 8, within 10% | 8 of 2,661 flops, 2 lockups | scripts/check_chains.py |
 | Scan shift through every chain | pass | 8 passed on the final netlist | tests/scan/run_shift.py |
-| Setup and hold, func, shift, capture, ss/tt/ff | met | met, 63 of 63 items; worst setup +0.096 ns, hold +0.050 ns | signoff slack |
-| Insertion, ss, func and capture | 3.8 ns | clk_core 4.189, clk_fir 4.051, clk_cfg 3.589 ns | scripts/clock_report.tcl, extracted |
-| Insertion, ss, shift | 3.8 ns | clk_core 5.457, clk_fir 5.271 ns | scripts/clock_report.tcl, extracted |
-| Insertion, ff, every mode | 3.8 ns | at most 2.447 ns | scripts/clock_report.tcl, extracted |
-| Skew per domain | 0.6 ns | ss: core 0.731, fir 0.858, cfg 0.140; ff: fir 0.630 | scripts/clock_report.tcl, extracted |
-| cfg_clk against the AXI port registers | 0.25 ns | -0.002 ns (ss), +0.032 ns (ff) | scripts/clock_report.tcl; port skew passes in signoff clocks |
-| Clock-pin slew at tt | 150 ps | 205 of 21,304 pins over, worst 718 ps | signoff clocks |
-| Slew and capacitance | Liberty, 1.5 ns | 21 pins over at ss (tie net, 4.07 ns), 2 SRAM outputs over 27.56 fF | signoff electrical |
-| A buffer at each switching port | every port | clk_core and clk_fir have none | signoff electrical |
-| Global routing overflow | 0 | 0 | runs/06 |
+| Setup, func and capture, ss/tt/ff | met | +0.001, +3.221, +3.899 ns (*estimate*) | signoff slack |
+| Hold, func and capture, ss/tt/ff | met | +0.491, +0.158, +0.058 ns | signoff slack |
+| Setup and hold, shift | met | **setup -0.012 ns at ss; hold -0.012 ns at tt, -0.076 ns at ff** | signoff slack |
+| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.913, clk_fir 3.976, clk_cfg 4.037 ns** | scripts/clock_report.tcl, extracted |
+| Insertion, ss, shift | 3.8 ns | **clk_core 6.208, clk_fir 3.977 ns** | scripts/clock_report.tcl, extracted |
+| Insertion, ff, every mode | 3.8 ns | at most 2.334 ns | scripts/clock_report.tcl, extracted |
+| Skew per domain | 0.6 ns | ss: **core 1.172**, fir 0.568, cfg 0.139; ff: core 0.467, fir 0.313 | scripts/clock_report.tcl, extracted |
+| cfg_clk against the AXI port registers | 0.25 ns | -0.195 ns (ss), -0.028 ns (ff) | scripts/clock_report.tcl |
+| Clock-pin slew at tt | 150 ps | **269 of 21,304 pins over, worst 315 ps** | signoff clocks |
+| Slew and capacitance | Liberty, 1.5 ns | **14 pins over 1.5 ns at ss (worst 1.75 ns); 3 over capacitance** | signoff electrical |
+| A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir) | signoff electrical |
+| Global routing overflow | 0 | 0 | runs/08 |
 | Routing rules, antennas | clean | clean | signoff routing, antenna |
-| DRC, LVS | clean | DRC clean (3 of 3), LVS clean | signoff drc, lvs |
-| Power, workload, tt | report | 19.56 mW (18 of it the nine SRAMs' 2 mW each, from the configuration) | signoff power |
-| Static IR drop, fed at the met5 pins | 3% per rail | VDD 0.02%, VSS 0.01% | signoff ir |
-| Idle ratio, standard cells | 15% | 28.2% (0.380 against 1.347 mW) | make idle-ratio |
+| DRC, LVS | clean | clean | signoff drc, lvs |
+| Power, workload, tt | report | 19.46 mW, 18 of it the nine SRAMs (*estimate*) | signoff power |
+| Static IR drop, fed at the met5 pins | 3% per rail | VDD 0.010%, VSS 0.010% (*estimate*) | signoff ir |
+| Idle ratio, standard cells | 15% | **18.3% (0.227 against 1.240 mW), idle and idle after a block end alike** | make idle-ratio |
+
+## Exit criteria
+
+| Criterion | State |
+|---|---|
+| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF FAIL (runs/08) |
+| The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
+| Idle ratio 15% or less with the workload's activity | not met: 18.3% |
+| GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met: `make views`, doc/integration.rst, this table |
 
 ## Open
 
-- Clock-pin slew: 205 register clock pins over 150 ps at tt. The leaves are
-  split by register count, so a gated net whose registers are scattered
-  (u_fir/drop_count and its group, 1,061 x 990 um) gets one clkinv_16 for a
-  millimetre of wire. Leaves of 40 registers had routed without overflow
-  but gave 3,881 pins over (runs/06).
-- Clock insertion over 3.8 ns at ss (core 4.189, fir 4.051 ns in func and
-  capture) and about 1.4 ns more in shift, where scan_clk travels from the
-  south edge to both OCCs, an architecture budget fault; skew over 0.6 ns at
-  ss (0.73 core, 0.86 fir) and at ff for clk_fir (0.630 ns).
-- A conb_1 tie output drives u_hist's constant wmask and addr1[7] pins and
-  the tap wrappers' constants over 4,250 um (slew 4.07 ns at ss); two
-  u_hist read-data pins carry 28.7 and 30.7 fF against 27.56 fF.
-- clk_core and clk_fir reach the OCCs without a port buffer (the flow buffers
-  the other inputs, and scan_en and test_mode by hand, but not the clocks).
-- Idle ratio 28.2% against 15%: in the idle run 0.308 of 0.380 mW is clock
-  power; not yet traced to its nets.
+Each item is in signoff/pending with its figure; runs/08 has the analysis.
+
+- Shift timing: 1 setup endpoint (12 ps) and 14 hold endpoints (76 ps at
+  ff) on the fir-to-core gray-code synchronizers, where in shift the core
+  tree arrives about 1.6 ns after the fir tree. The route stage's ECO
+  judges the flow mode with one extraction for both corners. A sign-off ECO
+  stage repaired them before routing (+0.09 and +0.05 ns), but detailed
+  routing in a new session on the routed database stopped on wires off
+  orthogonal (DRT-1010) and then on 186,871 violations, so it was reverted.
+- Clock insertion, skew and clock-pin slew: the routed core tree is 0.73 ns
+  later than the clock stage's estimate, because trunk and leaf runs were
+  routed on minimum-width met2 (0.9 ohm/um against 0.078 for the wide
+  met3/met4 trunk wire). Clock nets on met3 and met4 alone saved 0.13 ns at
+  global routing and were not routed. Even at the clock stage the core tree
+  takes 4.18 ns in func and 5.10 ns in shift: three arrangements (runs/07,
+  runs/08) missed, since 18,759 registers behind one root need 11 cells of
+  0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm
+  to the core OCC in the AXI gap.
+- Slew and capacitance: two repair buffers of the route stage's ECO
+  (u_fir/wire4222, hold4259) drive 95 and 111 fF, and the history RAM's
+  dout1[29] carries 27.82 fF against 27.56 fF.
+- Idle ratio 18.3%: all of the 0.227 mW idle power is the always-on
+  structure. The balancing chains of the always-on port registers (38 uW)
+  are the part that could go, for about 15.2%.
 - The cell count is about twice the requirements' estimate; the locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
-  LANES stays at 8 (6 and 7 need a lane crossbar the architecture lacks).
-- Mutant survivors (signoff's notes): a reset term of u_hist's scan enable,
-  an fbank delay-line tap reset that the running clock hides, and a core
-  reset term of u_xform's abandon logic. The fir_slow bench run clocks
-  clk_fir at a third of its rate.
-- The hand-off SDC files source /opt/signoff/sdc.tcl for `at_mean_arrival`.
-- Unit benches under tests/unit are not in CI; the fir unit bench predates
-  the corrected swap rule.
-- `make signoff` ran in build folder flow5 (started empty) rather than a
-  fresh clone; CI runs the flow only through placement.
+- The top bench does not kill mutants 12, 15 and 104 (signoff's notes);
+  the unit benches catch them through behaviour that the specification
+  states (`make units`, in CI).
 
 RTL is frozen at commit 84ff7bf (doc/plan.rst, RTL freeze).
+
+## Release 1.0
+
+Release 1.0 is commit 39e9855: the RTL, constraints, flow and sign-off
+configuration from which `make signoff` built runs/08 in a fresh clone,
+with `make views` (GDS with the SRAM layouts merged, LEF abstract, Liberty
+at ss, tt and ff in func mode, netlists with and without supply pins, SPEF
+per corner, stand-alone SDC for func, shift and capture, every view read
+back: all PASS). The commits after it hold this README, the run record, the
+pending list and the integration notes for that run, and a fix to the idle
+ratio target that runs both idle measurements; the flow is otherwise
+unchanged. `signoff run signoff/anc.toml --release` on the same database
+ended `SIGNOFF FAIL anc (not signed off): 25 passed; failed: slack,
+clocks, electrical, record`. Under the release bars an open item fails, and
+the record check compared the run with the runs/signoff.csv of commit
+39e9855, written by the previous full run (runs/06); the run's own figures
+are in runs/signoff.csv since. The design is not signed off: the misses above
+stand, each with its best figure.
