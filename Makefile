@@ -68,10 +68,13 @@ $(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tre
 $(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
 
-$(STAGES)/groute.odb: $(STAGES)/repair.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
+$(STAGES)/shift.odb: $(STAGES)/repair.odb $(call hashed,flow/shift_repair.tcl $(CONSTRAINTS))
+	$(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(STAGES)/shift.log
+
+$(STAGES)/groute.odb: $(STAGES)/shift.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
 
-$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl $(CONSTRAINTS))
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
 $(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
@@ -104,7 +107,7 @@ $(VIEWS)/anc.gds: $(STAGES)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/anc_%.spef: $(STAGES)/final.odb $(call hashed,flow/parasitics.tcl $(STAGE_SCRIPTS))
+$(VIEWS)/anc_%.spef: $(STAGES)/final.odb $(call hashed,flow/parasitics.tcl flow/extract.tcl $(STAGE_SCRIPTS))
 	mkdir -p $(VIEWS)/logs
 	CORNER=$* $(VIEW_ENV) $(OPENROAD) flow/parasitics.tcl 2>&1 | tee $(VIEWS)/logs/parasitics_$*.log
 
@@ -150,8 +153,9 @@ views: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v $(VIEW
 	@grep -h "^read-back" $(READBACK)/*.txt
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
-.PHONY: floorplan pdn place cts repair groute route final gds
+.PHONY: floorplan pdn place cts repair shift groute route final gds
 repair: $(STAGES)/repair.odb
+shift: $(STAGES)/shift.odb
 groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
 final: $(STAGES)/final.odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage repair
+open_stage shift
 set ::clock_tree_built 1
 read_mode flow
 set_propagated_clock [all_clocks]

@@ -1,34 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set corner $::env(CORNER)
 set typical_libs $::env(TYPICAL_LIB_FILES)
 set views $::env(VIEWS)
 open_stage final [list $corner]
-set rc [dict get {slow max typical nom fast min} $corner]
-
-# via resistance
-# The platform's technology LEF gives the cut layers no resistance, so they
-# take the kit's values for the corner's interconnect.
-set tech [ord::get_db_tech]
-set file [open [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd techlef sky130_fd_sc_hd__$rc.tlef]]
-set layer NULL
-foreach line [split [read $file] \n] {
-  if {[regexp {^LAYER (\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms] && $layer ne "NULL" && [$layer getType] eq "CUT"} {
-    $layer setResistance $ohms
-  }
-}
-close $file
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "CUT" && [$layer getResistance] <= 0} {
-    error "cut layer [$layer getName] has no resistance"
-  }
-}
-
-# extraction
-# The platform's rules file holds a single corner, so each corner is extracted
-# with the kit's rules for its interconnect corner.
-define_process_corner -ext_model_index 0 $rc
-extract_parasitics -ext_model_file [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rc.calibre]
-write_spef [file join $views anc_$corner.spef]
+extract_corner [dict get {slow max typical nom fast min} $corner] [file join $views anc_$corner.spef]

@@ -1,12 +1,18 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
 # a new session on a routed database the router stopped on pins without
-# access points (DRT-1231) on nets that nothing had touched (runs/06).
-# The ECO's margins: sign-off's slow corner (maximum RC) read 0.56 ns less
-# setup than the flow's extraction on the first routed database.
-set eco_setup_margin 0.40
+# access points (DRT-1231) on nets that nothing had touched (runs/06), and on
+# wires it read as off orthogonal (DRT-1010, runs record 08).
+# The ECO times each corner with its own extraction, the kit's maximum rules
+# at ss and minimum rules at ff, as sign-off does: with the platform's single
+# rules file for both, sign-off's slow corner read 0.56 ns less setup on the
+# first routed database, and the margin of 0.40 ns that this asked for still
+# left the release run with +0.001 ns in func and 14 slew pins at ss
+# (runs record 08). The margins now cover only the changes of routing again.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.08
 
 open_stage groute
@@ -50,10 +56,16 @@ proc report_route {label} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  report_check_types -max_slew -max_capacitance -violators
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file join $stage_dir routed.spef]
-read_spef [file join $stage_dir routed.spef]
+proc extract_both {name} {
+  global stage_dir
+  extract_corner max [file join $stage_dir ${name}_slow.spef]
+  extract_corner min [file join $stage_dir ${name}_fast.spef]
+  read_spef -corner slow [file join $stage_dir ${name}_slow.spef]
+  read_spef -corner fast [file join $stage_dir ${name}_fast.spef]
+}
+extract_both routed
 report_route "routed, extracted"
 
 set before [dict create]
@@ -93,6 +105,8 @@ puts "eco: $changed cells new, resized or moved; [dict size $nets] nets routed a
 global_route -end_incremental
 route_again
 set left [repair_routed_antennas]
+extract_both eco
+report_route "routed again, extracted"
 
 check_antennas -report_file [file join $stage_dir antenna.rpt]
 global_connect

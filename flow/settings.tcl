@@ -41,7 +41,11 @@ set met5_offset 13.6
 # placement
 set place_density 0.5
 set root_inset 20.0
-set sram_load_reach 100.0
+# An SRAM output whose one load stands farther than this is given the load
+# beside the pin. At 100 um, u_hist dout1[29] drove a repeater 75 um away
+# and an antenna diode, 27.82 fF against its 27.56 fF at tt, which the route
+# stage's repair does not mend on a macro's pin (runs record 08).
+set sram_load_reach 50.0
 set sram_load_offset 20.0
 set root_offset 30.0
 set clock_port_buffer clkbuf_8
@@ -49,7 +53,13 @@ set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
 set signal_layers {met1 met4}
-set clock_layers {met2 met4}
+# Clock nets on met3 and met4 only: the double-width rule covers those two,
+# and the release run's trunks took minimum-width met2 for their vertical
+# runs (about 0.9 ohm/um against 0.078 for the wide wire), which put the
+# routed core insertion 0.73 ns over the clock stage's estimate. At global
+# routing met3 and met4 alone gave 4.511 ns against 4.638 and no overflow
+# (runs record 08).
+set clock_layers {met3 met4}
 
 # clock tree
 # Trunk wires are 0.6 um wide and spaced: the kit's 0.047 ohm/sq gives half
