@@ -43,9 +43,12 @@ sky130A kit.
 
 Flow targets, each stage saving a database in build/flow/anc and rebuilt
 when its sources' content changes: `make synth floorplan pdn place cts
-repair groute route final gds views`. `groute` stops if global routing
-leaves overflow; `route` runs detailed routing, antenna repair and the
-timing ECO in one session. Stages run on 6 threads and detailed routing on
+repair shift groute route final gds views`. `shift` repairs hold and setup
+under sign-off's shift constraints, whose paths from the fir tree into the
+clk_cfg tree the flow's own constraints cannot time; `groute` stops if
+global routing leaves overflow; `route` runs detailed routing, antenna
+repair and the timing ECO, timed with each corner's own extraction, in one
+session. Stages run on 6 threads and detailed routing on
 8 (NUM_CORES, ROUTE_CORES); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
