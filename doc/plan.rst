@@ -724,14 +724,13 @@ the trees'. The clock report lists them as groups of their own, judged for
 insertion and not for skew. Their paths into the trees are reset recovery
 and removal and clock-gating checks, which sign-off times. The always-on
 port registers (``capture_valid`` and the three AXI4-Lite valid registers)
-were balanced to the other registers of their ports up to the release run,
-whose idle power showed their chains drawing 38 uW of 0.227 mW (runs,
-record 08). From commit 94af8e4 they get no balancing cell either: the port
-budgets still count from the mean arrival at all port registers, which
-these few registers move by about 0.03 ns, and their own port and internal
-paths, earlier by up to the trees' insertion less the always-on net's, are
-left to the hold and setup repair (on the placement of record 08 it added
-20 hold buffers and kept the slack; runs, record 09).
+are balanced to the other registers of their ports, because the port
+budgets count from the mean arrival at the port registers and sign-off's
+port skew holds each of them within 0.5 ns (clk_fir) or 0.71 ns (clk_cfg)
+of that mean. Their chains drew 38 uW of the 0.227 mW idle power in the
+release run (runs, record 08); left unbalanced (commit 94af8e4) they came
+2.2 ns early at ss and failed port skew, so the balancing stands (runs,
+record 09).
 
 Capture takes the func path. clk_cfg, on the core OCC, has its latest
 register at 3.96 ns in func and capture. At the clock stage the skew was

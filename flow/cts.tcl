@@ -236,19 +236,25 @@ proc clock_groups {} {
   foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
     lappend sources {*}[net_registers [[output_iterm [$block findInst $name]] getNet]]
   }
-  # No register on an always-on net gets a balancing cell, since it would
-  # toggle in idle: the synchronizers and the divider (about 0.07 mW in the
-  # first full pass) and the always-on port registers, whose chains drew
-  # 38 uW of the release run's 0.227 mW in idle (runs record 08). Their
-  # paths into the trees, and the port paths of the AXI4-Lite valid and
-  # ready registers, which the port budgets time from the mean arrival at
-  # all port registers, are left to the timing repair.
+  # The always-on synchronizers and the divider get no balancing cell, which
+  # would toggle in idle (about 0.07 mW in the first full pass). Their paths
+  # into the trees are reset recovery and removal and gating checks, which
+  # the timing repair covers. Always-on port registers are balanced, since
+  # the port budgets count from the mean arrival at the port registers, and
+  # sign-off's port skew holds each port register within 0.5 ns (clk_fir) and
+  # 0.71 ns (clk_cfg) of that mean: unbalanced (commit 94af8e4), capture_valid
+  # came 2.23 ns early and the AXI4-Lite valid registers 2.19 ns (runs
+  # record 09).
+  set ports [dict create]
+  foreach iterm [port_registers {axi_* smp_in_*} {axi_* irq anc_out_*}] {
+    dict set ports [[$iterm getInst] getName] 1
+  }
   set direct [dict create]
   foreach iterm $sources {
     if {[[$iterm getMTerm] getName] ni {CLK GATE GATE_N clk0 clk1}} {
       continue
     }
-    if {[always_on [$iterm getNet]]} {
+    if {[always_on [$iterm getNet]] && ![dict exists $ports [[$iterm getInst] getName]]} {
       continue
     }
     dict lappend direct [[$iterm getNet] getName] $iterm

@@ -105,8 +105,6 @@ puts "eco: $changed cells new, resized or moved; [dict size $nets] nets routed a
 global_route -end_incremental
 route_again
 set left [repair_routed_antennas]
-extract_both eco
-report_route "routed again, extracted"
 
 check_antennas -report_file [file join $stage_dir antenna.rpt]
 global_connect
@@ -115,3 +113,14 @@ if {$left > 0} {
   error "route: $left nets still break the antenna rules"
 }
 save_stage route
+
+# Slack, slew and capacitance after routing again, for the log. The
+# extraction comes after the database is saved: OpenRCX reorders each net's
+# wires as it extracts, and a database saved after it carried 2,038 met3
+# shapes under the minimum area into sign-off's routing check (the release
+# run's final database, extracted and written again; runs record 09). The
+# release run extracted ahead of the ECO's routing in the same session, as
+# this stage does, and passed the routing check; whether the router rewrote
+# every net there or only the ones it touched was not examined.
+extract_both eco
+report_route "routed again, extracted"
