@@ -687,6 +687,10 @@ In the release run the routed core tree came out 0.73 ns over its estimate
 and the fir tree 0.27 ns (runs, record 08): the router put vertical trunk
 and leaf runs on minimum-width met2, which the double-width rule does not
 cover, and the clock stage gives every clock net the wide trunk wire.
+With clock nets held to met3 and met4 (commit 94af8e4) the routed trees
+took 4.61 ns (core) and 3.84 ns (fir) in func and 5.63 ns (core) in shift,
+0.43 and 0.13 ns over the same clock stage estimate, and the core skew fell
+from 1.17 to 0.77 ns (runs, record 09).
 
 Every path has the same fixed part: the pin with its port buffer, the OCC's
 gate and OR, and the root gate. Below the root gate a unit gate either

@@ -127,3 +127,12 @@ unless the stage says routed. Records of the runs follow the table.
      - -
      - 186,871 in the first iteration
      - -
+   * - 09-shift-and-clock-layers
+     - 94af8e4
+     - GDS, views and full sign-off
+     - +0.180 (func, ss; shift +0.223)
+     - 0
+     - +0.079 (every mode, ff)
+     - 0
+     - 0 (router); 2,329 met3 min-area (sign-off)
+     - 1,066,140 um2 of cells

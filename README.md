@@ -17,16 +17,19 @@ fir domain, the subband-history and secondary-path RAMs on the north-east
 and the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps.
 
-**Status: not signed off.** `make signoff` from a fresh clone (runs/08,
-commit 39e9855) ends SIGNOFF FAIL: 25 checks pass, among them equivalence, crossings,
-routing, antennas, DRC, LVS and IR drop; slack and electrical fail and
-clocks is open. Func and capture meet setup and hold at every corner, and
-shift misses by 12 ps of setup at ss and 76 ps of hold at ff on 15
-endpoints. Clock insertion and skew, register clock-pin slew, 14 slew and 3
-capacitance pins, and the idle ratio miss their targets. Every miss now
-stands in signoff/pending with its figure and cause, and with that list
-slack, electrical and clocks read OPEN on the same database; see "Open"
-below.
+**Status: not signed off.** Two full runs stand. The release run
+(runs/08, commit 39e9855) ended SIGNOFF FAIL on slack (shift: 12 ps setup,
+76 ps hold) and electrical, with clocks open. The latest run (runs/09, a
+fresh clone of commit 94af8e4) met setup and hold in func, shift and
+capture at every corner and took 0.30 ns off the routed core insertion,
+but ended `SIGNOFF FAIL anc (not signed off): 23 passed; failed: routing,
+drc, slack, clocks; open: electrical`: slack failed only on the three
+pending rows that its passing made stale, and the routing, DRC and port
+skew failures came from two changes of that commit that the next commit
+(after runs/09) takes back or moves; that commit has not had a full run.
+Clock insertion and skew, register clock-pin slew, slew and capacitance on
+the route ECO's buffers and the idle ratio miss their targets and stand in
+signoff/pending; see "Open" below.
 
 ## Test command
 
@@ -61,7 +64,7 @@ runs/signoff.csv.
 ## Targets against results
 
 Figures are from `make signoff` in a fresh clone of commit 39e9855
-(runs/08) unless the row names another source. Figures that rest on the
+(runs/08) unless the row names runs/09 (a fresh clone of commit 94af8e4). Figures that rest on the
 SRAMs' typical-only models are marked *estimate*: every timing path that
 starts or ends at an SRAM, the SRAM power (2 mW each, from the
 configuration) and so the power and IR-drop figures.
@@ -82,59 +85,58 @@ configuration) and so the power and IR-drop figures.
 | Cells | about 38,000 (planned 76,000) | 81,539 synthesized; 93,660 placed at the end (2,258 clock, 1,671 hold, 4,692 diodes) | signoff size; final database |
 | Scan chains | 8, within 10% | 8 of 2,661 flops, 2 lockups | scripts/check_chains.py |
 | Scan shift through every chain | pass | 8 passed on the final netlist | tests/scan/run_shift.py |
-| Setup, func and capture, ss/tt/ff | met | +0.001, +3.221, +3.899 ns (*estimate*) | signoff slack |
-| Hold, func and capture, ss/tt/ff | met | +0.491, +0.158, +0.058 ns | signoff slack |
-| Setup and hold, shift | met | **setup -0.012 ns at ss; hold -0.012 ns at tt, -0.076 ns at ff** | signoff slack |
-| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.913, clk_fir 3.976, clk_cfg 4.037 ns** | scripts/clock_report.tcl, extracted |
-| Insertion, ss, shift | 3.8 ns | **clk_core 6.208, clk_fir 3.977 ns** | scripts/clock_report.tcl, extracted |
-| Insertion, ff, every mode | 3.8 ns | at most 2.334 ns | scripts/clock_report.tcl, extracted |
-| Skew per domain | 0.6 ns | ss: **core 1.172**, fir 0.568, cfg 0.139; ff: core 0.467, fir 0.313 | scripts/clock_report.tcl, extracted |
-| cfg_clk against the AXI port registers | 0.25 ns | -0.195 ns (ss), -0.028 ns (ff) | scripts/clock_report.tcl |
-| Clock-pin slew at tt | 150 ps | **269 of 21,304 pins over, worst 315 ps** | signoff clocks |
-| Slew and capacitance | Liberty, 1.5 ns | **14 pins over 1.5 ns at ss (worst 1.75 ns); 3 over capacitance** | signoff electrical |
+| Setup, func and capture, ss/tt/ff | met | runs/09: +0.180, +3.645, +4.164 ns (*estimate*); runs/08: +0.001, +3.221, +3.899 | signoff slack |
+| Hold, func and capture, ss/tt/ff | met | runs/09: +0.459, +0.173, +0.079 ns; runs/08: +0.491, +0.158, +0.058 | signoff slack |
+| Setup and hold, shift | met | runs/09: setup +0.223, +5.617, +7.875 ns, hold +0.459, +0.173, +0.079 ns (ss, tt, ff); runs/08: **setup -0.012 ns at ss; hold -0.076 ns at ff** | signoff slack |
+| Insertion, ss, func and capture | 3.8 ns | runs/09: **clk_core 4.614, clk_fir 3.843, clk_cfg 4.068 ns**; runs/08: 4.913, 3.976, 4.037 | scripts/clock_report.tcl, extracted |
+| Insertion, ss, shift | 3.8 ns | runs/09: **clk_core 5.632, clk_fir 3.854 ns**; runs/08: 6.208, 3.977 | scripts/clock_report.tcl, extracted |
+| Insertion, ff, every mode | 3.8 ns | runs/09: at most 2.139 ns | scripts/clock_report.tcl, extracted |
+| Skew per domain | 0.6 ns | runs/09, ss: **core 0.771**, fir 0.400, cfg 0.145; ff: core 0.363, fir 0.224 (runs/08: core 1.172 at ss) | scripts/clock_report.tcl, extracted |
+| cfg_clk against the AXI port registers | 0.25 ns | runs/09: -0.068 ns (ss), -0.020 ns (ff) | scripts/clock_report.tcl |
+| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | runs/08: pass; runs/09: **2.23 and 2.19 ns** (always-on port registers left unbalanced; balancing restored after the run) | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **runs/09: 394 of 21,304 pins over, worst 321 ps; runs/08: 269, worst 315 ps** | signoff clocks |
+| Slew and capacitance | Liberty, 1.5 ns | **runs/09: 15 pins over 1.5 ns at ss (worst 2.49 ns), 7 over capacitance at ss, SRAM dout1[1] 43.9 fF at tt; runs/08: 14 slew (1.75 ns), 3 capacitance** | signoff electrical |
 | A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir) | signoff electrical |
 | Global routing overflow | 0 | 0 | runs/08 |
-| Routing rules, antennas | clean | clean | signoff routing, antenna |
-| DRC, LVS | clean | clean | signoff drc, lvs |
+| Routing rules, antennas | clean | runs/08: clean; runs/09: **2,329 met3 shapes under minimum area** (extraction after the final routing; moved after the save since) | signoff routing, antenna |
+| DRC, LVS | clean | runs/08: clean; runs/09: **DRC m3.6, the same 2,329 shapes**, LVS clean | signoff drc, lvs |
 | Power, workload, tt | report | 19.46 mW, 18 of it the nine SRAMs (*estimate*) | signoff power |
 | Static IR drop, fed at the met5 pins | 3% per rail | VDD 0.010%, VSS 0.010% (*estimate*) | signoff ir |
-| Idle ratio, standard cells | 15% | **18.3% (0.227 against 1.240 mW), idle and idle after a block end alike** | make idle-ratio |
+| Idle ratio, standard cells | 15% | **18.3% (0.227 against 1.240 mW), idle and idle after a block end alike**; runs/09 without the port-register balancing: 16.2% (0.196 against 1.209 mW), which failed port skew | make idle-ratio |
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF FAIL (runs/08) |
+| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF FAIL (runs/08, runs/09) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
 | Idle ratio 15% or less with the workload's activity | not met: 18.3% |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met: `make views`, doc/integration.rst, this table |
 
 ## Open
 
-Each item is in signoff/pending with its figure; runs/08 has the analysis.
+Each target miss is in signoff/pending with its figure; runs/08 and
+runs/09 have the analysis.
 
-- Shift timing: 1 setup endpoint (12 ps) and 14 hold endpoints (76 ps at
-  ff) on the fir-to-core gray-code synchronizers, where in shift the core
-  tree arrives about 1.6 ns after the fir tree. The route stage's ECO
-  judges the flow mode with one extraction for both corners. A sign-off ECO
-  stage repaired them before routing (+0.09 and +0.05 ns), but detailed
-  routing in a new session on the routed database stopped on wires off
-  orthogonal (DRT-1010) and then on 186,871 violations, so it was reverted.
-- Clock insertion, skew and clock-pin slew: the routed core tree is 0.73 ns
-  later than the clock stage's estimate, because trunk and leaf runs were
-  routed on minimum-width met2 (0.9 ohm/um against 0.078 for the wide
-  met3/met4 trunk wire). Clock nets on met3 and met4 alone saved 0.13 ns at
-  global routing and were not routed. Even at the clock stage the core tree
-  takes 4.18 ns in func and 5.10 ns in shift: three arrangements (runs/07,
-  runs/08) missed, since 18,759 registers behind one root need 11 cells of
-  0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm
-  to the core OCC in the AXI gap.
-- Slew and capacitance: two repair buffers of the route stage's ECO
-  (u_fir/wire4222, hold4259) drive 95 and 111 fF, and the history RAM's
-  dout1[29] carries 27.82 fF against 27.56 fF.
-- Idle ratio 18.3%: all of the 0.227 mW idle power is the always-on
-  structure. The balancing chains of the always-on port registers (38 uW)
-  are the part that could go, for about 15.2%.
+- Not yet run: the commit after runs/09 restores the balancing of the
+  always-on port registers (port skew) and moves the route stage's last
+  extraction after its save (the 2,329 met3 min-area shapes; extracting
+  the release run's final database and writing it again reproduced 2,038
+  of them). Until a full run of it, routing, DRC and port skew rest on
+  runs/08 and on that check, not on a run.
+- Clock insertion, skew and clock-pin slew: with clock nets on met3 and
+  met4 the routed core tree takes 4.61 ns in func and 5.63 ns in shift at
+  ss, skew 0.77 ns. 18,759 registers behind one root need 11 cells of 0.27
+  to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm to
+  the core OCC; the arrangements of runs/07 and runs/08 missed too.
+  Clock-pin slew rose to 394 pins over 150 ps on met3/met4; not yet read.
+- Slew and capacitance: the route stage's ECO sized its wire buffers with
+  wire-load models (EST-0027) and chose clkbuf_1 for 300 um runs
+  (u_fir/wire3818, 136 fF, 2.49 ns); a repeater inserted after placement
+  stands 89 um from the history RAM's dout1[1] (43.9 fF against 27.6 fF).
+- Idle ratio 18.3%: all of the idle power is the always-on structure. The
+  third attempt (no balancing on the always-on port registers) reached
+  16.2% but failed port skew.
 - The cell count is about twice the requirements' estimate; the locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
 - The top bench does not kill mutants 12, 15 and 104 (signoff's notes);
@@ -150,13 +152,16 @@ configuration from which `make signoff` built runs/08 in a fresh clone,
 with `make views` (GDS with the SRAM layouts merged, LEF abstract, Liberty
 at ss, tt and ff in func mode, netlists with and without supply pins, SPEF
 per corner, stand-alone SDC for func, shift and capture, every view read
-back: all PASS). The commits after it hold this README, the run record, the
-pending list and the integration notes for that run, and a fix to the idle
-ratio target that runs both idle measurements; the flow is otherwise
-unchanged. `signoff run signoff/anc.toml --release` on the same database
+back: all PASS). The commits after it first held this README, the run
+record, the pending list and the integration notes for that run, and a fix
+to the idle ratio target that runs both idle measurements; from commit
+94af8e4 on they change the flow (the shift repair stage, per-corner
+extraction in the route stage's ECO, clock nets on met3 and met4, the SRAM
+load rule; runs/09), so main is no longer the release's flow.
+`signoff run signoff/anc.toml --release` on the release run's database
 ended `SIGNOFF FAIL anc (not signed off): 25 passed; failed: slack,
 clocks, electrical, record`. Under the release bars an open item fails, and
 the record check compared the run with the runs/signoff.csv of commit
-39e9855, written by the previous full run (runs/06); the run's own figures
-are in runs/signoff.csv since. The design is not signed off: the misses above
+39e9855, written by the previous full run (runs/06). runs/signoff.csv now
+holds the figures of runs/09 (written by its `--record`). The design is not signed off: the misses above
 stand, each with its best figure.
