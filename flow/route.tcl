@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] sram_loads.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
 # a new session on a routed database the router stopped on pins without
@@ -68,59 +69,97 @@ proc extract_both {name} {
 extract_both routed
 report_route "routed, extracted"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-global_route -start_incremental
-repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-detailed_placement
-check_placement -verbose
-
-# nets of new, resized or moved cells lose their wires and are routed again
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# One ECO round on the extracted database. Nets that repair_design splits
+# have no parasitics until they are routed and extracted (EST-0027), so it
+# sizes their buffers to pin loads alone: in runs record 09 it put clkbuf_1
+# wire buffers on 200 to 300 um runs (2.49 ns of slew, 136 fF). The weakest
+# buffers are kept out of the design repair; a second round after routing
+# again sizes what is still over its limits on extracted wires. An SRAM
+# output over its capacitance limit, which repair does not mend on a macro's
+# pin, gets its one load beside the pin again (runs record 09: u_hist
+# dout1[1], 43.88 fF at tt behind a repeater 89 um away). Only those pins:
+# on the global-routed database 39 SRAM outputs had their load over 50 um
+# away, most of them repeaters and registers within their limits.
+set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
+proc eco_round {round} {
+  global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
+  global sram_load_offset
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  global_route -start_incremental
+  set_dont_use $eco_weak_buffers
+  repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+  unset_dont_use $eco_weak_buffers
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  set sram_pins [sram_capacitance_misses]
+  puts "eco round $round: SRAM outputs over their capacitance limit: $sram_pins"
+  if {[llength $sram_pins]} {
+    puts "eco round $round: [move_sram_loads 0 $sram_load_offset $sram_pins] SRAM output loads moved"
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # nets of new, resized or moved cells lose their wires and are routed again
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: $changed cells new, resized or moved; [dict size $nets] nets routed again"
+  global_route -end_incremental
+  route_again
+  set left [repair_routed_antennas]
+  global_connect
+  check_supplies
+  if {$left > 0} {
+    error "route: $left nets still break the antenna rules"
   }
 }
-puts "eco: $changed cells new, resized or moved; [dict size $nets] nets routed again"
-global_route -end_incremental
-route_again
-set left [repair_routed_antennas]
-
-check_antennas -report_file [file join $stage_dir antenna.rpt]
-global_connect
-check_supplies
-if {$left > 0} {
-  error "route: $left nets still break the antenna rules"
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+
+eco_round 1
+check_antennas -report_file [file join $stage_dir antenna.rpt]
 save_stage route
 
-# Slack, slew and capacitance after routing again, for the log. The
-# extraction comes after the database is saved: OpenRCX reorders each net's
-# wires as it extracts, and a database saved after it carried 2,038 met3
-# shapes under the minimum area into sign-off's routing check (the release
-# run's final database, extracted and written again; runs record 09). The
-# release run extracted ahead of the ECO's routing in the same session, as
-# this stage does, and passed the routing check; whether the router rewrote
-# every net there or only the ones it touched was not examined.
+# Slack, slew and capacitance after routing again. The extraction comes
+# after the database is saved: OpenRCX reorders each net's wires as it
+# extracts, and a database saved after it carried 2,038 met3 shapes under the
+# minimum area into sign-off's routing check (the release run's final
+# database, extracted and written again; runs record 09). A second round
+# routes its nets again after the extraction, as the first round does, and
+# the release run passed the routing check with that order; the database is
+# saved again only after that routing.
 extract_both eco
 report_route "routed again, extracted"
+set misses [electrical_misses]
+puts "electrical misses after round 1: $misses"
+if {$misses > 0} {
+  eco_round 2
+  check_antennas -report_file [file join $stage_dir antenna.rpt]
+  save_stage route
+  extract_both eco2
+  report_route "second round, extracted"
+  puts "electrical misses after round 2: [electrical_misses]"
+}
