@@ -28,6 +28,22 @@ set block [ord::get_db_block]
 
 # The global route's guides are stored in the database.
 detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+save_stage drouted
+
+# The trunks' double-width rule has served once they are routed. The
+# antenna repair's incremental global routing dropped it from a congested
+# trunk (GRT-0273, clock_repeater_2136_net) and then stopped with GRT-0183
+# (heap underflow in 3D maze routing) on a signal net, after 621 diodes on
+# 88 nets, an hour and a half into the stage (commit 8e00762, runs record
+# 10). Nets that the later rounds route again take the default rule.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: double-width rule taken off $ruled routed trunk nets"
 
 # Antennas left by detailed routing (the global route's repair saw other
 # wires): diodes on the routed nets, then detailed routing again, in up to
