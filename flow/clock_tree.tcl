@@ -208,7 +208,17 @@ proc build_tree {net cluster_size level_masters args} {
   foreach master $stages {
     set odd [expr {$odd ^ [inverting $master]}]
   }
-  if {$odd} {
+  # A tree without splits (depth 0) ends on the chain, so a buffer put
+  # first for polarity would drive the registers itself. Its registers then
+  # get one more inverter instead: on the global-routed database at tt, 16
+  # leaves of 17 to 22 registers on clkbuf_16 (about 0.15 pF, 0.16 ns at the
+  # pin) held 288 of the 355 register clock pins over 150 ps; with the
+  # inverter 58 pins were over and the latest insertion at the clock stage
+  # was unchanged (runs record 10).
+  if {$odd && $depth == 0 && [inverting [lindex $stages end]]} {
+    set stages [linsert $stages 0 [lindex $stages 0]]
+    incr chain
+  } elseif {$odd} {
     lset stages 0 [clock_master [dict get $options -buffer]]
   }
 
