@@ -59,7 +59,7 @@ $(STAGES)/pdn.odb: $(STAGES)/floorplan.odb $(call hashed,flow/pdn.tcl)
 $(STAGES)/global.odb: $(STAGES)/pdn.odb $(call hashed,flow/place.tcl flow/scan.tcl flow/domains.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/global.log
 
-$(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl flow/fanout_tree.tcl flow/stitch.tcl flow/domains.tcl $(CONSTRAINTS))
+$(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl flow/sram_loads.tcl flow/fanout_tree.tcl flow/stitch.tcl flow/domains.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGES)/place.log
 
 $(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tree.tcl flow/domains.tcl)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] sram_loads.tcl]
 source [file join [file dirname [info script]] fanout_tree.tcl]
 source [file join [file dirname [info script]] domains.tcl]
 
@@ -50,47 +51,9 @@ repair_design -verbose
 # SRAM outputs
 # An output pin that drives its one cell over a long wire (two u_hist read
 # data pins were over their 27.6 fF in the first routed pass, with antenna
-# diodes on the wire) gets that cell moved to sram_load_offset outside the
-# pin. Cells moved right onto the pins crowded the routing cells along the
-# macro edges (global-route overflow on four read data nets).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set at_pins 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {$load ne $iterm} {
-        lappend loads $load
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
-    if {abs($load_x - $x) + abs($load_y - $y) < $sram_load_reach * $dbu} {
-      continue
-    }
-    set offset [expr {round($sram_load_offset * $dbu)}]
-    set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
-    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-      0 { set y [expr {[$box yMin] - $offset}] }
-      1 { set y [expr {[$box yMax] + $offset}] }
-      2 { set x [expr {[$box xMin] - $offset}] }
-      3 { set x [expr {[$box xMax] + $offset}] }
-    }
-    [[lindex $loads 0] getInst] setLocation $x $y
-    incr at_pins
-  }
-}
+# diodes on the wire) gets that cell moved beside the pin
+# (flow/sram_loads.tcl).
+set at_pins [move_sram_loads $sram_load_reach $sram_load_offset]
 puts "sram outputs: $at_pins loads moved beside their pins"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
