@@ -136,3 +136,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 (router); 2,329 met3 min-area (sign-off)
      - 1,066,140 um2 of cells
+   * - 10-eco-clock-leaves-antenna-routing (run12)
+     - 8e00762
+     - route stage stopped in the antenna repair (GRT-0183) after detailed routing
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+   * - 10-eco-clock-leaves-antenna-routing (clock-leaf trial 2)
+     - 8e00762 with the change of f1d1bb4 (scratch clone, 4 threads)
+     - global routing; 58 clock pins over 150 ps at tt (355 before)
+     - +0.24 (after repair)
+     - 0
+     - +0.07
+     - 0
+     - -
+     - -
+   * - 10-eco-clock-leaves-antenna-routing (run15)
+     - 3a245ae
+     - GDS, views and full sign-off
+     - +0.210 (func, ss; shift +0.352)
+     - 0
+     - +0.082 (every mode, ff)
+     - 0
+     - 0 (router); sign-off see record
+     - -

@@ -17,19 +17,20 @@ fir domain, the subband-history and secondary-path RAMs on the north-east
 and the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps.
 
-**Status: not signed off.** Two full runs stand. The release run
-(runs/08, commit 39e9855) ended SIGNOFF FAIL on slack (shift: 12 ps setup,
-76 ps hold) and electrical, with clocks open. The latest run (runs/09, a
-fresh clone of commit 94af8e4) met setup and hold in func, shift and
-capture at every corner and took 0.30 ns off the routed core insertion,
-but ended `SIGNOFF FAIL anc (not signed off): 23 passed; failed: routing,
-drc, slack, clocks; open: electrical`: slack failed only on the three
-pending rows that its passing made stale, and the routing, DRC and port
-skew failures came from two changes of that commit that the next commit
-(after runs/09) takes back or moves; that commit has not had a full run.
-Clock insertion and skew, register clock-pin slew, slew and capacitance on
-the route ECO's buffers and the idle ratio miss their targets and stand in
-signoff/pending; see "Open" below.
+**Status: not signed off.** The latest full run is runs/10's run15 (commit
+3a245ae, its stages to global routing from a fresh build of commit
+8e00762 whose sources for those stages are the same): setup and hold met
+in func, shift and capture at every corner, slew and capacitance met with
+nothing pending (the route stage's ECO now runs a second round on
+extracted wires), port skew met again. Its verdict: `SIGNOFF FAIL anc (not signed
+off): 26 passed; failed: electrical; open: clocks`, where electrical failed
+only on its two pending rows, which nothing fails any more (removed
+since), and routing, DRC and LVS pass. Clock insertion, core skew and register clock-pin slew still
+miss and stand in signoff/pending, as does the idle ratio; the cfg_clk
+offset reads 0.258 ns at ss against 0.25 ns. The head (commit f1d1bb4 and
+the refactor after it) adds a clock-leaf fix for the clock-pin slew that
+has been read at global routing only (runs/10); it has not had a full run.
+See "Open" below.
 
 ## Test command
 
@@ -49,9 +50,10 @@ when its sources' content changes: `make synth floorplan pdn place cts
 repair shift groute route final gds views`. `shift` repairs hold and setup
 under sign-off's shift constraints, whose paths from the fir tree into the
 clk_cfg tree the flow's own constraints cannot time; `groute` stops if
-global routing leaves overflow; `route` runs detailed routing, antenna
-repair and the timing ECO, timed with each corner's own extraction, in one
-session. Stages run on 6 threads and detailed routing on
+global routing leaves overflow; `route` runs detailed routing (saved as
+`drouted`), antenna repair and the timing ECO, timed with each corner's own
+extraction, in one session; a second ECO round runs when slew or
+capacitance misses remain on the extracted wires. Stages run on 6 threads and detailed routing on
 8 (NUM_CORES, ROUTE_CORES); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
@@ -64,7 +66,8 @@ runs/signoff.csv.
 ## Targets against results
 
 Figures are from `make signoff` in a fresh clone of commit 39e9855
-(runs/08) unless the row names runs/09 (a fresh clone of commit 94af8e4). Figures that rest on the
+(runs/08) unless the row names runs/09 (a fresh clone of commit 94af8e4)
+or runs/10 (run15, commit 3a245ae). Figures that rest on the
 SRAMs' typical-only models are marked *estimate*: every timing path that
 starts or ends at an SRAM, the SRAM power (2 mW each, from the
 configuration) and so the power and IR-drop figures.
@@ -85,56 +88,57 @@ configuration) and so the power and IR-drop figures.
 | Cells | about 38,000 (planned 76,000) | 81,539 synthesized; 93,660 placed at the end (2,258 clock, 1,671 hold, 4,692 diodes) | signoff size; final database |
 | Scan chains | 8, within 10% | 8 of 2,661 flops, 2 lockups | scripts/check_chains.py |
 | Scan shift through every chain | pass | 8 passed on the final netlist | tests/scan/run_shift.py |
-| Setup, func and capture, ss/tt/ff | met | runs/09: +0.180, +3.645, +4.164 ns (*estimate*); runs/08: +0.001, +3.221, +3.899 | signoff slack |
-| Hold, func and capture, ss/tt/ff | met | runs/09: +0.459, +0.173, +0.079 ns; runs/08: +0.491, +0.158, +0.058 | signoff slack |
-| Setup and hold, shift | met | runs/09: setup +0.223, +5.617, +7.875 ns, hold +0.459, +0.173, +0.079 ns (ss, tt, ff); runs/08: **setup -0.012 ns at ss; hold -0.076 ns at ff** | signoff slack |
-| Insertion, ss, func and capture | 3.8 ns | runs/09: **clk_core 4.614, clk_fir 3.843, clk_cfg 4.068 ns**; runs/08: 4.913, 3.976, 4.037 | scripts/clock_report.tcl, extracted |
-| Insertion, ss, shift | 3.8 ns | runs/09: **clk_core 5.632, clk_fir 3.854 ns**; runs/08: 6.208, 3.977 | scripts/clock_report.tcl, extracted |
-| Insertion, ff, every mode | 3.8 ns | runs/09: at most 2.139 ns | scripts/clock_report.tcl, extracted |
-| Skew per domain | 0.6 ns | runs/09, ss: **core 0.771**, fir 0.400, cfg 0.145; ff: core 0.363, fir 0.224 (runs/08: core 1.172 at ss) | scripts/clock_report.tcl, extracted |
-| cfg_clk against the AXI port registers | 0.25 ns | runs/09: -0.068 ns (ss), -0.020 ns (ff) | scripts/clock_report.tcl |
-| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | runs/08: pass; runs/09: **2.23 and 2.19 ns** (always-on port registers left unbalanced; balancing restored after the run) | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **runs/09: 394 of 21,304 pins over, worst 321 ps; runs/08: 269, worst 315 ps** | signoff clocks |
-| Slew and capacitance | Liberty, 1.5 ns | **runs/09: 15 pins over 1.5 ns at ss (worst 2.49 ns), 7 over capacitance at ss, SRAM dout1[1] 43.9 fF at tt; runs/08: 14 slew (1.75 ns), 3 capacitance** | signoff electrical |
+| Setup, func and capture, ss/tt/ff | met | runs/10: +0.210, +3.636, +4.160 ns (*estimate*); runs/09: +0.180, +3.645, +4.164 | signoff slack |
+| Hold, func and capture, ss/tt/ff | met | runs/10: +0.428, +0.173, +0.082 ns; runs/09: +0.459, +0.173, +0.079 | signoff slack |
+| Setup and hold, shift | met | runs/10: setup +0.352, +5.686, +7.916 ns, hold +0.428, +0.173, +0.082 ns (ss, tt, ff); runs/09: setup +0.223, hold +0.079 at ff | signoff slack |
+| Insertion, ss, func and capture | 3.8 ns | runs/10: **clk_core 4.525, clk_fir 3.905, clk_cfg 4.074 ns**; runs/09: 4.614, 3.843, 4.068 | scripts/clock_report.tcl, extracted |
+| Insertion, ss, shift | 3.8 ns | runs/10: **clk_core 5.711, clk_fir 3.928 ns**; runs/09: 5.632, 3.854 | scripts/clock_report.tcl, extracted |
+| Insertion, ff, every mode | 3.8 ns | runs/10: at most 1.690 ns in func; runs/09: at most 2.139 ns | scripts/clock_report.tcl, extracted |
+| Skew per domain | 0.6 ns | runs/10, ss: **core 0.791**, fir 0.458, cfg 0.211; ff: core 0.347, fir 0.227, cfg 0.065 (runs/09: core 0.771 at ss) | scripts/clock_report.tcl, extracted |
+| cfg_clk against the AXI port registers | 0.25 ns | runs/10: **-0.258 ns (ss)**, -0.052 ns (ff); runs/09: -0.068 ns (ss) | scripts/clock_report.tcl |
+| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | runs/10: pass (balancing restored); runs/09: **2.23 and 2.19 ns** | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **runs/10: 404 of 21,304 pins over, worst 324 ps**; runs/09: 394, 321 ps; the head's leaf fix: 58 at global routing, not run through | signoff clocks |
+| Slew and capacitance | Liberty, 1.5 ns | runs/10: pass, no pin over (runs/09: 15 slew pins, worst 2.49 ns, 7 capacitance) | signoff electrical |
 | A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir) | signoff electrical |
-| Global routing overflow | 0 | 0 | runs/08 |
-| Routing rules, antennas | clean | runs/08: clean; runs/09: **2,329 met3 shapes under minimum area** (extraction after the final routing; moved after the save since) | signoff routing, antenna |
-| DRC, LVS | clean | runs/08: clean; runs/09: **DRC m3.6, the same 2,329 shapes**, LVS clean | signoff drc, lvs |
+| Global routing overflow | 0 | 0 (runs/08, runs/09, runs/10) | flow groute stage |
+| Routing rules, antennas | clean | runs/10: clean; runs/09: **2,329 met3 shapes under minimum area** (extraction after the final routing, moved after the save) | signoff routing, antenna |
+| DRC, LVS | clean | runs/10: clean; runs/09: **DRC m3.6, the same 2,329 shapes**, LVS clean | signoff drc, lvs |
 | Power, workload, tt | report | 19.46 mW, 18 of it the nine SRAMs (*estimate*) | signoff power |
 | Static IR drop, fed at the met5 pins | 3% per rail | VDD 0.010%, VSS 0.010% (*estimate*) | signoff ir |
-| Idle ratio, standard cells | 15% | **18.3% (0.227 against 1.240 mW), idle and idle after a block end alike**; runs/09 without the port-register balancing: 16.2% (0.196 against 1.209 mW), which failed port skew | make idle-ratio |
+| Idle ratio, standard cells | 15% | **runs/10: 18.12% (0.224 against 1.237 mW), 18.11% after a block end**; runs/08: 18.3%; runs/09 without the port-register balancing: 16.2% (0.196 against 1.209 mW), which failed port skew | make idle-ratio |
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF FAIL (runs/08, runs/09) |
+| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF FAIL (runs/08, runs/09, runs/10) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
-| Idle ratio 15% or less with the workload's activity | not met: 18.3% |
+| Idle ratio 15% or less with the workload's activity | not met: 18.1% (runs/10) |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met: `make views`, doc/integration.rst, this table |
 
 ## Open
 
-Each target miss is in signoff/pending with its figure; runs/08 and
-runs/09 have the analysis.
+Each target miss is in signoff/pending with its figure; runs/08, runs/09
+and runs/10 have the analysis.
 
-- Not yet run: the commit after runs/09 restores the balancing of the
-  always-on port registers (port skew) and moves the route stage's last
-  extraction after its save (the 2,329 met3 min-area shapes; extracting
-  the release run's final database and writing it again reproduced 2,038
-  of them). Until a full run of it, routing, DRC and port skew rest on
-  runs/08 and on that check, not on a run.
-- Clock insertion, skew and clock-pin slew: with clock nets on met3 and
-  met4 the routed core tree takes 4.61 ns in func and 5.63 ns in shift at
-  ss, skew 0.77 ns. 18,759 registers behind one root need 11 cells of 0.27
-  to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm to
-  the core OCC; the arrangements of runs/07 and runs/08 missed too.
-  Clock-pin slew rose to 394 pins over 150 ps on met3/met4; not yet read.
-- Slew and capacitance: the route stage's ECO sized its wire buffers with
-  wire-load models (EST-0027) and chose clkbuf_1 for 300 um runs
-  (u_fir/wire3818, 136 fF, 2.49 ns); a repeater inserted after placement
-  stands 89 um from the history RAM's dout1[1] (43.9 fF against 27.6 fF).
-- Idle ratio 18.3%: all of the idle power is the always-on structure. The
+- Not yet run: the head's clock-leaf fix (commit f1d1bb4; trees without
+  four-way splits keep an inverter on their registers instead of a
+  polarity buffer). At global routing it took the register clock pins over
+  150 ps at tt from 355 to 58 with the latest insertion unchanged; its
+  full run (run14) was stopped in detailed routing to give run15 the
+  cores before the session's end.
+- Clock insertion and skew: the routed core tree takes 4.53 ns at ss in
+  func, skew 0.79 ns. 18,759 registers behind one root need 11 cells of
+  0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm
+  to the core OCC; the arrangements of runs/07 and runs/08 missed too.
+- Clock-pin slew: 404 pins over 150 ps at tt in runs/10 (tree as in
+  runs/09); the 58 left at global routing after the head's fix are leaves whose input slew is
+  already 0.14 to 0.17 ns or that spread over 360 x 620 um, the always-on
+  clkbuf_2 beside each OCC's OR, and the cfg gate's near loads.
+- cfg_clk offset against the AXI4-Lite port registers: -0.258 ns at ss
+  against 0.25 ns (runs/10; -0.068 ns in runs/09, without the always-on
+  balancing); not yet read.
+- Idle ratio 18.1% (runs/10; 18.3% in runs/08): all of the idle power is the always-on structure. The
   third attempt (no balancing on the always-on port registers) reached
   16.2% but failed port skew.
 - The cell count is about twice the requirements' estimate; the locked
