@@ -259,8 +259,9 @@ proc net_registers {net} {
   return $found
 }
 
-# latest arrival of the active edge and its clock
-proc clock_arrival {iterm} {
+# latest arrival of the active edge and its clock, of the given clocks only
+# if any are named
+proc clock_arrival {iterm {clocks {}}} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set edge [expr {[string match *_N [[$iterm getMTerm] getName]] ? "fall" : "rise"}]
   set worst ""
@@ -268,6 +269,9 @@ proc clock_arrival {iterm} {
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} {
+      continue
+    }
+    if {[llength $clocks] && $clock ni $clocks} {
       continue
     }
     set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
@@ -331,13 +335,14 @@ proc axi_port_registers {} {
 }
 
 # arrival of the forwarded clock at the cfg_clk pin and the mean arrival at
-# the AXI4-Lite port registers, with the register count
-proc cfg_clk_alignment {} {
+# the AXI4-Lite port registers, with the register count; the registers'
+# arrivals of the given clocks only if any are named
+proc cfg_clk_alignment {{clocks {}}} {
   set total 0.0
   set count 0
   set clock ""
   foreach iterm [axi_port_registers] {
-    set found [clock_arrival $iterm]
+    set found [clock_arrival $iterm $clocks]
     if {$found ne ""} {
       set clock [lindex $found 0]
       set total [expr {$total + [lindex $found 1]}]

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] sram_loads.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
 # a new session on a routed database the router stopped on pins without
@@ -98,6 +99,37 @@ report_route "routed, extracted"
 # away, most of them repeaters and registers within their limits.
 set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
   sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
+#
+# The clock stage brings the cfg_clk pin's edge to the mean clock arrival at
+# the AXI4-Lite port registers on placement estimates; routed and extracted,
+# the registers' tree came out later than that by 0.258 ns at ss against the
+# limit of 0.25 ns (runs record 10: 0.063 ns at the clock stage). Each round
+# measures it again on the extracted wires and puts clkbuf_2 delay, about
+# 0.22 ns each at ss as at the clock stage, in front of the cfg_clk port
+# buffer. The flow's constraints also clock those registers from scan_clk
+# through the OCC, so only clk_cfg's arrivals count, as in the func mode of
+# the clock report.
+set repeater_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_repeater_(\d+)$} [$inst getName] -> number] && $number > $repeater_count} {
+    set repeater_count $number
+  }
+}
+proc align_cfg_clk {round} {
+  global block
+  set alignment [cfg_clk_alignment clk_cfg]
+  if {![llength $alignment]} {
+    error "route: no arrival of cfg_clk or at the AXI4-Lite port registers"
+  }
+  lassign $alignment forwarded mean count
+  puts [format "eco round %d: cfg_clk pin %.3f ns, mean of %d AXI4-Lite port registers %.3f ns" $round $forwarded $count $mean]
+  set fine [expr {int(round(($mean - $forwarded) / 0.22))}]
+  if {$fine > 0} {
+    set port_buffer [[net_driver [[$block findBTerm cfg_clk] getNet]] getInst]
+    insert_delay [list [input_iterm $port_buffer]] [clock_master clkbuf_2] $fine
+    puts "eco round $round: $fine clkbuf_2 in front of the cfg_clk port buffer"
+  }
+}
 proc eco_round {round} {
   global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
   global sram_load_offset
@@ -106,6 +138,7 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
+  align_cfg_clk $round
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
