@@ -103,6 +103,21 @@ proc group_span {sinks} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# where a last-stage repeater for the sinks stands: at the point, or
+# leaf_reach short of the sinks' centroid if that is further
+proc leaf_point {point sinks} {
+  global leaf_reach dbu
+  lassign $point px py
+  lassign [centroid $sinks] cx cy
+  set reach [expr {abs($cx - $px) + abs($cy - $py)}]
+  set limit [expr {$leaf_reach * $dbu}]
+  if {$reach <= $limit} {
+    return $point
+  }
+  set move [expr {($reach - $limit) / double($reach)}]
+  return [list [expr {round($px + ($cx - $px) * $move)}] [expr {round($py + ($cy - $py) * $move)}]]
+}
+
 # One branch of the tree: a repeater at the branch point drives the wire to
 # the centroid of its sinks, where the next four branches start. Each
 # repeater then loads its input with one pin rather than with four wires.
@@ -369,4 +384,58 @@ proc cfg_clk_alignment {{clocks {}}} {
     return {}
   }
   return [list $forwarded [expr {$total / $count}] $count $clock]
+}
+
+# clock repeaters that drive a register clock pin whose slew at the timer's
+# worst corner is over the limit (ns), by the name of the net they drive.
+# Gates and other drivers are not listed.
+proc slow_clock_leaves {limit} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [clock_repeater [$driver getInst]]} {
+      dict set drivers [$net getName] $driver
+    }
+  }
+  return $drivers
+}
+
+# Each listed repeater gets a copy of itself on the same input net, which
+# drives the half of its sinks on one side of the median along the longer
+# side, from the leaf_point toward them. Returns the nets whose pins changed.
+proc split_leaves {drivers} {
+  set nets {}
+  dict for {name driver} $drivers {
+    set inst [$driver getInst]
+    set net [$driver getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend sinks [list $iterm {*}[pin_point $iterm]]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set moved [lindex [split_sinks $sinks] 1]
+    set input [[input_iterm $inst] getNet]
+    foreach sink $moved {
+      [lindex $sink 0] disconnect
+    }
+    set copy [add_repeater [$inst getMaster] $input [leaf_point [pin_point $driver] $moved]]
+    foreach sink $moved {
+      [lindex $sink 0] connect $copy
+    }
+    lappend nets $net $input $copy
+  }
+  return $nets
 }

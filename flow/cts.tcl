@@ -131,6 +131,20 @@ foreach net $root_nets {
 # toggle in idle.
 set depth [build_tree $cfg_net $trunk_cluster $trunk_masters -step $trunk_step -near $root_local -local 0]
 puts "trunk [$cfg_net getName]: depth $depth"
+# Registers among those near loads (the cfg reset synchronizer) hang on a
+# small buffer beside the gate: on the gate with its gates and delay cells
+# their clock pins read 190 ps at tt on the global-routed database of
+# commit 56b7394 (198 ps routed in runs record 10's run15).
+set cfg_registers {}
+foreach iterm [$cfg_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend cfg_registers $iterm
+  }
+}
+if {[llength $cfg_registers]} {
+  insert_delay $cfg_registers [clock_master clkbuf_2] 1 [pin_point [net_driver $cfg_net]]
+  puts "cfg gate: [llength $cfg_registers] registers on a clkbuf_2 beside it"
+}
 
 # leaves
 foreach net $leaf_nets {
@@ -161,7 +175,9 @@ foreach gate $gates {
 # The OR of each OCC drives its root gate, and on the core side the cfg
 # gate, by itself. Its other loads (the always-on registers and the sample
 # capture gate) hang on one small buffer beside it: on the OR itself they
-# slowed the OR and the root gate by 0.1 ns.
+# slowed the OR and the root gate by 0.1 ns. A clkbuf_2 there gave their
+# clock pins 154 and 163 ps at tt on the global-routed database of commit
+# 56b7394 (166 and 175 ps routed in runs record 10's run15): a clkbuf_4.
 foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
   set driver [output_iterm [$block findInst $name]]
   set others {}
@@ -171,7 +187,7 @@ foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/
     }
   }
   if {[llength $others]} {
-    insert_delay $others [clock_master clkbuf_2] 1 [pin_point $driver]
+    insert_delay $others [clock_master clkbuf_4] 1 [pin_point $driver]
   }
 }
 

@@ -16,6 +16,11 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 # (runs record 08). The margins now cover only the changes of routing again.
 set eco_setup_margin 0.15
 set eco_hold_margin 0.08
+# Sign-off holds register clock pins to 150 ps of slew at tt. The ECO times
+# ss and ff only; at ss the register clock pins of runs record 10's run15,
+# routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
+# over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
+set eco_clock_slew 0.2
 
 open_stage groute
 set ::clock_tree_built 1
@@ -109,6 +114,7 @@ set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
 # buffer. The flow's constraints also clock those registers from scan_clk
 # through the OCC, so only clk_cfg's arrivals count, as in the func mode of
 # the clock report.
+set dbu [$block getDbUnitsPerMicron]
 set repeater_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^clock_repeater_(\d+)$} [$inst getName] -> number] && $number > $repeater_count} {
@@ -139,6 +145,12 @@ proc eco_round {round} {
   }
   global_route -start_incremental
   align_cfg_clk $round
+  # clock leaves that drive a register clock pin over eco_clock_slew at ss
+  # are split in two
+  global eco_clock_slew
+  set leaves [slow_clock_leaves $eco_clock_slew]
+  set leaf_nets [split_leaves $leaves]
+  puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
@@ -169,6 +181,9 @@ proc eco_round {round} {
       }
     }
   }
+  foreach net $leaf_nets {
+    dict set nets [$net getName] $net
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -185,7 +200,10 @@ proc eco_round {round} {
   }
 }
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  global eco_clock_slew
+  set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
+  puts "clock leaves over $eco_clock_slew ns: $leaves"
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $leaves}]
 }
 
 eco_round 1
@@ -204,11 +222,14 @@ extract_both eco
 report_route "routed again, extracted"
 set misses [electrical_misses]
 puts "electrical misses after round 1: $misses"
-if {$misses > 0} {
-  eco_round 2
+# Up to two more rounds while slew, capacitance or clock-leaf misses remain:
+# a split leaf loads the net before it with one more input.
+for {set round 2} {$misses > 0 && $round <= 3} {incr round} {
+  eco_round $round
   check_antennas -report_file [file join $stage_dir antenna.rpt]
   save_stage route
-  extract_both eco2
-  report_route "second round, extracted"
-  puts "electrical misses after round 2: [electrical_misses]"
+  extract_both eco$round
+  report_route "round $round, extracted"
+  set misses [electrical_misses]
+  puts "electrical misses after round $round: $misses"
 }
