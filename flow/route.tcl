@@ -149,7 +149,7 @@ proc eco_round {round} {
   # are split in two
   global eco_clock_slew
   set leaves [slow_clock_leaves $eco_clock_slew]
-  set leaf_nets [split_leaves $leaves]
+  set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
   puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
@@ -181,8 +181,11 @@ proc eco_round {round} {
       }
     }
   }
-  foreach net $leaf_nets {
-    dict set nets [$net getName] $net
+  foreach name $leaf_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
