@@ -439,3 +439,186 @@ proc split_leaves {drivers} {
   }
   return $nets
 }
+
+# nets that toggle while the root gates are closed
+proc always_on {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[clock_repeater $inst]} {
+    return [always_on [[input_iterm $inst] getNet]]
+  }
+  return [regexp {^u_clkrst/(u_\w+_occ/u_clock_or/u_or|u_cfg_gate/u_icg)$} [$inst getName]]
+}
+
+# Balancing cells carry the property clock_pad, so that the route stage's
+# ECO can tell them from the tree's repeaters.
+proc mark_pads {first last} {
+  set block [ord::get_db_block]
+  for {set i $first} {$i <= $last} {incr i} {
+    set inst [$block findInst clock_repeater_$i]
+    if {$inst ne "NULL"} {
+      odb::dbBoolProperty_create $inst clock_pad 1
+    }
+  }
+}
+
+proc is_pad {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst clock_pad] ne "NULL"}]
+}
+
+# the nearest balancing cell on the clock path of a pin, walking back
+# through repeaters and gates; NULL where there is none
+proc pad_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[is_pad $inst]} {
+      return $inst
+    }
+    if {[clock_repeater $inst]} {
+      set net [[input_iterm $inst] getNet]
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# the pins that a clock net reaches through repeaters and gates: register
+# and macro clock pins, and anything else that ends the walk except antenna
+# diodes
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "DIODE"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_repeater $inst]} {
+      lappend found {*}[sinks_below [[output_iterm $inst] getNet]]
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A balancing cell out of the clock path: its loads go onto its input net.
+# Returns the name of that net.
+proc remove_pad {inst} {
+  set input [[input_iterm $inst] getNet]
+  set output [[output_iterm $inst] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  return [$input getName]
+}
+
+# Balancing cells that the clock stage put ahead of registers which come
+# out latest on the extracted wires are taken out again, latest register
+# first: a cell goes when every pin below it is a register of the domain
+# (not a port register and not on an always-on net) and each of those,
+# earlier by the cell's delay, stays no earlier than the domain's earliest
+# register. The clock stage balances on placement estimates, and its
+# cells sat ahead of the latest registers of routed trees (runs record 11).
+# Returns the names of the nets that gained pins, each cell with its delay.
+proc remove_late_pads {clocks} {
+  set excluded [dict create]
+  foreach iterm [port_registers {axi_* smp_in_*} {axi_* irq anc_out_*}] {
+    dict set excluded [iterm_name $iterm] 1
+  }
+  set arrival [dict create]
+  set domain [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $excluded [iterm_name $iterm]]
+        || [string match u_clkrst/* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set found [clock_arrival $iterm $clocks]
+    if {$found eq "" || [always_on [$iterm getNet]]} {
+      continue
+    }
+    dict set arrival [iterm_name $iterm] [lindex $found 1]
+    dict lappend domain [lindex $found 0] $iterm
+  }
+  set nets {}
+  set removed {}
+  dict for {clock iterms} $domain {
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $iterms {dict get $arrival [iterm_name $iterm]}]]
+    while {1} {
+      set latest ""
+      foreach iterm $iterms {
+        if {$latest eq "" || [dict get $arrival [iterm_name $iterm]] > [dict get $arrival [iterm_name $latest]]} {
+          set latest $iterm
+        }
+      }
+      set pad [pad_above $latest]
+      if {$pad eq "NULL"} {
+        puts "remove_late_pads $clock: no balancing cell above [iterm_name $latest]"
+        break
+      }
+      set below {}
+      set foreign {}
+      foreach iterm [sinks_below [[output_iterm $pad] getNet]] {
+        if {[dict exists $arrival [iterm_name $iterm]]} {
+          lappend below $iterm
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+          lappend foreign [iterm_name $iterm]
+        }
+      }
+      if {[llength $foreign] || ![llength $below]} {
+        puts "remove_late_pads $clock: [$pad getName] above [iterm_name $latest] also clocks [llength $foreign] other pins, [lrange $foreign 0 2]"
+        break
+      }
+      set in [clock_arrival [input_iterm $pad] $clock]
+      set out [clock_arrival [output_iterm $pad] $clock]
+      if {$in eq "" || $out eq ""} {
+        puts "remove_late_pads $clock: no arrival at [$pad getName]"
+        break
+      }
+      set delay [expr {[lindex $out 1] - [lindex $in 1]}]
+      set first [tcl::mathfunc::min {*}[lmap iterm $below {dict get $arrival [iterm_name $iterm]}]]
+      if {$first - $delay < $earliest} {
+        puts [format "remove_late_pads %s: %s above %s would bring %s %.3f ns ahead of the earliest" $clock [$pad getName] \
+          [iterm_name $latest] [iterm_name [lindex $below 0]] [expr {$earliest - $first + $delay}]]
+        break
+      }
+      lappend removed [list [$pad getName] [format %.3f $delay] [llength $below]]
+      lappend nets [remove_pad $pad]
+      foreach iterm $below {
+        dict set arrival [iterm_name $iterm] [expr {[dict get $arrival [iterm_name $iterm]] - $delay}]
+      }
+    }
+    set late [tcl::mathfunc::max {*}[lmap iterm $iterms {dict get $arrival [iterm_name $iterm]}]]
+    puts [format "remove_late_pads %s: earliest %.3f ns, latest %.3f ns by the removed cells' delays" $clock $earliest $late]
+  }
+  puts "remove_late_pads: [llength $removed] cells out (name, delay, registers): $removed"
+  return [lsort -unique $nets]
+}

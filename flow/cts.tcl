@@ -210,19 +210,6 @@ foreach kind {-signal -clock} {
     -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
 }
 
-# nets that toggle while the root gates are closed
-proc always_on {net} {
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set inst [$driver getInst]
-  if {[clock_repeater $inst]} {
-    return [always_on [[input_iterm $inst] getNet]]
-  }
-  return [regexp {^u_clkrst/(u_\w+_occ/u_clock_or/u_or|u_cfg_gate/u_icg)$} [$inst getName]]
-}
-
 proc clock_groups {} {
   set block [ord::get_db_block]
   set groups {}
@@ -282,7 +269,7 @@ proc clock_groups {} {
 }
 
 proc balance {fraction} {
-  global balance_margin balance_aim balance_share dbu
+  global balance_margin balance_aim balance_share dbu repeater_count
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set latest [dict create]
@@ -342,6 +329,7 @@ proc balance {fraction} {
     dict lappend chains [list [[[lindex $loads 0] getNet] getName] $long $fine {*}$bin] {*}$loads
     incr padded
   }
+  set first [expr {$repeater_count + 1}]
   dict for {key loads} $chains {
     lassign $key net long fine
     if {$long} {
@@ -354,6 +342,7 @@ proc balance {fraction} {
       insert_delay $loads [clock_master clkbuf_4] 1
     }
   }
+  mark_pads $first $repeater_count
   puts "balance: [llength $timed] groups, $padded padded by [dict size $chains] chains, latest [dict map {clock late} $latest {format %.3f $late}]"
   set ::latest_arrival $latest
 }

@@ -151,6 +151,8 @@ proc eco_round {round} {
   set leaves [slow_clock_leaves $eco_clock_slew]
   set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
   puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
+  # balancing cells ahead of the latest registers of clk_core and clk_fir
+  lappend leaf_nets {*}[remove_late_pads {clk_core clk_fir}]
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
