@@ -65,7 +65,7 @@ $(STAGES)/place.odb: $(STAGES)/global.odb $(call hashed,flow/detail_place.tcl fl
 $(STAGES)/cts.odb: $(STAGES)/place.odb $(call hashed,flow/cts.tcl flow/clock_tree.tcl flow/domains.tcl)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/cts.log
 
-$(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl $(CONSTRAINTS))
+$(STAGES)/repair.odb: $(STAGES)/cts.odb $(call hashed,flow/repair.tcl flow/clock_tree.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/repair.log
 
 $(STAGES)/shift.odb: $(STAGES)/repair.odb $(call hashed,flow/shift_repair.tcl $(CONSTRAINTS))

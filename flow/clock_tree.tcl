@@ -42,6 +42,18 @@ proc inverting {master} {
   return [string match *inv* [$master getName]]
 }
 
+# the repeater count for new names, past every clock_repeater_N in the
+# database
+proc init_repeater_count {} {
+  global repeater_count
+  set repeater_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_repeater_(\d+)$} [$inst getName] -> number] && $number > $repeater_count} {
+      set repeater_count $number
+    }
+  }
+}
+
 # one repeater at a point, driven from a net; returns its output net
 proc add_repeater {master input_net point} {
   global repeater_count

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 open_stage cts
 set ::clock_tree_built 1
@@ -6,6 +7,17 @@ read_mode flow
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
+estimate_parasitics -placement
+
+# Clock leaves whose register clock pins read over clock_split_slew at ss on
+# placement estimates are split in two (settings), so that routing takes the
+# new nets with all others; the legalization below places the copies.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+init_repeater_count
+set leaves [slow_clock_leaves $clock_split_slew]
+split_leaves $leaves
+puts "repair: [dict size $leaves] clock leaves over $clock_split_slew ns split: [dict keys $leaves]"
 estimate_parasitics -placement
 
 # design rules after the tree

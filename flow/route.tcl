@@ -115,12 +115,7 @@ set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
 # through the OCC, so only clk_cfg's arrivals count, as in the func mode of
 # the clock report.
 set dbu [$block getDbUnitsPerMicron]
-set repeater_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_repeater_(\d+)$} [$inst getName] -> number] && $number > $repeater_count} {
-    set repeater_count $number
-  }
-}
+init_repeater_count
 proc align_cfg_clk {round} {
   global block
   set alignment [cfg_clk_alignment clk_cfg]

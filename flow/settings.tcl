@@ -105,6 +105,15 @@ set leaf_masters {clkinv_16}
 # side of the crossings) read 180 to 190 ps at tt on the global-routed
 # database of commit 56b7394.
 set leaf_reach 300
+# The repair stage after the tree splits, on placement estimates, every leaf
+# whose register clock pins read over this at ss (ns). Sign-off holds them to
+# 150 ps at tt; routed, the pins read 1.40 to 1.78 times their tt slew at
+# ss (210 ps at least for 150), and leaves of over 300 um 1.1 to 1.3 times
+# their estimate (runs record 11), so 0.16 ns. The route stage's ECO
+# splits what still reads over 0.2 ns on the extracted wires: in run17 it
+# split 80 leaves there, and the incremental global routing of the round
+# then ran for over an hour.
+set clock_split_slew 0.16
 set balance_margin 0.15
 set balance_aim 0.05
 set balance_share 100
