@@ -423,7 +423,8 @@ proc slow_clock_leaves {limit} {
 
 # Each listed repeater gets a copy of itself on the same input net, which
 # drives the half of its sinks on one side of the median along the longer
-# side, from the leaf_point toward them. Returns the nets whose pins changed.
+# side; each of the two stands at the leaf_point toward its half. Returns
+# the nets whose pins changed.
 proc split_leaves {drivers} {
   set nets {}
   dict for {name driver} $drivers {
@@ -438,12 +439,16 @@ proc split_leaves {drivers} {
     if {[llength $sinks] < 2} {
       continue
     }
-    set moved [lindex [split_sinks $sinks] 1]
+    lassign [split_sinks $sinks] kept moved
     set input [[input_iterm $inst] getNet]
     foreach sink $moved {
       [lindex $sink 0] disconnect
     }
-    set copy [add_repeater [$inst getMaster] $input [leaf_point [pin_point $driver] $moved]]
+    set point [pin_point $driver]
+    set copy [add_repeater [$inst getMaster] $input [leaf_point $point $moved]]
+    lassign [leaf_point $point $kept] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {max($x - [$master getWidth] / 2, 0)}] [expr {max($y - [$master getHeight] / 2, 0)}]
     foreach sink $moved {
       [lindex $sink 0] connect $copy
     }
