@@ -801,21 +801,29 @@ gates on the fir root gate directly, leaves of 21 registers, and balancing
 cells ahead of early branches, after the gate where the gate hangs on an
 always-on net. At ff every domain is under 2.1 ns.
 
-Three corrections wait for the routed, extracted wires, in the route stage's
-ECO rounds (runs, record 11). The ``cfg_clk`` pin is aligned again with the
-mean clock arrival at the AXI4-Lite port registers (clkbuf_2 steps of about
-0.22 ns at ss in front of its port buffer), since those registers' tree
-grew 0.25 ns more than the pin's path from the clock stage's estimate. And
-every leaf whose register clock pins read over 0.2 ns at ss, which keeps
-them within 143 ps at tt, is split in two on the same input net. Splitting
-leaves at the clock stage on estimates raised the latest insertion by 0.2
-to 0.3 ns, since each added clkinv_16 loads its parent with 37.7 fF.
-Balancing cells that the clock stage put, on its estimates, ahead of what
-the extracted wires show to be the latest registers of clk_core and clk_fir
-come out again, latest first, as long as no register below them becomes
-earlier than the domain's earliest (commit after run17; on run15's routed
-database the core domain went from 3.734 to 4.525 ns to 3.734 to 4.275 ns
-at ss before routing again, twelve cells out, not yet through a full run).
+Clock leaves whose register clock pins would come out over the clock-pin
+slew limit are split in two on the same input net: in the repair stage
+after the tree, on placement estimates, at 0.16 ns at ss, with margin for
+the routed wires, which read leaves of over 300 um 1.1 to 1.3 times their
+estimate, and again in the route stage's ECO on the extracted wires at
+0.2 ns at ss, which keeps a pin within 143 ps at tt (runs, record 11).
+Splitting leaves inside the clock stage, before its balancing, raised the
+latest insertion by 0.2 to 0.3 ns, since each added clkinv_16 loads its
+parent with 37.7 fF; splitting 80 leaves only in the ECO (run17) gave an
+incremental global routing that ran for over an hour.
+
+Two more corrections wait for the routed, extracted wires, in the ECO
+rounds. The ``cfg_clk`` pin is aligned again with the mean clock arrival at
+the AXI4-Lite port registers (clkbuf_2 steps of about 0.22 ns at ss in front
+of its port buffer), since those registers' tree grew 0.25 ns more than the
+pin's path from the clock stage's estimate. And balancing cells that the
+clock stage put, on its estimates, ahead of what the extracted wires show
+to be the latest registers of clk_core and clk_fir come out again, latest
+first, as long as no register below them becomes earlier than the
+domain's earliest (on run15's routed database the core domain went from
+3.734 to 4.525 ns to 3.734 to 4.275 ns at ss before routing again, twelve
+cells out). The split at the repair stage and the removal of balancing
+cells have not been through a full run.
 
 RTL freeze
 ----------

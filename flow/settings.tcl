@@ -98,10 +98,10 @@ set trunk_min_length 1000
 # leaf of 39 registers over 734 um).
 set leaf_cluster 21
 set leaf_masters {clkinv_16}
-# The route stage's ECO splits a leaf whose register clock pins are over
-# its slew limit: the copy takes half of the registers and stands at the
-# old leaf, or leaf_reach short of its registers' centroid if they lie
-# further. Leaves that stood 600 to 940 um from their registers (the core
+# A leaf whose register clock pins are over the split limit (below) is
+# split in two: a copy takes half of the registers, and each of the two
+# stands at the old leaf's place, or leaf_reach short of its registers'
+# centroid if they lie further. Leaves that stood 600 to 940 um from their registers (the core
 # side of the crossings) read 180 to 190 ps at tt on the global-routed
 # database of commit 56b7394.
 set leaf_reach 300

@@ -163,3 +163,48 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 (router); sign-off see record
      - -
+   * - 11-clock-pin-slew-and-cfg-clk (run16)
+     - 56b7394
+     - stopped by hand in detailed routing (iteration 22, 2 violations)
+     - +0.24 (global route)
+     - 0
+     - +0.07 (global route)
+     - 0
+     - -
+     - -
+   * - 11-clock-pin-slew-and-cfg-clk (clock-stage trials)
+     - 56b7394 and variants (scratch folders, run16's placement)
+     - clock stage, some to global routing; latest insertion and leaf slew in the record
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 11-clock-pin-slew-and-cfg-clk (run17)
+     - aa45462
+     - route stage, first ECO round: incremental global routing still running after over an hour
+     - -0.43 (routed, extracted, before the ECO)
+     - -1.85
+     - +0.03
+     - 0
+     - 0 (router, before the ECO)
+     - -
+   * - 11-clock-pin-slew-and-cfg-clk (split in the repair stage)
+     - f471272 (scratch folder from run16's placement, 8 threads)
+     - global routing
+     - +0.12 (after repair)
+     - 0
+     - +0.09
+     - 0
+     - -
+     - -
+   * - 11-clock-pin-slew-and-cfg-clk (split, both leaves moved)
+     - 1f41509 (scratch folder from run16's placement, 8 threads)
+     - global routing; 3 leaves over 150 ps at tt (estimates)
+     - +0.13 (after repair)
+     - 0
+     - +0.09
+     - 0
+     - -
+     - -

@@ -17,20 +17,23 @@ fir domain, the subband-history and secondary-path RAMs on the north-east
 and the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps.
 
-**Status: not signed off.** The latest full run is runs/10's run15 (commit
-3a245ae, its stages to global routing from a fresh build of commit
-8e00762 whose sources for those stages are the same): setup and hold met
-in func, shift and capture at every corner, slew and capacitance met with
-nothing pending (the route stage's ECO now runs a second round on
-extracted wires), port skew met again. Its verdict: `SIGNOFF FAIL anc (not signed
-off): 26 passed; failed: electrical; open: clocks`, where electrical failed
-only on its two pending rows, which nothing fails any more (removed
-since), and routing, DRC and LVS pass. Clock insertion, core skew and register clock-pin slew still
-miss and stand in signoff/pending, as does the idle ratio; the cfg_clk
-offset reads 0.258 ns at ss against 0.25 ns. The head (commit f1d1bb4 and
-the refactor after it) adds a clock-leaf fix for the clock-pin slew that
-has been read at global routing only (runs/10); it has not had a full run.
-See "Open" below.
+**Status: not signed off.** The latest full run through sign-off is
+still runs/10's run15 (commit 3a245ae): setup and hold met in func, shift
+and capture at every corner, slew and capacitance met, port skew met,
+routing, DRC and LVS clean; its verdict `SIGNOFF FAIL anc (not signed off):
+26 passed; failed: electrical; open: clocks`, where electrical failed only
+on two pending rows that nothing fails any more (removed since) and clocks
+on the register clock-pin slew at tt (404 pins over 150 ps). Clock
+insertion, core skew, the cfg_clk offset and the idle ratio miss their
+targets and stand in signoff/pending. This session's two full runs
+(runs/11) did not reach sign-off: run16 (commit 56b7394) was stopped in
+detailed routing to give run17 the cores, and run17 (commit aa45462) was
+still in its first ECO round's incremental global routing, over an hour
+after the round began, when the session had to land. The head changes
+the clock tree and the route stage's ECO for the clock-pin slew, the
+cfg_clk offset, insertion and skew (runs/11); those changes have been
+judged at the clock stage, at global routing or on run15's routed
+database, not through a full run. See "Open" below.
 
 ## Test command
 
@@ -52,8 +55,9 @@ under sign-off's shift constraints, whose paths from the fir tree into the
 clk_cfg tree the flow's own constraints cannot time; `groute` stops if
 global routing leaves overflow; `route` runs detailed routing (saved as
 `drouted`), antenna repair and the timing ECO, timed with each corner's own
-extraction, in one session; a second ECO round runs when slew or
-capacitance misses remain on the extracted wires. Stages run on 6 threads and detailed routing on
+extraction, in one session; further ECO rounds, up to three in all, run
+while slew, capacitance or clock-leaf misses remain on the extracted
+wires. Stages run on 6 threads and detailed routing on
 8 (NUM_CORES, ROUTE_CORES); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
@@ -66,8 +70,9 @@ runs/signoff.csv.
 ## Targets against results
 
 Figures are from `make signoff` in a fresh clone of commit 39e9855
-(runs/08) unless the row names runs/09 (a fresh clone of commit 94af8e4)
-or runs/10 (run15, commit 3a245ae). Figures that rest on the
+(runs/08) unless the row names runs/09 (a fresh clone of commit 94af8e4),
+runs/10 (run15, commit 3a245ae) or runs/11 (readings of this session's
+trials and of run17, commit aa45462, which did not reach sign-off). Figures that rest on the
 SRAMs' typical-only models are marked *estimate*: every timing path that
 starts or ends at an SRAM, the SRAM power (2 mW each, from the
 configuration) and so the power and IR-drop figures.
@@ -94,10 +99,10 @@ configuration) and so the power and IR-drop figures.
 | Insertion, ss, func and capture | 3.8 ns | runs/10: **clk_core 4.525, clk_fir 3.905, clk_cfg 4.074 ns**; runs/09: 4.614, 3.843, 4.068 | scripts/clock_report.tcl, extracted |
 | Insertion, ss, shift | 3.8 ns | runs/10: **clk_core 5.711, clk_fir 3.928 ns**; runs/09: 5.632, 3.854 | scripts/clock_report.tcl, extracted |
 | Insertion, ff, every mode | 3.8 ns | runs/10: at most 1.690 ns in func; runs/09: at most 2.139 ns | scripts/clock_report.tcl, extracted |
-| Skew per domain | 0.6 ns | runs/10, ss: **core 0.791**, fir 0.458, cfg 0.211; ff: core 0.347, fir 0.227, cfg 0.065 (runs/09: core 0.771 at ss) | scripts/clock_report.tcl, extracted |
-| cfg_clk against the AXI port registers | 0.25 ns | runs/10: **-0.258 ns (ss)**, -0.052 ns (ff); runs/09: -0.068 ns (ss) | scripts/clock_report.tcl |
+| Skew per domain | 0.6 ns | runs/10, ss: **core 0.791**, fir 0.458, cfg 0.211; ff: core 0.347, fir 0.227, cfg 0.065 (runs/09: core 0.771 at ss); the head's removal of balancing cells read core 0.541 on run15's routed database before routing again (runs/11), not through a full run | scripts/clock_report.tcl, extracted |
+| cfg_clk against the AXI port registers | 0.25 ns | runs/10: **-0.258 ns (ss)**, -0.052 ns (ff); runs/09: -0.068 ns (ss); runs/11, run17's first ECO round: -0.227 ns on the extracted wires, then one clkbuf_2 ahead of the pin (not through sign-off) | scripts/clock_report.tcl; route.log |
 | Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | runs/10: pass (balancing restored); runs/09: **2.23 and 2.19 ns** | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **runs/10: 404 of 21,304 pins over, worst 324 ps**; runs/09: 394, 321 ps; the head's leaf fix: 58 at global routing, not run through | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **runs/10: 404 of 21,304 pins over, worst 324 ps**; runs/09: 394, 321 ps; runs/11: 71 pins on eight drivers at global routing with commit 56b7394's tree (placement estimates), none of them the always-on or cfg gate pins after commit a085229; with the leaf split of commit 1f41509, 3 leaves over 150 ps (worst 186 ps) at global routing; not through a full run | signoff clocks; scripts/clock_leaves.tcl |
 | Slew and capacitance | Liberty, 1.5 ns | runs/10: pass, no pin over (runs/09: 15 slew pins, worst 2.49 ns, 7 capacitance) | signoff electrical |
 | A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir) | signoff electrical |
 | Global routing overflow | 0 | 0 (runs/08, runs/09, runs/10) | flow groute stage |
@@ -118,26 +123,38 @@ configuration) and so the power and IR-drop figures.
 
 ## Open
 
-Each target miss is in signoff/pending with its figure; runs/08, runs/09
-and runs/10 have the analysis.
+Each target miss is in signoff/pending with its figure; runs/08 to
+runs/11 have the analysis.
 
-- Not yet run: the head's clock-leaf fix (commit f1d1bb4; trees without
-  four-way splits keep an inverter on their registers instead of a
-  polarity buffer). At global routing it took the register clock pins over
-  150 ps at tt from 355 to 58 with the latest insertion unchanged; its
-  full run (run14) was stopped in detailed routing to give run15 the
-  cores before the session's end.
+- Not yet through a full run (runs/11): the leaf fix of commit f1d1bb4
+  (trees without splits keep an inverter on their registers); the
+  always-on loads beside each OCC on a clkbuf_4 and the cfg gate's
+  registers on a clkbuf_2 (commit a085229); the cfg_clk realignment in the
+  route stage's ECO (commit 56b7394); clock leaves split in the repair stage
+  after the tree and again in the ECO; balancing cells removed in the ECO
+  where the extracted wires show them ahead of the latest registers.
+  run16 was stopped in detailed routing; run17 split 80 leaves in its first
+  ECO round and its incremental global routing then ran for over an hour,
+  so the split moved ahead to the repair stage.
 - Clock insertion and skew: the routed core tree takes 4.53 ns at ss in
-  func, skew 0.79 ns. 18,759 registers behind one root need 11 cells of
-  0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge travels 3.1 mm
-  to the core OCC; the arrangements of runs/07 and runs/08 missed too.
-- Clock-pin slew: 404 pins over 150 ps at tt in runs/10 (tree as in
-  runs/09); the 58 left at global routing after the head's fix are leaves whose input slew is
-  already 0.14 to 0.17 ns or that spread over 360 x 620 um, the always-on
-  clkbuf_2 beside each OCC's OR, and the cfg gate's near loads.
+  func, skew 0.79 ns (runs/10). 18,759 registers behind one root need 11
+  cells of 0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge
+  travels 3.1 mm to the core OCC; the arrangements of runs/07 and runs/08
+  missed too. On run15's routed database the head's removal of balancing
+  cells read the core domain at 4.275 ns, skew 0.541 ns, before routing
+  again.
+- Clock-pin slew: 404 pins over 150 ps at tt in runs/10. At global routing
+  with commit 56b7394's tree, 71 pins over on eight drivers: leaves that
+  reach 600 to 1,000 um or span up to 1,180 um, the always-on clkbuf_2
+  beside each OCC's OR and the cfg gate's near loads. After commit a085229
+  the last two are no longer over at global routing. With the head's leaf
+  split in the repair stage, 3 leaves of 3 to 10 registers spread over 774
+  to 1,144 um stay over 150 ps at global routing (worst 186 ps, estimates),
+  for the route ECO to split on the extracted wires.
 - cfg_clk offset against the AXI4-Lite port registers: -0.258 ns at ss
-  against 0.25 ns (runs/10; -0.068 ns in runs/09, without the always-on
-  balancing); not yet read.
+  against 0.25 ns (runs/10): the registers' tree grew 0.25 ns from the
+  clock stage's estimate to the extracted wires, the pin's path 0.06 ns.
+  The ECO now aligns it again (run17: -0.227 ns before one clkbuf_2).
 - Idle ratio 18.1% (runs/10; 18.3% in runs/08): all of the idle power is the always-on structure. The
   third attempt (no balancing on the always-on port registers) reached
   16.2% but failed port skew.
