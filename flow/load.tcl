@@ -58,3 +58,44 @@ proc check_supplies {} {
     error "$open supply pins are not connected"
   }
 }
+
+# A measurement script's timing set-up: the database named by ODB at the
+# given corners, the mode's constraints with the tree's propagated clocks,
+# and the parasitics. SPEF names extracted parasitics and must exist;
+# without it they are estimated from placement, with the trunk wire for every
+# net when estimate is trunk (estimate_parasitics -placement takes every
+# net's wire from the signal setting and ignores set_wire_rc -clock) or with
+# the platform's wire settings when it is platform. The caller's name starts
+# each message; a missing file stops the script with exit 1.
+proc open_clocked {caller corners mode estimate} {
+  global platform_dir trunk_resistance trunk_h_capacitance trunk_v_capacitance
+  if {![info exists ::env(ODB)]} {
+    puts "$caller: ODB is not set"
+    exit 1
+  }
+  read_views $corners
+  read_db $::env(ODB)
+  source $platform_dir/setRC.tcl
+  set ::clock_tree_built 1
+  read_mode $mode
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(SPEF)]} {
+    if {![file exists $::env(SPEF)]} {
+      puts "$caller: no parasitics file $::env(SPEF)"
+      exit 1
+    }
+    read_spef $::env(SPEF)
+    puts "$caller: parasitics from $::env(SPEF)"
+    return
+  }
+  if {$estimate eq "trunk"} {
+    foreach kind {-signal -clock} {
+      set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
+        -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
+    }
+  } elseif {$estimate ne "platform"} {
+    error "open_clocked: estimate must be trunk or platform"
+  }
+  estimate_parasitics -placement
+  puts "$caller: parasitics estimated from placement ($estimate wire)"
+}

@@ -9,25 +9,7 @@
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] .. flow clock_tree.tcl]
 
-if {![info exists ::env(ODB)]} {
-  puts "always_on: ODB is not set"
-  exit 1
-}
-read_views slow
-read_db $::env(ODB)
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  foreach kind {-signal -clock} {
-    set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
-      -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
-  }
-  estimate_parasitics -placement
-}
+open_clocked always_on slow func trunk
 
 # cells that pass the clock on in idle
 proc passes {inst} {

@@ -23,21 +23,7 @@ if {$corner eq "typical"} {
   puts "clock_leaves: CORNER must be slow, typical or fast"
   exit 1
 }
-read_views [list $corner]
-read_db $::env(ODB)
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_mode func
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  if {![file exists $::env(SPEF)]} {
-    puts "clock_leaves: no parasitics file $::env(SPEF)"
-    exit 1
-  }
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
+open_clocked clock_leaves [list $corner] func platform
 sta::worst_slack_cmd max
 
 proc pin_slew {pin} {

@@ -25,31 +25,8 @@ if {$corner ni {slow fast}} {
   exit 1
 }
 
-read_views [list $corner]
-read_db $::env(ODB)
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_mode $mode
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  # a routed database: the corner's extracted parasitics
-  if {![file exists $::env(SPEF)]} {
-    puts "clock_report: no parasitics file $::env(SPEF)"
-    exit 1
-  }
-  read_spef $::env(SPEF)
-  puts "clock_report: parasitics from $::env(SPEF)"
-} else {
-  # estimate_parasitics -placement takes every net's wire from the signal
-  # setting and ignores set_wire_rc -clock. This report times clock nets
-  # only, so the trunk wire is given to both.
-  foreach kind {-signal -clock} {
-    set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
-      -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
-  }
-  estimate_parasitics -placement
-  puts "clock_report: parasitics estimated from placement"
-}
+# a routed database gives SPEF, the corner's extracted parasitics
+open_clocked clock_report [list $corner] $mode trunk
 sta::worst_slack_cmd max
 
 # tree of a clock pin: walk back through buffers and gates to an OCC output

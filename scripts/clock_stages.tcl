@@ -13,21 +13,7 @@ foreach name {ODB MODE} {
     exit 1
   }
 }
-read_views slow
-read_db $::env(ODB)
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_mode $::env(MODE)
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  foreach kind {-signal -clock} {
-    set_wire_rc $kind -h_resistance $trunk_resistance -h_capacitance $trunk_h_capacitance \
-      -v_resistance $trunk_resistance -v_capacitance $trunk_v_capacitance
-  }
-  estimate_parasitics -placement
-}
+open_clocked clock_stages slow $::env(MODE) trunk
 sta::worst_slack_cmd max
 
 # latest rise arrival at a pin, from any clock
