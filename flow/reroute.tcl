@@ -1,6 +1,6 @@
 # Detailed routing on a routed database can stop on a pin without an access
-# point (DRT-1231) on a net it did not touch; that net's wires are taken off
-# and the routing run again, up to ten times.
+# point (DRT-1231) on a net it did not touch; the wires of each net it names
+# are taken off and the routing run again, up to ten times.
 proc route_again {} {
   global stage_dir
   set block [ord::get_db_block]
@@ -12,19 +12,105 @@ proc route_again {} {
     if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    # every pin that the router named, since it names several at once
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
       error $message
     }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "reroute: no net at $pin ($message)"
-    }
-    set net [$iterm getNet]
-    puts "reroute: $pin has no access point; wires of [$net getName] taken off (try $try)"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "reroute: no net at $pin ($message)"
+      }
+      set net [$iterm getNet]
+      puts "reroute: $pin has no access point; wires of [$net getName] taken off (try $try)"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   error "reroute: detailed routing failed ten times"
 }
 
+
+# Antennas left by detailed routing (the global route's repair saw other
+# wires): diodes on the routed nets, then detailed routing again, in up to
+# three rounds.
+proc repair_routed_antennas {} {
+  set round 0
+  set left [check_antennas]
+  while {$left > 0 && $round < 3} {
+    incr round
+    puts "antenna round $round: $left nets"
+    set before [placement_snapshot]
+    repair_antennas -ratio_margin 30
+    legalize_changed $before
+    route_again
+    set left [check_antennas]
+  }
+  return $left
+}
+
+# Each cell's master, location and orientation, by name.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Legalizes the cells that are new, resized or moved since the snapshot,
+# with every other placed cell locked where it stands (signoff help closing,
+# ECOs), so that routed cells keep their wires. The antenna repair's own
+# legalization put a diode inside the placement padding of a conb_1 and
+# stopped run18's first antenna round (DPL-0033, runs record 12); the
+# repair's plain detailed placement in the ECO moved 92,886 cells up to
+# 101 um and left 2,459 nets to route again on run17's database.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "legalize: [llength $locked] cells locked, the new, resized and moved ones placed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc report_route {label} {
+  puts "== $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Parasitics of the routed wires at both corners, the kit's maximum rules at
+# ss and minimum rules at ff, as sign-off extracts them (extract.tcl),
+# written to the stage folder as NAME_slow.spef and NAME_fast.spef and read.
+proc extract_both {name} {
+  global stage_dir
+  extract_corner max [file join $stage_dir ${name}_slow.spef]
+  extract_corner min [file join $stage_dir ${name}_fast.spef]
+  read_both $name
+}
+proc read_both {name} {
+  global stage_dir
+  foreach corner {slow fast} {
+    set spef [file join $stage_dir ${name}_$corner.spef]
+    if {![file exists $spef]} {
+      error "no parasitics file $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
