@@ -74,14 +74,8 @@ $(STAGES)/shift.odb: $(STAGES)/repair.odb $(call hashed,flow/shift_repair.tcl $(
 $(STAGES)/groute.odb: $(STAGES)/shift.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
 
-$(STAGES)/drouted.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl $(CONSTRAINTS))
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/clock_tree.tcl $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
-
-$(STAGES)/routed.odb: $(STAGES)/drouted.odb $(call hashed,flow/antennas.tcl flow/reroute.tcl flow/extract.tcl $(CONSTRAINTS))
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/antennas.tcl 2>&1 | tee $(STAGES)/antennas.log
-
-$(STAGES)/route.odb: $(STAGES)/routed.odb $(call hashed,flow/eco.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/clock_tree.tcl $(CONSTRAINTS))
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(STAGES)/eco.log
 
 $(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
@@ -159,12 +153,10 @@ views: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v $(VIEW
 	@grep -h "^read-back" $(READBACK)/*.txt
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
-.PHONY: floorplan pdn place cts repair shift groute drouted routed route final gds
+.PHONY: floorplan pdn place cts repair shift groute route final gds
 repair: $(STAGES)/repair.odb
 shift: $(STAGES)/shift.odb
 groute: $(STAGES)/groute.odb
-drouted: $(STAGES)/drouted.odb
-routed: $(STAGES)/routed.odb
 route: $(STAGES)/route.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds

@@ -1,8 +1,26 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] sram_loads.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
-# Detailed routing on the global route's guides, saved as drouted; the
-# antenna stage (antennas.tcl) and the timing ECO stage (eco.tcl) follow,
-# each in a session of its own so that each can run again from the last.
+# Detailed routing, antenna repair and the timing ECO run in one session: in
+# a new session on a routed database the router stopped on pins without
+# access points (DRT-1231) on nets that nothing had touched (runs/06), and on
+# wires it read as off orthogonal (DRT-1010, runs record 08).
+# The ECO times each corner with its own extraction, the kit's maximum rules
+# at ss and minimum rules at ff, as sign-off does: with the platform's single
+# rules file for both, sign-off's slow corner read 0.56 ns less setup on the
+# first routed database, and the margin of 0.40 ns that this asked for still
+# left the release run with +0.001 ns in func and 14 slew pins at ss
+# (runs record 08). The margins now cover only the changes of routing again.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.08
+# Sign-off holds register clock pins to 150 ps of slew at tt. The ECO times
+# ss and ff only; at ss the register clock pins of runs record 10's run15,
+# routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
+# over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
+set eco_clock_slew 0.2
 
 open_stage groute
 set ::clock_tree_built 1
@@ -17,3 +35,174 @@ set block [ord::get_db_block]
 # The global route's guides are stored in the database.
 detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
 save_stage drouted
+
+# The trunks' double-width rule has served once they are routed. The
+# antenna repair's incremental global routing dropped it from a congested
+# trunk (GRT-0273, clock_repeater_2136_net) and then stopped with GRT-0183
+# (heap underflow in 3D maze routing) on a signal net, after 621 diodes on
+# 88 nets, an hour and a half into the stage (commit 8e00762, runs record
+# 10). Nets that the later rounds route again take the default rule.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: double-width rule taken off $ruled routed trunk nets"
+
+repair_routed_antennas
+save_stage routed
+
+# Timing ECO: slew, capacitance, setup and hold misses, judged with
+# parasitics extracted from the routed wires (the constraints carry the 5%
+# on-chip variation), are repaired, the changed cells legalized, and their
+# nets routed again.
+extract_both routed
+report_route "routed, extracted"
+
+# One ECO round on the extracted database. Nets that repair_design splits
+# have no parasitics until they are routed and extracted (EST-0027), so it
+# sizes their buffers to pin loads alone: in runs record 09 it put clkbuf_1
+# wire buffers on 200 to 300 um runs (2.49 ns of slew, 136 fF). The weakest
+# buffers are kept out of the design repair; a second round after routing
+# again sizes what is still over its limits on extracted wires. An SRAM
+# output over its capacitance limit, which repair does not mend on a macro's
+# pin, gets its one load beside the pin again (runs record 09: u_hist
+# dout1[1], 43.88 fF at tt behind a repeater 89 um away). Only those pins:
+# on the global-routed database 39 SRAM outputs had their load over 50 um
+# away, most of them repeaters and registers within their limits.
+set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
+#
+# The clock stage brings the cfg_clk pin's edge to the mean clock arrival at
+# the AXI4-Lite port registers on placement estimates; routed and extracted,
+# the registers' tree came out later than that by 0.258 ns at ss against the
+# limit of 0.25 ns (runs record 10: 0.063 ns at the clock stage). Each round
+# measures it again on the extracted wires and puts clkbuf_2 delay, about
+# 0.22 ns each at ss as at the clock stage, in front of the cfg_clk port
+# buffer. The flow's constraints also clock those registers from scan_clk
+# through the OCC, so only clk_cfg's arrivals count, as in the func mode of
+# the clock report.
+set dbu [$block getDbUnitsPerMicron]
+init_repeater_count
+proc align_cfg_clk {round} {
+  global block
+  set alignment [cfg_clk_alignment clk_cfg]
+  if {![llength $alignment]} {
+    error "route: no arrival of cfg_clk or at the AXI4-Lite port registers"
+  }
+  lassign $alignment forwarded mean count
+  puts [format "eco round %d: cfg_clk pin %.3f ns, mean of %d AXI4-Lite port registers %.3f ns" $round $forwarded $count $mean]
+  set fine [expr {int(round(($mean - $forwarded) / 0.22))}]
+  if {$fine > 0} {
+    set port_buffer [[net_driver [[$block findBTerm cfg_clk] getNet]] getInst]
+    insert_delay [list [input_iterm $port_buffer]] [clock_master clkbuf_2] $fine
+    puts "eco round $round: $fine clkbuf_2 in front of the cfg_clk port buffer"
+  }
+}
+proc eco_round {round} {
+  global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
+  global sram_load_offset
+  set before [placement_snapshot]
+  global_route -start_incremental
+  align_cfg_clk $round
+  # clock leaves that drive a register clock pin over eco_clock_slew at ss
+  # are split in two
+  global eco_clock_slew
+  set leaves [slow_clock_leaves $eco_clock_slew]
+  set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
+  puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
+  # balancing cells ahead of the latest registers of clk_core and clk_fir
+  lappend leaf_nets {*}[remove_late_pads {clk_core clk_fir}]
+  set_dont_use $eco_weak_buffers
+  repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
+  unset_dont_use $eco_weak_buffers
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  set sram_pins [sram_capacitance_misses]
+  puts "eco round $round: SRAM outputs over their capacitance limit: $sram_pins"
+  if {[llength $sram_pins]} {
+    puts "eco round $round: [move_sram_loads 0 $sram_load_offset $sram_pins] SRAM output loads moved"
+  }
+  legalize_changed $before
+
+  # nets of new, resized or moved cells lose their wires and are routed again
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $leaf_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: $changed cells new, resized or moved; [dict size $nets] nets routed again"
+  # Incremental global routing keeps the guides of every routed net and
+  # reroutes only these. Where it leaves overflow it widens the set with the
+  # nets through the overflowed edges, up to 30 times: on run17's routed
+  # database, 2,459 nets to route again ran for over 90 minutes that way,
+  # and ended in 7 minutes with the overflow allowed (runs record 12). The
+  # detailed router, which judges the real tracks, then takes the few
+  # overflowed edges.
+  global_route -end_incremental -allow_congestion -verbose
+  route_again
+  set left [repair_routed_antennas]
+  global_connect
+  check_supplies
+  if {$left > 0} {
+    error "route: $left nets still break the antenna rules"
+  }
+}
+proc electrical_misses {} {
+  global eco_clock_slew
+  set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
+  puts "clock leaves over $eco_clock_slew ns: $leaves"
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $leaves}]
+}
+
+eco_round 1
+check_antennas -report_file [file join $stage_dir antenna.rpt]
+save_stage route
+
+# Slack, slew and capacitance after routing again. The extraction comes
+# after the database is saved: OpenRCX reorders each net's wires as it
+# extracts, and a database saved after it carried 2,038 met3 shapes under the
+# minimum area into sign-off's routing check (the release run's final
+# database, extracted and written again; runs record 09). A second round
+# routes its nets again after the extraction, as the first round does, and
+# the release run passed the routing check with that order; the database is
+# saved again only after that routing.
+extract_both eco
+report_route "routed again, extracted"
+set misses [electrical_misses]
+puts "electrical misses after round 1: $misses"
+# Up to two more rounds while slew, capacitance or clock-leaf misses remain:
+# a split leaf loads the net before it with one more input.
+for {set round 2} {$misses > 0 && $round <= 3} {incr round} {
+  eco_round $round
+  check_antennas -report_file [file join $stage_dir antenna.rpt]
+  save_stage route
+  extract_both eco$round
+  report_route "round $round, extracted"
+  set misses [electrical_misses]
+  puts "electrical misses after round $round: $misses"
+}

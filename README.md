@@ -50,16 +50,14 @@ sky130A kit.
 
 Flow targets, each stage saving a database in build/flow/anc and rebuilt
 when its sources' content changes: `make synth floorplan pdn place cts
-repair shift groute drouted routed route final gds views`. `shift` repairs hold and setup
+repair shift groute route final gds views`. `shift` repairs hold and setup
 under sign-off's shift constraints, whose paths from the fir tree into the
 clk_cfg tree the flow's own constraints cannot time; `groute` stops if
-global routing leaves overflow; `drouted` runs detailed routing; `routed`
-repairs antennas on it, saves `routed` and writes its extraction at ss and
-ff beside it; `route` is the timing ECO stage on that database, timed with
-each corner's own extraction; each runs again from the one before it
-without routing the block again; further ECO rounds, up to three in all, run
+global routing leaves overflow; `route` runs detailed routing (saved as
+`drouted`), antenna repair and the timing ECO, timed with each corner's own
+extraction, in one session; further ECO rounds, up to three in all, run
 while slew, capacitance or clock-leaf misses remain on the extracted
-wires. Stages run on 6 threads and the three routing stages on
+wires. Stages run on 6 threads and detailed routing on
 8 (NUM_CORES, ROUTE_CORES); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
