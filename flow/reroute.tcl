@@ -35,11 +35,14 @@ proc route_again {} {
 
 # Antennas left by detailed routing (the global route's repair saw other
 # wires): diodes on the routed nets, then detailed routing again, in up to
-# three rounds.
+# six rounds. Each round's routing can leave a few new ones: run19 read 91,
+# 18 and 5 nets in the rounds after detailed routing, and 17, 4 and 2 in
+# the first ECO round, whose three rounds then ended with 2 nets (runs
+# record 12).
 proc repair_routed_antennas {} {
   set round 0
   set left [check_antennas]
-  while {$left > 0 && $round < 3} {
+  while {$left > 0 && $round < 6} {
     incr round
     puts "antenna round $round: $left nets"
     set before [placement_snapshot]

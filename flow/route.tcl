@@ -168,8 +168,14 @@ proc eco_round {round} {
   set left [repair_routed_antennas]
   global_connect
   check_supplies
+  # Nets still over the antenna rules are listed and the stage goes on:
+  # sign-off's antenna check judges the final database and fails on them.
+  # Stopping here lost run19's whole route stage, two and a half hours, on
+  # 2 nets (runs record 12).
   if {$left > 0} {
-    error "route: $left nets still break the antenna rules"
+    global stage_dir
+    check_antennas -verbose -report_file [file join $stage_dir antenna_eco$round.rpt]
+    puts "route: eco round $round leaves $left nets over the antenna rules (antenna_eco$round.rpt); sign-off's antenna check will fail on them"
   }
 }
 proc electrical_misses {} {
