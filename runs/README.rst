@@ -208,3 +208,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - -
      - -
+   * - 12-route-stage-legalization (run18)
+     - 32dfdb8
+     - route stage stopped in the first antenna round (DPL-0033)
+     - +0.13 (global route)
+     - 0
+     - +0.09 (global route)
+     - 0
+     - 0 (router, before the antenna rounds)
+     - -
+   * - 12-route-stage-legalization (run18 resumed, exp18)
+     - 8f9de81 (route stage in three sessions, reverted)
+     - a new session's detailed routing on a saved routed database: 4,312 violations left (run18), DRT-1010 (exp18)
+     - -
+     - -
+     - -
+     - -
+     - 4,312
+     - -
+   * - 12-route-stage-legalization (run19)
+     - efacf73
+     - route stage stopped after the first ECO round on 2 antenna nets
+     - -0.38 (routed, extracted, before the ECO)
+     - -1.00
+     - +0.06
+     - 0
+     - 0 (router, after the ECO round)
+     - -

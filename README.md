@@ -25,15 +25,17 @@ routing, DRC and LVS clean; its verdict `SIGNOFF FAIL anc (not signed off):
 on two pending rows that nothing fails any more (removed since) and clocks
 on the register clock-pin slew at tt (404 pins over 150 ps). Clock
 insertion, core skew, the cfg_clk offset and the idle ratio miss their
-targets and stand in signoff/pending. This session's two full runs
-(runs/11) did not reach sign-off: run16 (commit 56b7394) was stopped in
-detailed routing to give run17 the cores, and run17 (commit aa45462) was
-still in its first ECO round's incremental global routing, over an hour
-after the round began, when the session had to land. The head changes
-the clock tree and the route stage's ECO for the clock-pin slew, the
-cfg_clk offset, insertion and skew (runs/11); those changes have been
-judged at the clock stage, at global routing or on run15's routed
-database, not through a full run. See "Open" below.
+targets and stand in signoff/pending. Neither full run of
+runs/11 (run16, run17) nor those of runs/12 (run18 from commit 32dfdb8,
+run19 from efacf73) reached sign-off: run18 stopped on a placement check
+in its first antenna round, fixed by legalizing changed cells with every
+other cell locked; run19 routed, repaired antennas and made its first ECO
+round (cfg_clk realigned, 39 leaves split, 10 balancing cells out, 472
+cells changed, 1,080 nets routed again to 0 violations) and then stopped
+on 2 nets still over the antenna rules, which the route stage now lists
+for sign-off instead of stopping. run20 (commit bae8e88, run19's route
+stage again) is the first full run of the head's clock and ECO changes.
+See "Open" below.
 
 ## Test command
 
