@@ -174,3 +174,40 @@ sign-off's antenna check to judge. Its route stage ran again in run19's
 folder from the global-routed database (run20); the router names
 ``Unable to repair antennas on net with diodes`` (GRT-0243) in each round,
 so some nets may not clear with diodes alone.
+
+run20
+-----
+
+Commit bae8e88's route stage in run19's folder, from its global-routed
+database, started 12:57. Detailed routing repeated run19's to the
+iteration (0 violations). The antenna rounds after it, now up to six:
+
+.. code-block:: text
+
+   antenna round 1: 91 nets    antenna round 4: 3 nets
+   antenna round 2: 18 nets    antenna round 5: 3 nets
+   antenna round 3:  5 nets    antenna round 6: 2 nets
+
+and 2 nets were still over the rules in the saved ``routed.odb`` (14:54).
+``check_antennas -verbose`` on that database, read in a session of its
+own, names them:
+
+.. code-block:: text
+
+   net u_nlms/u_sbhist/net1909  pin u_nlms/u_sbhist/u_ram/din0[9]   met4 side area ratio 11,611.73 against 10,963.52
+   net u_nlms/u_sbhist/net1939  pin u_nlms/u_sbhist/u_ram/din0[15]  met4 side area ratio 11,158.00 against  7,138.16
+
+Both are data inputs of the subband-history SRAM, whose met4 wire runs to
+the macro's pin: the gate that the rule protects is inside the macro, so
+a diode beside the driver does not help, and the router reports
+``Unable to repair antennas on net with diodes`` (GRT-0243). Rounds four to
+six took 25 minutes and cleared 3 nets of 5. The fix at the cause is a
+repeater beside each such SRAM input, or its wire taken off met4 near the
+pin, as the route ECO already places loads beside SRAM outputs; it is not
+written yet.
+
+ECO round 1 began at 14:54 with run19's figures (cfg_clk 3.791 against
+4.016 ns, one clkbuf_2; 39 leaves split) and changed 473 cells, 1,082
+nets routed again; its antenna rounds began at 15:13 (23 nets in the
+first). The session had to land at that point; the run went on in the
+background and nothing after this is recorded here.

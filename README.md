@@ -34,7 +34,9 @@ round (cfg_clk realigned, 39 leaves split, 10 balancing cells out, 472
 cells changed, 1,080 nets routed again to 0 violations) and then stopped
 on 2 nets still over the antenna rules, which the route stage now lists
 for sign-off instead of stopping. run20 (commit bae8e88, run19's route
-stage again) is the first full run of the head's clock and ECO changes.
+stage again) was in its first ECO round when this README was written;
+its antenna rounds leave two data inputs of the subband-history SRAM over
+the met4 antenna ratio, which diodes cannot mend (runs/12).
 See "Open" below.
 
 ## Test command
@@ -138,6 +140,11 @@ runs/11 have the analysis.
   run16 was stopped in detailed routing; run17 split 80 leaves in its first
   ECO round and its incremental global routing then ran for over an hour,
   so the split moved ahead to the repair stage.
+- Antennas: in run19 and run20, two nets into data inputs of the
+  subband-history SRAM (``din0[9]``, ``din0[15]``) stay over the met4
+  side-area ratio after six rounds of diodes (runs/12): the protected gate
+  is inside the macro. Sign-off's antenna check would fail on them; a
+  repeater beside each such SRAM input is the planned fix, not written.
 - Clock insertion and skew: the routed core tree takes 4.53 ns at ss in
   func, skew 0.79 ns (runs/10). 18,759 registers behind one root need 11
   cells of 0.27 to 0.61 ns at ss, and ``scan_clk`` on the south edge
