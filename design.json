@@ -42,7 +42,7 @@
   "bench": {
     "top": "anc_tb",
     "files": ["tb/anc_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 30,
     "timescale": "1ns/1ps",

@@ -51,9 +51,9 @@ def build():
     obj = BUILD / "obj"
     command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-               "-DUNIT_DELAY=", "--Mdir", str(obj), "--cc", "--main", "--exe", "--top-module", "gating_tb",
-               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique", "--output-groups", "2",
-               "--output-split-cfuncs", "1000"] + [str(path) for path in sources]
+               "-DUNIT_DELAY=", f"-I{ROOT / 'tb'}", "--Mdir", str(obj), "--cc", "--main", "--exe",
+               "--top-module", "gating_tb", "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
+               "--output-groups", "2", "--output-split-cfuncs", "1000"] + [str(path) for path in sources]
     result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S, cwd=ROOT)
     (BUILD / "verilate.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
