@@ -152,16 +152,61 @@ foreach {domain driver pin} {
 } {
   incr moved [move_loads [[[$block findInst $driver] findITerm $pin] getNet] [dict get $roots $domain]]
 }
+set clkrst_cells {}
+set fir_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_clkrst/* $name]} {
     continue
   }
-  set side core
+  lappend clkrst_cells $inst
   foreach pattern $fir_side {
     if {[string match $pattern $name]} {
-      set side fir
+      dict set fir_cells $name 1
     }
+  }
+}
+
+# Glue cells whose every load stands on the fir side join it. The fir root
+# gate's enable (fir_run | fir_wake) otherwise stood beside the clk_core pin,
+# and its path from the fir side crossed the die and back through 2 ns of
+# wire buffers (-0.14 ns at the gate at ss in run20's sign-off).
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach inst $clkrst_cells {
+    set name [$inst getName]
+    if {[dict exists $fir_cells $name]} {
+      continue
+    }
+    set loads 0
+    set fir_loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        incr loads
+        if {[dict exists $fir_cells [[$load getInst] getName]]} {
+          incr fir_loads
+        }
+      }
+    }
+    if {$loads && $loads == $fir_loads} {
+      dict set fir_cells $name 1
+      puts "clock roots: $name ([[$inst getMaster] getName]) to the fir side"
+      set joined 1
+    }
+  }
+}
+
+foreach inst $clkrst_cells {
+  set side core
+  if {[dict exists $fir_cells [$inst getName]]} {
+    set side fir
   }
   $inst setLocation {*}[dict get $roots $side]
   incr moved
