@@ -235,3 +235,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 (router, after the ECO round)
      - -
+   * - 13-root-gate-enable (run20)
+     - bae8e88
+     - sign-off, from the route stage's database after ECO round 1: SIGNOFF FAIL (routing, drc, slack, record; clocks open)
+     - -0.139 (ss, func and capture)
+     - -0.139
+     - +0.012 (ff)
+     - 0
+     - 1 routing, 2 DRC (m3.2, one trunk step)
+     - 1,073,889, 93,160
+   * - 13-root-gate-enable (run21)
+     - d51c567
+     - detailed routing, stopped by hand (would repeat run20)
+     - +0.13 (global route)
+     - 0
+     - +0.09 (global route)
+     - 0
+     - -
+     - -
+   * - 13-root-gate-enable (exp22)
+     - 49f324a
+     - global route
+     - +0.14 (global route); root gate enable +0.273
+     - 0
+     - +0.08 (global route)
+     - 0
+     - -
+     - -
