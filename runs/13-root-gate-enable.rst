@@ -166,15 +166,26 @@ The met3 spacing miss
 
 Routing and DRC both failed on one spot of ``clock_repeater_10_net``, a
 trunk net that was routed under the double-width rule, which the route
-stage takes off before the antenna rounds (runs record 10). In the final
-DEF its met3 segments carry the rule's 0.3 um end extension. At x =
-1771.46 um the wire steps down 0.56 um from the track at y = 1111.46 to
-one at 1110.90, where its other steps are 0.68 um deep, and the
-extensions of the two segments then stand 0.26 um apart across the step,
-under the 0.3 um of m3.2. The router's own check ended at 0 violations.
-This is not fixed: whether the step came from the ECO's routing or from
-the antenna rounds was not traced, and run15, routed with the same
-order, was clean.
+stage takes off before the antenna rounds (commit 3a245ae, runs record
+10). The net's wire in the database has no width rule of its own: the
+router took the width from the net's rule, and kept only the rule's end
+extension of 0.3 um in each point. With the rule taken off, the database,
+the final DEF and the GDS all hold the trunk at the default 0.3 um (the
+GDS shape at x = 1760 um measures 0.30 um high), with the 0.3 um
+extensions left. At x = 1771.46 um the wire steps down 0.56 um from the
+track at y = 1111.46 um to one at 1110.90 um (its other steps are
+0.68 um deep), and across the step the two segments' extensions stand
+0.26 um apart, under the 0.3 um of m3.2. The step is already in the
+database that detailed routing saved (``drouted.odb``), where the 0.6 um
+rule made it one shape. The router's own check read 0 violations.
+
+This also means that every trunk is single-width in the final layout and
+in every extraction after the rule comes off, the ECO's and sign-off's
+included, in run15 as in run20: the clock figures above are those of
+0.3 um trunks at double spacing. Not fixed. Keeping the rule to the end
+brings back the incremental global routing's failure that removing it
+cured (GRT-0273, then GRT-0183, runs record 10); assigning it again after
+the last routing would widen wires routed for the default width.
 
 Not checked
 -----------

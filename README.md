@@ -131,8 +131,11 @@ runs/13 have the analysis.
   sign-off.
 - Routing and DRC: one met3 step of the clock trunk clock_repeater_10_net
   leaves the former double-width rule's 0.3 um end extensions 0.26 um
-  apart (m3.2, runs/13). The router's own check read 0 violations. Not
-  fixed.
+  apart (m3.2, runs/13). The route stage takes the rule off the routed
+  trunks (commit 3a245ae, against a crash of the antenna repair's global
+  routing), and with it their width: the final layout and every
+  extraction after it hold the trunks at 0.3 um, in run15 as in run20.
+  Not fixed.
 - Clock insertion and skew: at ss in func the core tree takes 4.371 ns and
   fir 3.884 ns, shift core 5.425 ns, core skew 0.617 ns (runs/13). 18,759
   registers behind one root need 11 cells of 0.27 to 0.61 ns at ss, and
