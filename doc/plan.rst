@@ -822,8 +822,19 @@ to be the latest registers of clk_core and clk_fir come out again, latest
 first, as long as no register below them becomes earlier than the
 domain's earliest (on run15's routed database the core domain went from
 3.734 to 4.525 ns to 3.734 to 4.275 ns at ss before routing again, twelve
-cells out). The split at the repair stage and the removal of balancing
-cells have not been through a full run.
+cells out). Through sign-off (run20, runs, record 13) the splits left 90
+register clock pins over 150 ps at tt, against 404 before them, and the
+removal of ten balancing cells brought the core domain to 3.754 to
+4.371 ns at ss, skew 0.617 ns, with ``cfg_clk`` 0.046 ns ahead of its port
+registers.
+
+The route stage takes the double-width rule off the routed trunks before
+the antenna repair, whose incremental global routing failed with it
+(runs, record 10). The routed wire takes its width from the net's rule, so
+from then on the trunks are minimum width at the rule's spacing, in the
+final layout and in every extraction after it, and a step of a trunk
+under 0.6 um deep leaves a gap under the met3 spacing between the rule's
+end extensions (runs, record 13).
 
 RTL freeze
 ----------
