@@ -195,3 +195,7 @@ Not checked
   would have run is not known; sign-off's electrical check passed.
 - The fix was judged on placement estimates at global routing, not on
   routed wires.
+
+.. figure:: 13-layout.png
+
+   run20's final GDS (``scripts/routed_picture.py``), commit bae8e88.
