@@ -29,7 +29,8 @@ stage.
    * - exp22, then run22
      - 49f324a (the fix below); a fresh clone whose synthesis, floorplan
        and power grid were copied from run21 (same sources, same hashes),
-       every stage from global placement on run here at 8 threads
+       every stage from global placement on run here at 8 threads, the
+       route stage on 14
      - see its section
 
 run20 at sign-off
@@ -186,6 +187,43 @@ included, in run15 as in run20: the clock figures above are those of
 brings back the incremental global routing's failure that removing it
 cured (GRT-0273, then GRT-0183, runs record 10); assigning it again after
 the last routing would widen wires routed for the default width.
+
+run22
+-----
+
+exp22's folder went on as run22 from its global-routed database at
+16:57, with ``make signoff NUM_CORES=8 ROUTE_CORES=14
+SIGNOFF_RECORD=--record`` at commit 49f324a. Detailed routing ran to the
+64th iteration and ended with 2 met1 shorts (18:56); the first antenna
+round's routing cleared them (0 violations). Antenna rounds 80, 15, 4, 2
+and 1 nets, then none. Routed and extracted, before the ECO: setup
+-0.39 ns (TNS -0.77 ns), hold +0.03 ns.
+
+ECO round 1 (``route.log``):
+
+.. code-block:: text
+
+   eco round 1: cfg_clk pin 3.769 ns, mean of 104 AXI4-Lite port registers 4.034 ns
+   eco round 1: 1 clkbuf_2 in front of the cfg_clk port buffer
+   eco round 1: 38 clock leaves over 0.2 ns split
+   remove_late_pads clk_core: earliest 3.816 ns, latest 4.409 ns by the removed cells' delays
+   remove_late_pads clk_fir: earliest 3.432 ns, latest 3.874 ns by the removed cells' delays
+   remove_late_pads: 10 cells out
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.      (worst -0.135 ns, u_xform/u_gate/u_icg/SCE)
+   final |       0 |       3 | ... |    0.197 | ...               (3 cells resized)
+   eco round 1: 478 cells new, resized or moved; 1110 nets routed again
+   antenna round 1: 18 nets    antenna round 2: 3 nets
+   == routed again, extracted
+   worst slack max 0.19
+   worst slack min 0.00
+   clock leaves over 0.2 ns: 46
+   electrical misses after round 1: 47
+
+The root gate's enable no longer stood among the setup misses that the
+ECO repaired. Round 1 split 38 leaves and the extraction after it found
+46 over 0.2 ns, so the clock-leaf split on the extracted wires does not
+settle in one round. Round 2 split those 46 and changed 187 cells, 333
+nets routed again (20:09).
 
 Not checked
 -----------
