@@ -262,3 +262,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - -
      - -
+   * - 13-root-gate-enable (run22)
+     - 49f324a
+     - route stage, second ECO round (in progress when recorded)
+     - +0.19 (routed again, extracted, after ECO round 1)
+     - 0
+     - 0.00 (same)
+     - 0
+     - 0 (router)
+     - -

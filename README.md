@@ -28,8 +28,11 @@ failed on one met3 step of a clock trunk (m3.2, not fixed); 90 register
 clock pins were over 150 ps at tt (404 in run15). Hold, slew,
 capacitance, antennas, LVS, gate-level simulation and equivalence passed.
 Clock insertion, core skew and the idle ratio miss their targets and stand
-in signoff/pending. run22 (commit 49f324a) was in its route stage when
-this README was written. See "Open" below.
+in signoff/pending. run22 (commit 49f324a, runs/13) was in its route
+stage's second ECO round when this README was written: after the first,
+setup +0.19 ns and hold 0.00 ns at ss and ff on its own extraction, with
+the root gate's enable no longer among the misses, and 46 clock leaves
+over 0.2 ns at ss for the second round to split. See "Open" below.
 
 ## Test command
 
