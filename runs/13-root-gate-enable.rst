@@ -223,7 +223,39 @@ The root gate's enable no longer stood among the setup misses that the
 ECO repaired. Round 1 split 38 leaves and the extraction after it found
 46 over 0.2 ns, so the clock-leaf split on the extracted wires does not
 settle in one round. Round 2 split those 46 and changed 187 cells, 333
-nets routed again (20:09).
+nets routed again (20:09). The rounds after it, on their own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup (ns)
+     - Hold (ns)
+     - Leaves over 0.2 ns
+     - Hold buffers put in by the round
+   * - round 1
+     - +0.19
+     - 0.00
+     - 46
+     - 187
+   * - round 2
+     - +0.14
+     - -0.18
+     - 50
+     - 87
+   * - round 3
+     - see below
+     -
+     -
+     - 103
+
+Each round splits the leaves that the extraction shows over the limit,
+then repairs hold, then routes again; the routing and the splits change
+the clock arrivals that the hold repair had judged, and every split leaf
+loads its parent with one more input, so the count of slow leaves grew
+from 38 to 46 to 50 and hold went from 0.00 to -0.18 ns between the first
+and second rounds. Round 3 is the last the stage runs, and its splits
+come after its own hold repair as well.
 
 Not checked
 -----------
