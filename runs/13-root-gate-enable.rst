@@ -250,12 +250,13 @@ nets routed again (20:09). The rounds after it, on their own extraction:
      - 103
 
 Each round splits the leaves that the extraction shows over the limit,
-then repairs hold, then routes again; the routing and the splits change
-the clock arrivals that the hold repair had judged, and every split leaf
-loads its parent with one more input, so the count of slow leaves grew
-from 38 to 46 to 50 and hold went from 0.00 to -0.18 ns between the first
-and second rounds. Round 3 is the last the stage runs, and its splits
-come after its own hold repair as well.
+repairs setup and hold with the new leaves' wires not yet routed, then
+routes again. The routed wires of the new leaves change the clock arrivals
+that the hold repair had judged, and every split loads its parent with one
+more input, so the count of slow leaves grew from 38 to 46 to 50 and hold
+went from 0.00 to -0.18 ns between the first and second rounds. Round 3
+is the last the stage runs, so what its routing leaves is what sign-off
+reads.
 
 Not checked
 -----------
