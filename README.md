@@ -150,6 +150,9 @@ runs/13 have the analysis.
 - Idle ratio 18.95% (runs/13; 18.1% in runs/10): all of the idle power is
   the always-on structure. The third attempt (no balancing on the
   always-on port registers) reached 16.2% but failed port skew.
+- The route ECO's leaf splits do not settle: in run22 the rounds split
+  38, 46 and 50 leaves, and hold on the stage's own extraction went from
+  0.00 ns after the first round to -0.18 ns after the second (runs/13).
 - Thin margins in runs/13: shift setup +0.005 ns at ss, hold +0.012 ns at
   ff, where the route ECO repairs hold to 0.08 ns on its own extraction.
 - Antennas into SRAM inputs: in run19 and run20 two nets into data inputs
