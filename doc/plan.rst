@@ -805,8 +805,11 @@ Clock leaves whose register clock pins would come out over the clock-pin
 slew limit are split in two on the same input net: in the repair stage
 after the tree, on placement estimates, at 0.16 ns at ss, with margin for
 the routed wires, which read leaves of over 300 um 1.1 to 1.3 times their
-estimate, and again in the route stage's ECO on the extracted wires at
-0.2 ns at ss, which keeps a pin within 143 ps at tt (runs, record 11).
+estimate, and again in the first round of the route stage's ECO on the extracted
+wires at 0.2 ns at ss, which keeps a pin within 143 ps at tt (runs,
+record 11). Later rounds split none: each split puts a copy of the leaf
+driver on its parent, and three rounds of splits overloaded the parents
+(runs, record 13).
 Splitting leaves inside the clock stage, before its balancing, raised the
 latest insertion by 0.2 to 0.3 ns, since each added clkinv_16 loads its
 parent with 37.7 fF; splitting 80 leaves only in the ECO (run17) gave an

@@ -107,11 +107,18 @@ proc eco_round {round} {
   set before [placement_snapshot]
   global_route -start_incremental
   align_cfg_clk $round
-  # clock leaves that drive a register clock pin over eco_clock_slew at ss
-  # are split in two
+  # Clock leaves that drive a register clock pin over eco_clock_slew at ss
+  # are split in two, in the first round only. Each split puts a copy of
+  # the leaf driver on its parent net: in run22 the rounds split 38, 46 and
+  # 50 leaves, the parents' inputs reached 2.1 ns of slew, and hold went
+  # to -0.44 ns on the stage's own extraction (runs record 13).
   global eco_clock_slew
-  set leaves [slow_clock_leaves $eco_clock_slew]
-  set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
+  set leaves [dict create]
+  set leaf_nets {}
+  if {$round == 1} {
+    set leaves [slow_clock_leaves $eco_clock_slew]
+    set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
+  }
   puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
   # balancing cells ahead of the latest registers of clk_core and clk_fir
   lappend leaf_nets {*}[remove_late_pads {clk_core clk_fir}]
@@ -181,8 +188,8 @@ proc eco_round {round} {
 proc electrical_misses {} {
   global eco_clock_slew
   set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
-  puts "clock leaves over $eco_clock_slew ns: $leaves"
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $leaves}]
+  puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 eco_round 1
@@ -201,8 +208,7 @@ extract_both eco
 report_route "routed again, extracted"
 set misses [electrical_misses]
 puts "electrical misses after round 1: $misses"
-# Up to two more rounds while slew, capacitance or clock-leaf misses remain:
-# a split leaf loads the net before it with one more input.
+# Up to two more rounds while slew or capacitance misses remain.
 for {set round 2} {$misses > 0 && $round <= 3} {incr round} {
   eco_round $round
   check_antennas -report_file [file join $stage_dir antenna.rpt]

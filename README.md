@@ -55,8 +55,8 @@ clk_cfg tree the flow's own constraints cannot time; `groute` stops if
 global routing leaves overflow; `route` runs detailed routing (saved as
 `drouted`), antenna repair and the timing ECO, timed with each corner's own
 extraction, in one session; further ECO rounds, up to three in all, run
-while slew, capacitance or clock-leaf misses remain on the extracted
-wires. Stages run on 6 threads and detailed routing on
+while slew or capacitance misses remain on the extracted wires, and clock
+leaves are split in the first round only. Stages run on 6 threads and detailed routing on
 8 (NUM_CORES, ROUTE_CORES); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
