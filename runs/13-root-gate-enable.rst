@@ -244,9 +244,9 @@ nets routed again (20:09). The rounds after it, on their own extraction:
      - 50
      - 87
    * - round 3
-     - see below
-     -
-     -
+     - +0.29
+     - -0.44
+     - 102 (134 slew and capacitance misses with them)
      - 103
 
 Each round splits the leaves that the extraction shows over the limit,
@@ -256,7 +256,15 @@ that the hold repair had judged, and every split loads its parent with one
 more input, so the count of slow leaves grew from 38 to 46 to 50 and hold
 went from 0.00 to -0.18 ns between the first and second rounds. Round 3
 is the last the stage runs, so what its routing leaves is what sign-off
-reads.
+reads. After it the inputs of the round's new leaf drivers read up to
+2.12 ns of slew (``clock_repeater_2482/A``): each split puts a copy of
+the leaf driver, a clkinv_16, on the parent net, and the parents of
+leaves split in every round carried several.
+
+Fix (commit c3d6a4d): leaves are split in the first ECO round only, and
+the later rounds run for slew and capacitance misses alone. run20, whose
+single round went through sign-off, had no electrical miss and hold met
+at every corner. The change has not been through a run.
 
 Not checked
 -----------

@@ -28,11 +28,13 @@ failed on one met3 step of a clock trunk (m3.2, not fixed); 90 register
 clock pins were over 150 ps at tt (404 in run15). Hold, slew,
 capacitance, antennas, LVS, gate-level simulation and equivalence passed.
 Clock insertion, core skew and the idle ratio miss their targets and stand
-in signoff/pending. run22 (commit 49f324a, runs/13) was in its route
-stage's second ECO round when this README was written: after the first,
-setup +0.19 ns and hold 0.00 ns at ss and ff on its own extraction, with
-the root gate's enable no longer among the misses, and 46 clock leaves
-over 0.2 ns at ss for the second round to split. See "Open" below.
+in signoff/pending. run22 (commit 49f324a, runs/13) took the root gate's
+enable out of the setup misses, but its route ECO's second and third
+rounds split leaves again on top of the first round's splits and left
+hold at -0.44 ns and 134 slew and capacitance misses on the stage's own
+extraction; commit c3d6a4d splits leaves in the first round only (not yet
+through a run). run22's sign-off was running when this README was
+written. See "Open" below.
 
 ## Test command
 
