@@ -264,10 +264,10 @@ unless the stage says routed. Records of the runs follow the table.
      - -
    * - 13-root-gate-enable (run22)
      - 49f324a
-     - route stage, second ECO round (in progress when recorded)
-     - +0.19 (routed again, extracted, after ECO round 1)
+     - route stage to its third ECO round; sign-off running when recorded
+     - +0.29 (extracted, after ECO round 3; +0.19 after round 1)
      - 0
-     - 0.00 (same)
+     - -0.44 (same; 0.00 after round 1)
      - 0
      - 0 (router)
      - -
