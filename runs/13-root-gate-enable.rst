@@ -266,6 +266,65 @@ the later rounds run for slew and capacitance misses alone. run20, whose
 single round went through sign-off, had no electrical miss and hold met
 at every corner. The change has not been through a run.
 
+run22 at sign-off
+-----------------
+
+Sign-off of run22's final database (22:00 to 22:35; DRC had not ended when
+this was written):
+
+.. code-block:: text
+
+   FAIL  electrical 22 of 28 items passed
+         fail slew/func/ss_100C_1v60: 32 pins over; worst clock_repeater_2482/A 2.119 ns (at most 1.5)
+         fail slew/func/tt_025C_1v80: 12 pins over; worst clock_repeater_2482/A 1.611 ns (at most 1.5)
+   FAIL  slack      54 of 63 items passed
+         fail hold/func/ss_100C_1v60: -0.15269 ns, u_xform/wr_data_q[9]$_DFFE_PP_/Q to u_xform/u_store/g_word[38].value[9]$_DFF_P_/D; 3 of 44935 endpoints miss
+         fail hold/func/tt_025C_1v80: -0.36834 ns, the same path; 49 endpoints miss
+         fail hold/func/ff_n40C_1v95: -0.43873 ns, the same path; 116 endpoints miss
+   OPEN  clocks     18 of 21 items passed
+         fail slew/func/tt_025C_1v80: 268.57 ps (at most 150), u_xform/u_store/g_word[38].value[15]$_DFF_P_/CLK; 184 of 21304 pins over
+   FAIL  routing    5 of 6 items passed
+         fail rules/Metal_Spacing/met3: 6, clock_repeater_10_net at 1843.220 1094.885 um, clock_repeater_10_net at 2004.220 1094.885 um, clock_repeater_1495_net ...
+
+Setup passed in every mode and corner, so the root gate's enable is met
+on the routed wires. Antenna, LVS, gate-level simulation, equivalence,
+power and IR drop passed. The hold misses are the same in shift and
+capture. The own checks:
+
+.. list-table:: run22 against run20, at ss unless named
+   :header-rows: 1
+
+   * - Figure
+     - run20
+     - run22
+   * - Insertion, func: core, fir, cfg (ns)
+     - 4.371, 3.884, 4.044
+     - 5.494, 3.920, 4.114
+   * - Insertion, shift: core, fir (ns)
+     - 5.425, 3.905
+     - 6.526, 3.947
+   * - Skew, func: core, fir, cfg (ns); core at ff
+     - 0.617, 0.480, 0.114; 0.265
+     - 1.679, 0.488, 0.130; 0.890
+   * - cfg_clk against its port registers (ns), ss and ff
+     - -0.046, +0.021
+     - -0.081, +0.006
+   * - Register clock pins over 150 ps at tt, worst
+     - 90, 179 ps
+     - 184, 269 ps
+   * - Idle ratio (idle, workload, standard cells, tt)
+     - 18.95%
+     - 18.61% (0.2332, 1.2535 mW), 18.60% after a block end
+
+Every clock miss that grew is in the core domain's transform store, under
+the leaves that rounds 2 and 3 split again: the overloaded parents
+(2.1 ns of slew at ss) make those registers late, which is the 5.494 ns
+insertion, the 1.679 ns skew and the hold misses into
+``u_xform/u_store``. Routing failed on six met3 spots of the trunks
+``clock_repeater_10_net`` and ``clock_repeater_1495_net``, the same class
+as run20's step. run22 therefore confirms both causes above; the first
+has its fix in commit c3d6a4d, the second none yet.
+
 Not checked
 -----------
 

@@ -264,10 +264,10 @@ unless the stage says routed. Records of the runs follow the table.
      - -
    * - 13-root-gate-enable (run22)
      - 49f324a
-     - route stage to its third ECO round; sign-off running when recorded
-     - +0.29 (extracted, after ECO round 3; +0.19 after round 1)
+     - sign-off: electrical, slack (hold), routing failed, clocks open; DRC not ended when recorded
+     - setup met everywhere (+0.29 on the stage's extraction after ECO round 3)
      - 0
-     - -0.44 (same; 0.00 after round 1)
+     - -0.439 (ff), -0.153 (ss)
      - 0
-     - 0 (router)
+     - 6 routing (met3 spacing on two trunks)
      - -

@@ -28,13 +28,15 @@ failed on one met3 step of a clock trunk (m3.2, not fixed); 90 register
 clock pins were over 150 ps at tt (404 in run15). Hold, slew,
 capacitance, antennas, LVS, gate-level simulation and equivalence passed.
 Clock insertion, core skew and the idle ratio miss their targets and stand
-in signoff/pending. run22 (commit 49f324a, runs/13) took the root gate's
-enable out of the setup misses, but its route ECO's second and third
-rounds split leaves again on top of the first round's splits and left
-hold at -0.44 ns and 134 slew and capacitance misses on the stage's own
-extraction; commit c3d6a4d splits leaves in the first round only (not yet
-through a run). run22's sign-off was running when this README was
-written. See "Open" below.
+in signoff/pending. run22 (commit 49f324a, runs/13) met setup in every
+mode and corner, the root gate's enable included, but its route ECO's
+second and third rounds split leaves again on top of the first round's
+splits, overloading their parents: sign-off failed electrical (32 pins
+over 1.5 ns at ss), hold (-0.439 ns at ff into the transform store) and
+routing (six met3 spots on trunks, the same class as run20's), with core
+insertion 5.494 ns and skew 1.679 ns at ss. Commit c3d6a4d splits leaves in
+the first round only; it has not been through a run. The table below keeps
+run20's figures as the better of the two. See "Open" below.
 
 ## Test command
 
