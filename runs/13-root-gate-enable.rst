@@ -316,11 +316,12 @@ capture. The own checks:
      - 18.95%
      - 18.61% (0.2332, 1.2535 mW), 18.60% after a block end
 
-Every clock miss that grew is in the core domain's transform store, under
-the leaves that rounds 2 and 3 split again: the overloaded parents
-(2.1 ns of slew at ss) make those registers late, which is the 5.494 ns
-insertion, the 1.679 ns skew and the hold misses into
-``u_xform/u_store``. Routing failed on six met3 spots of the trunks
+The latest core register (``u_xform/u_store/g_word[38].value[15]``), the
+worst register clock pin and the worst hold path all lie in the transform
+store, and the pins over 1.5 ns are the inputs of leaf drivers numbered
+from the later rounds' splits (``clock_repeater_2477`` to ``2489``). That
+the store's late clock comes through those overloaded parents is the
+reading of these reports; the path through them was not traced. Routing failed on six met3 spots of the trunks
 ``clock_repeater_10_net`` and ``clock_repeater_1495_net``, the same class
 as run20's step. run22 therefore confirms both causes above; the first
 has its fix in commit c3d6a4d, the second none yet.
