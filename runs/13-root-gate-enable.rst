@@ -269,8 +269,8 @@ at every corner. The change has not been through a run.
 run22 at sign-off
 -----------------
 
-Sign-off of run22's final database (22:00 to 22:35; DRC had not ended when
-this was written):
+Sign-off of run22's final database, ending ``SIGNOFF FAIL anc (not signed
+off): 23 passed; failed: routing, drc, slack, electrical; open: clocks``:
 
 .. code-block:: text
 
@@ -286,8 +286,10 @@ this was written):
    FAIL  routing    5 of 6 items passed
          fail rules/Metal_Spacing/met3: 6, clock_repeater_10_net at 1843.220 1094.885 um, clock_repeater_10_net at 2004.220 1094.885 um, clock_repeater_1495_net ...
 
-Setup passed in every mode and corner, so the root gate's enable is met
-on the routed wires. Antenna, LVS, gate-level simulation, equivalence,
+DRC failed on 12 m3.2 spots at the same trunks. Setup passed in every
+mode and corner (func +0.286, +3.620, +4.138 ns at ss, tt, ff; shift
++0.386 ns at ss; capture +0.414 ns at ss), so the root gate's enable is
+met on the routed wires. Antenna, LVS, gate-level simulation, equivalence,
 power and IR drop passed. The hold misses are the same in shift and
 capture. The own checks:
 

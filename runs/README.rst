@@ -264,10 +264,10 @@ unless the stage says routed. Records of the runs follow the table.
      - -
    * - 13-root-gate-enable (run22)
      - 49f324a
-     - sign-off: electrical, slack (hold), routing failed, clocks open; DRC not ended when recorded
-     - setup met everywhere (+0.29 on the stage's extraction after ECO round 3)
+     - sign-off: SIGNOFF FAIL (routing, drc, slack on hold, electrical; clocks open)
+     - +0.286 (ss, func)
      - 0
      - -0.439 (ff), -0.153 (ss)
      - 0
-     - 6 routing (met3 spacing on two trunks)
-     - -
+     - 6 routing, 12 DRC (m3.2 on two trunks)
+     - 1,078,518, 93,327

@@ -31,9 +31,11 @@ Clock insertion, core skew and the idle ratio miss their targets and stand
 in signoff/pending. run22 (commit 49f324a, runs/13) met setup in every
 mode and corner, the root gate's enable included, but its route ECO's
 second and third rounds split leaves again on top of the first round's
-splits, overloading their parents: sign-off failed electrical (32 pins
+splits, overloading their parents: `SIGNOFF FAIL anc (not signed off): 23 passed; failed: routing,
+drc, slack, electrical; open: clocks`, with electrical (32 pins
 over 1.5 ns at ss), hold (-0.439 ns at ff into the transform store) and
-routing (six met3 spots on trunks, the same class as run20's), with core
+routing and DRC (six and twelve met3 spots on trunks, the same class as
+run20's), with core
 insertion 5.494 ns and skew 1.679 ns at ss. Commit c3d6a4d splits leaves in
 the first round only; it has not been through a run. The table below keeps
 run20's figures as the better of the two. See "Open" below.
