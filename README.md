@@ -17,9 +17,10 @@ fir domain, the subband-history and secondary-path RAMs on the north-east
 and the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps.
 
-**Status: not signed off.** The latest run through sign-off is runs/13's
-run20 (commit bae8e88, its saved route-stage database after the first ECO
-round, taken through the final stage, the views and sign-off): `SIGNOFF
+**Status: not signed off.** Two runs reached sign-off in runs/13. The
+first is run20 (commit bae8e88, its saved route-stage database after the
+first ECO round, taken through the final stage, the views and sign-off):
+`SIGNOFF
 FAIL anc (not signed off): 24 passed; failed: routing, drc, slack, record;
 open: clocks`. Setup missed by 0.139 ns at ss in func and capture at the
 fir root gate's enable, whose glue cells stood beside the clk_core pin
@@ -28,7 +29,7 @@ failed on one met3 step of a clock trunk (m3.2, not fixed); 90 register
 clock pins were over 150 ps at tt (404 in run15). Hold, slew,
 capacitance, antennas, LVS, gate-level simulation and equivalence passed.
 Clock insertion, core skew and the idle ratio miss their targets and stand
-in signoff/pending. run22 (commit 49f324a, runs/13) met setup in every
+in signoff/pending. The second, run22 (commit 49f324a), met setup in every
 mode and corner, the root gate's enable included, but its route ECO's
 second and third rounds split leaves again on top of the first round's
 splits, overloading their parents: `SIGNOFF FAIL anc (not signed off): 23 passed; failed: routing,
@@ -38,7 +39,9 @@ routing and DRC (six and twelve met3 spots on trunks, the same class as
 run20's), with core
 insertion 5.494 ns and skew 1.679 ns at ss. Commit c3d6a4d splits leaves in
 the first round only; it has not been through a run. The table below keeps
-run20's figures as the better of the two. See "Open" below.
+run20's figures as the better of the two. runs/signoff.csv, which the
+record check compares with, still holds runs/09's figures: neither run
+was taken as the reference. See "Open" below.
 
 ## Test command
 
