@@ -46,12 +46,57 @@ proc repair_routed_antennas {} {
     incr round
     puts "antenna round $round: $left nets"
     set before [placement_snapshot]
+    trunk_rules off
     repair_antennas -ratio_margin 30
+    trunk_rules on
     legalize_changed $before
     route_again
     set left [check_antennas]
   }
   return $left
+}
+
+# The clock trunks' non-default rules (clock_double, flow/cts.tcl), by net
+# name, as detailed routing left them. trunk_rules off takes them off for an
+# incremental global routing, and trunk_rules on puts them back on every
+# trunk that still exists before the next detailed routing, save or
+# extraction (route.tcl says why).
+proc record_trunk_rules {} {
+  global trunk_rule_of
+  set trunk_rule_of [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set trunk_rule_of [$net getName] $rule
+    }
+  }
+  if {![dict size $trunk_rule_of]} {
+    error "route: no net has a non-default rule; the clock stage assigns clock_double to the trunks"
+  }
+  puts "route: [dict size $trunk_rule_of] trunk nets with a non-default rule"
+}
+proc trunk_rules {state} {
+  global trunk_rule_of
+  if {![info exists trunk_rule_of]} {
+    error "route: trunk_rules $state before record_trunk_rules"
+  }
+  set block [ord::get_db_block]
+  set set 0
+  set gone 0
+  dict for {name rule} $trunk_rule_of {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr gone
+      continue
+    }
+    switch -- $state {
+      off {$net setNonDefaultRule NULL}
+      on {$net setNonDefaultRule $rule}
+      default {error "route: trunk_rules takes off or on, not $state"}
+    }
+    incr set
+  }
+  puts "route: trunk rules $state on $set nets ($gone no longer in the design)"
 }
 
 # Each cell's master, location and orientation, by name.

@@ -36,21 +36,19 @@ set block [ord::get_db_block]
 detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
 save_stage drouted
 
-# The trunks' double-width rule has served once they are routed. The
-# antenna repair's incremental global routing dropped it from a congested
-# trunk (GRT-0273, clock_repeater_2136_net) and then stopped with GRT-0183
-# (heap underflow in 3D maze routing) on a signal net, after 621 diodes on
-# 88 nets, an hour and a half into the stage (commit 8e00762, runs record
-# 10). Nets that the later rounds route again take the default rule.
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "route: double-width rule taken off $ruled routed trunk nets"
-
+# The trunks keep their double-width rule in every detailed routing, in
+# each database saved and in each extraction: a routed wire takes its width
+# from its net's rule, so with the rule taken off for good (commit 3a245ae)
+# the database, the DEF and the GDS held the trunks at 0.3 um, and steps
+# under 0.6 um deep left met3 notches that failed sign-off's routing and DRC
+# checks (runs record 13: run20 one spot, run22 six). Incremental global
+# routing runs without the rule: with it, the antenna repair's global
+# routing dropped it from a congested trunk (GRT-0273,
+# clock_repeater_2136_net) and then stopped with GRT-0183 (heap underflow in
+# 3D maze routing) on a signal net, after 621 diodes on 88 nets, an hour and
+# a half into the stage (commit 8e00762, runs record 10). trunk_rules off
+# and on (reroute.tcl) bracket each such global routing.
+record_trunk_rules
 repair_routed_antennas
 save_stage routed
 
@@ -105,6 +103,7 @@ proc eco_round {round} {
   global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
   global sram_load_offset
   set before [placement_snapshot]
+  trunk_rules off
   global_route -start_incremental
   align_cfg_clk $round
   # Clock leaves that drive a register clock pin over eco_clock_slew at ss
@@ -171,6 +170,7 @@ proc eco_round {round} {
   # detailed router, which judges the real tracks, then takes the few
   # overflowed edges.
   global_route -end_incremental -allow_congestion -verbose
+  trunk_rules on
   route_again
   set left [repair_routed_antennas]
   global_connect
