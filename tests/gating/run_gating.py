@@ -1,19 +1,15 @@
 #!/usr/bin/env python3
 
-import json
-import os
-import re
-import shutil
 import subprocess
 import sys
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+import verilator_bench
+from verilator_bench import ROOT, CheckError
+
 BUILD = ROOT / "build" / "gating"
 BENCH = ["tests/gating/gating_pkg.sv", "tests/gating/gate_monitor.sv", "tests/gating/gating_tb.sv"]
-BUILD_TIMEOUT_S = 900
-RUN_TIMEOUT_S = 120
 RANDOM_STATE = ["+verilator+rand+reset+2", "+verilator+seed+7"]
 
 # name, plusargs, and for an expected failure the lines that must show it caught
@@ -27,111 +23,16 @@ RUNS = [
 ]
 
 
-class CheckError(Exception):
-    pass
-
-
-def build():
-    for tool in ("verilator", "make"):
-        if shutil.which(tool) is None:
-            raise CheckError(f"{tool} not found")
-    pdk = os.environ.get("PDK_ROOT")
-    if not pdk:
-        raise CheckError("PDK_ROOT is not set")
-    kit = Path(pdk) / "sky130A" / "libs.ref" / "sky130_fd_sc_hd" / "verilog"
-    sources = [kit / "primitives.v", kit / "sky130_fd_sc_hd.v"]
-    sources += sorted((ROOT / "tb" / "models").glob("*.v"))
-    sources += [ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]]
-    sources += [ROOT / path for path in BENCH]
-    missing = [str(path) for path in sources if not path.is_file()]
-    if missing:
-        raise CheckError("missing sources: " + ", ".join(missing))
-
-    BUILD.mkdir(parents=True, exist_ok=True)
-    obj = BUILD / "obj"
-    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-               "-DUNIT_DELAY=", f"-I{ROOT / 'tb'}", "--Mdir", str(obj), "--cc", "--main", "--exe",
-               "--top-module", "gating_tb", "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
-               "--output-groups", "2", "--output-split-cfuncs", "1000"] + [str(path) for path in sources]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S, cwd=ROOT)
-    (BUILD / "verilate.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise CheckError(f"verilator failed, see {BUILD / 'verilate.log'}")
-    result = subprocess.run(["make", "-s", "-C", str(obj), "-f", "Vgating_tb.mk", "-j", "2", "OPT_FAST=-O1",
-                             "OPT_GLOBAL=-O1", "OBJCACHE="], capture_output=True, text=True,
-                            timeout=BUILD_TIMEOUT_S)
-    (BUILD / "make.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0 or not (obj / "bench").is_file():
-        raise CheckError(f"the bench did not compile, see {BUILD / 'make.log'}")
-    return obj / "bench"
-
-
-def simulate(bench, name, plusargs):
-    try:
-        result = subprocess.run([str(bench)] + plusargs + RANDOM_STATE, capture_output=True, text=True,
-                                timeout=RUN_TIMEOUT_S, cwd=ROOT)
-    except subprocess.TimeoutExpired:
-        return None
-    (BUILD / f"{name}.log").write_text(result.stdout + result.stderr)
-    return result.stdout.splitlines()
-
-
-def judge(name, lines, caught_by):
-    """Returns passed and failed counts for one run and prints its lines."""
-    if lines is None:
-        print(f"FAIL {name}: no result within {RUN_TIMEOUT_S} s")
-        return 0, 1
-    ended = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
-    end = ended[-1] if ended else None
-
-    if caught_by is not None:
-        missing = [pattern for pattern in caught_by if not any(re.search(pattern, line) for line in lines)]
-        if end == "BENCH FAIL" and not missing:
-            hits = [line for line in lines if re.search(caught_by[0], line)]
-            print(f"PASS {name}: expected failure caught ({hits[0]})")
-            return 1, 0
-        print(f"FAIL {name}: expected a failure matching {missing or caught_by}, the bench ended with "
-              f"{end or 'no verdict'}")
-        return 0, 1
-
-    for line in lines:
-        if line.startswith(("PASS ", "FAIL ")):
-            print(f"{line[:5]}{name}/{line[5:]}")
-        elif line.startswith(("WINDOW ", "INFO ")):
-            print(f"  {name}: {line}")
-    counts = [re.fullmatch(r"(\d+) passed, (\d+) failed", line) for line in lines]
-    counts = [match for match in counts if match]
-    passed = int(counts[-1].group(1)) if counts else 0
-    failed = int(counts[-1].group(2)) if counts else 0
-    if end != "BENCH PASS" and failed == 0:
-        print(f"FAIL {name}: the bench ended with {end or 'no verdict'}")
-        failed = 1
-    if passed == 0 and failed == 0:
-        print(f"FAIL {name}: the bench reported no checks")
-        failed = 1
-    return passed, failed
-
-
 def main():
     try:
-        bench = build()
+        bench = verilator_bench.build("gating_tb", BENCH, BUILD)
     except (CheckError, subprocess.TimeoutExpired) as error:
-        print(f"FAIL build: {error}")
-        print("0 passed, 1 failed")
-        return 1
+        return verilator_bench.build_failed(error)
 
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(lambda run: simulate(bench, run[0], run[1]), RUNS))
-
-    passed = 0
-    failed = 0
-    for (name, _, caught_by), lines in zip(RUNS, results):
-        run_passed, run_failed = judge(name, lines, caught_by)
-        passed += run_passed
-        failed += run_failed
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    results = verilator_bench.simulate_all([([str(bench)] + plusargs + RANDOM_STATE, BUILD / f"{name}.log")
+                                            for name, plusargs, _ in RUNS])
+    return verilator_bench.total([verilator_bench.judge(name, lines, caught_by, ("WINDOW ", "INFO "))
+                                  for (name, _, caught_by), lines in zip(RUNS, results)])
 
 
 if __name__ == "__main__":
