@@ -2,9 +2,6 @@ module gating_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_HALF_NS = 5.952;
-  localparam real FIR_HALF_NS = 6.7815;
-  localparam int  AXI_TIMEOUT = 5000;
   localparam real INIT_SETTLE_NS = 100000.0;
   localparam real IDLE_WINDOW_NS = 40000.0;
   localparam real SETTLE_NS = 400000.0;
@@ -14,17 +11,11 @@ module gating_tb;
 
   // dut and its port signals
   `include "anc_dut.svh"
+  `include "anc_bench.svh"
 
   // every clock gate in the design gets an edge counter
   bind clock_gate gate_monitor u_monitor (.gclk (gclk));
   bind clock_gate_plain gate_monitor u_monitor (.gclk (gclk));
-
-  always #(CORE_HALF_NS) clk_core = ~clk_core;
-
-  initial begin
-    #3.1;
-    forever #(FIR_HALF_NS) clk_fir = ~clk_fir;
-  end
 
   // root and always-on trees
   int unsigned core_aon_edges = 0;
@@ -48,38 +39,6 @@ module gating_tb;
     fir_root_edges++;
     fir_root_last = $realtime;
   end
-
-  // results
-  int passed = 0;
-  int failed = 0;
-
-  task automatic report(input string name, input bit ok, input string detail);
-    if (ok) begin
-      passed++;
-      $display("PASS %s %s", name, detail);
-    end else begin
-      failed++;
-      $display("FAIL %s %s", name, detail);
-    end
-  endtask
-
-  bit finished = 1'b0;
-
-  // the caller stops here, since $finish ends the run only after this time step
-  task automatic finish();
-    if (finished) begin
-      forever #1000;
-    end
-    finished = 1'b1;
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
-    forever #1000;
-  endtask
 
   // gate snapshots
   int unsigned snap_edges [string];
@@ -212,73 +171,25 @@ module gating_tb;
            $sformatf("(%0d gates silent, %0d free-running gates pulsing, %0d wrong)", silent, pulsing, wrong));
   endtask
 
-  // axi4-lite master, driving 1 ns after a cfg_clk edge
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data);
-    int cycles = 0;
-    bit aw_done = 1'b0;
-    bit w_done = 1'b0;
-    @(posedge cfg_clk);
-    #1;
-    axi_awaddr = addr;
-    axi_awvalid = 1'b1;
-    axi_wdata = data;
-    axi_wstrb = 4'hF;
-    axi_wvalid = 1'b1;
-    axi_bready = 1'b1;
-    forever begin
-      @(posedge cfg_clk);
-      if (axi_awvalid && axi_awready) aw_done = 1'b1;
-      if (axi_wvalid && axi_wready) w_done = 1'b1;
-      if (axi_bvalid && axi_bready) break;
-      #1;
-      axi_awvalid = !aw_done;
-      axi_wvalid = !w_done;
-      cycles++;
-      if (cycles > AXI_TIMEOUT) begin
-        report("axi_write", 1'b0, $sformatf("(write to %04x not finished)", addr));
-        finish();
-      end
+  // register access with every byte written and an OKAY write response expected
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp != 2'b00) begin
+      report("axi_write", 1'b0, $sformatf("(write to %04x got response %0d)", addr, resp));
     end
-    if (axi_bresp != 2'b00) begin
-      report("axi_write", 1'b0, $sformatf("(write to %04x got response %0d)", addr, axi_bresp));
-    end
-    #1;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_bready = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data);
-    int cycles = 0;
-    bit ar_done = 1'b0;
-    @(posedge cfg_clk);
-    #1;
-    axi_araddr = addr;
-    axi_arvalid = 1'b1;
-    axi_rready = 1'b1;
-    forever begin
-      @(posedge cfg_clk);
-      if (axi_arvalid && axi_arready) ar_done = 1'b1;
-      if (axi_rvalid && axi_rready) break;
-      #1;
-      axi_arvalid = !ar_done;
-      cycles++;
-      if (cycles > AXI_TIMEOUT) begin
-        report("axi_read", 1'b0, $sformatf("(read of %04x not finished)", addr));
-        finish();
-      end
-    end
-    data = axi_rdata;
-    #1;
-    axi_arvalid = 1'b0;
-    axi_rready = 1'b0;
+  task automatic read_register(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
   endtask
 
   task automatic wait_ready();
     logic [31:0] status = 32'h0;
     int tries = 0;
     while (status[1:0] != 2'b11) begin
-      axi_read(16'h0008, status);
+      read_register(16'h0008, status);
       tries++;
       if (tries > 2000) begin
         report("init", 1'b0, $sformatf("(STATUS stayed %08x)", status));
@@ -333,9 +244,9 @@ module gating_tb;
     logic [31:0] word;
     for (int i = 0; i < 256; i++) begin
       word = {16'(3000 - 11 * i), 16'(6000 - 23 * i)};
-      axi_write(16'h1000 + 16'(4 * i), word);
+      write_register(16'h1000 + 16'(4 * i), word);
     end
-    axi_write(16'h0004, 32'h0000_0101);
+    write_register(16'h0004, 32'h0000_0101);
   endtask
 
   // counters and internal state that show the intended case was reached
@@ -343,9 +254,9 @@ module gating_tb;
     logic [31:0] drops;
     logic [31:0] overruns;
     logic [31:0] swap_count;
-    axi_read(16'h0014, drops);
-    axi_read(16'h0018, overruns);
-    axi_read(16'h001C, swap_count);
+    read_register(16'h0014, drops);
+    read_register(16'h0018, overruns);
+    read_register(16'h001C, swap_count);
     report({label, "_counters"}, drops == 0 && overruns == 0 && swap_count == swaps,
            $sformatf("(DROP_COUNT %0d, OVERRUN_COUNT %0d, SWAP_COUNT %0d, %0d swaps expected)", drops, overruns,
                      swap_count, swaps));
@@ -394,7 +305,7 @@ module gating_tb;
     idle_window("a_idle", IDLE_WINDOW_NS);
 
     snapshot(1'b0);
-    axi_read(16'h0008, status);
+    read_register(16'h0008, status);
     repeat (4) @(posedge cfg_clk);
     snapshot(1'b1);
     print_window("d_read");

@@ -2,12 +2,9 @@ module raminit_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_HALF_NS = 5.952;
-  localparam real FIR_HALF_NS = 6.7815;
-  localparam int  CMD_MAX = 8192;
-  localparam int  OUT_MAX = 4096;
-  localparam int  AXI_TIMEOUT = 5000;
-  localparam int  MISMATCH_SHOWN = 8;
+  localparam int CMD_MAX = 8192;
+  localparam int OUT_MAX = 4096;
+  localparam int MISMATCH_SHOWN = 8;
 
   localparam logic [7:0] OP_HEADER = 8'h00;
   localparam logic [7:0] OP_WORD = 8'h01;
@@ -30,45 +27,7 @@ module raminit_tb;
 
   // dut and its port signals
   `include "anc_dut.svh"
-
-  always #(CORE_HALF_NS) clk_core = ~clk_core;
-
-  initial begin
-    #3.1;
-    forever #(FIR_HALF_NS) clk_fir = ~clk_fir;
-  end
-
-  // results
-  int passed = 0;
-  int failed = 0;
-
-  task automatic report(input string name, input bit ok, input string detail);
-    if (ok) begin
-      passed++;
-      $display("PASS %s %s", name, detail);
-    end else begin
-      failed++;
-      $display("FAIL %s %s", name, detail);
-    end
-  endtask
-
-  bit finished = 1'b0;
-
-  // the caller stops here, since $finish ends the run only after this time step
-  task automatic finish();
-    if (finished) begin
-      forever #1000;
-    end
-    finished = 1'b1;
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
-    forever #1000;
-  endtask
+  `include "anc_bench.svh"
 
   task automatic abort(input string name, input string detail);
     report(name, 1'b0, detail);
@@ -239,68 +198,6 @@ module raminit_tb;
     out_rd++;
   endtask
 
-  // axi4-lite master, driving 1 ns after a cfg_clk edge
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           output logic [1:0] resp);
-    int cycles = 0;
-    bit aw_done = 1'b0;
-    bit w_done = 1'b0;
-    at_fir_edge = 1'b0;
-    @(posedge cfg_clk);
-    #1;
-    axi_awaddr = addr;
-    axi_awvalid = 1'b1;
-    axi_wdata = data;
-    axi_wstrb = strb;
-    axi_wvalid = 1'b1;
-    axi_bready = 1'b1;
-    forever begin
-      @(posedge cfg_clk);
-      if (axi_awvalid && axi_awready) aw_done = 1'b1;
-      if (axi_wvalid && axi_wready) w_done = 1'b1;
-      if (axi_bvalid && axi_bready) break;
-      #1;
-      axi_awvalid = !aw_done;
-      axi_wvalid = !w_done;
-      cycles++;
-      if (cycles > AXI_TIMEOUT) begin
-        abort("axi", $sformatf("(write to %04x not finished)", addr));
-      end
-    end
-    resp = axi_bresp;
-    #1;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_bready = 1'b0;
-  endtask
-
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
-    int cycles = 0;
-    bit ar_done = 1'b0;
-    at_fir_edge = 1'b0;
-    @(posedge cfg_clk);
-    #1;
-    axi_araddr = addr;
-    axi_arvalid = 1'b1;
-    axi_rready = 1'b1;
-    forever begin
-      @(posedge cfg_clk);
-      if (axi_arvalid && axi_arready) ar_done = 1'b1;
-      if (axi_rvalid && axi_rready) break;
-      #1;
-      axi_arvalid = !ar_done;
-      cycles++;
-      if (cycles > AXI_TIMEOUT) begin
-        abort("axi", $sformatf("(read of %04x not finished)", addr));
-      end
-    end
-    data = axi_rdata;
-    resp = axi_rresp;
-    #1;
-    axi_arvalid = 1'b0;
-    axi_rready = 1'b0;
-  endtask
-
   // wait for tapload to be half way through a set for bank 0 while bank 1 is active
   task automatic wait_half_set(input int limit);
     int cycles = 0;
@@ -346,12 +243,14 @@ module raminit_tb;
         repeat (int'(fa)) fir_step();
       end
       OP_AXW: begin
+        at_fir_edge = 1'b0;
         axi_write(fb[15:0], fc, fa[3:0], resp);
         if (resp !== fa[5:4]) begin
           report("axi_write", 1'b0, $sformatf("(write to %04x: response %0d, expected %0d)", fb[15:0], resp, fa[5:4]));
         end
       end
       OP_AXR: begin
+        at_fir_edge = 1'b0;
         axi_read(fb[15:0], data, resp);
         if (resp !== fa[1:0] || (data & fd) !== (fc & fd)) begin
           report("axi_read", 1'b0, $sformatf("(read %04x: got %08x response %0d, expected %08x mask %08x response %0d)",
@@ -379,6 +278,7 @@ module raminit_tb;
       end
       OP_POLL: begin
         tries = 0;
+        at_fir_edge = 1'b0;
         forever begin
           axi_read(fb[15:0], data, resp);
           if (resp === 2'b00 && (data & fd) === (fc & fd)) break;
