@@ -6,12 +6,9 @@ module cdc_tb;
   localparam int FIR_HALF = 6782;
   localparam int LAG = 4096;
 
-  int seed;
-  int rng;
-  string test;
-  int errors;
+  `include "unit_checks.svh"
+
   int drops;
-  int checks;
 
   // free-running clocks with some jitter, the root clocks stop whenever their domain is idle
   logic clk_core_aon;
@@ -158,33 +155,9 @@ module cdc_tb;
     .fir_busy          (cdc_fir_busy)
   );
 
-  // the first ten errors are shown, and after them the first of each kind
-  string kinds [$];
-
-  task automatic fail(input string what);
-    string kind;
-    bit known;
-    errors++;
-    kind = what;
-    for (int i = 0; i < what.len(); i++) begin
-      if (what[i] >= "0" && what[i] <= "9") begin
-        kind = what.substr(0, i - 1);
-        break;
-      end
-    end
-    known = 1'b0;
-    foreach (kinds[i]) begin
-      if (kinds[i] == kind) begin
-        known = 1'b1;
-      end
-    end
-    if (!known) begin
-      kinds.push_back(kind);
-    end
-    if (errors <= 10 || !known) begin
-      $display("ERROR %0t ps: %s", $time, what);
-    end
-  endtask
+  function automatic string error_context();
+    return "";
+  endfunction
 
   // stimulus knobs
   bit        quiet;
@@ -930,16 +903,7 @@ module cdc_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "random";
-    end
-    rng = seed;
-    void'($urandom(rng));
-    errors = 0;
-    checks = 0;
+    start_test("random");
     quiet = 1'b1;
     tap_stall = 1'b0;
     smp_stall = 1'b0;
@@ -996,18 +960,9 @@ module cdc_tb;
 
     $display("cdc_tb %s seed %0d: %0d sample words, %0d periods dropped, %0d tap words, %0d status reads, %0d irq checks, %0d checks",
              test, seed, smp_words, drops, tap_words, status_reads, irq_checks, checks);
-    if (errors == 0 && smp_words > 0 && tap_words > 0) begin
-      $display("PASS cdc %s seed %0d", test, seed);
-    end else begin
-      $display("FAIL cdc %s seed %0d: %0d errors", test, seed, errors);
-    end
-    $finish;
+    finish_test("cdc", smp_words > 0 && tap_words > 0);
   end
 
-  initial begin
-    #(64'd20_000_000_000);
-    $display("FAIL cdc %s seed %0d: watchdog", test, seed);
-    $finish;
-  end
+  initial watchdog("cdc", 64'd20_000_000_000);
 
 endmodule

@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 compile() {
   local rtl=$1 out=$2
-  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$out" -s cdc_tb \
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I "$root/tests/unit" -o "$out" -s cdc_tb \
     "$bench/cdc_tb.sv" "$bench/sync_cell_meta.sv" \
     "$rtl/cdc.sv" "$rtl/async_fifo.sv" "$rtl/cdc_count.sv" "$rtl/regs.sv" "$rtl/clock_gate.sv" \
     -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v"

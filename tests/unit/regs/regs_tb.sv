@@ -7,40 +7,13 @@ module regs_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
-  int seed;
-  int rng;
-  string test;
-  int errors;
-  int checks;
+  `include "unit_checks.svh"
+
   int cycle;
 
-  // the first ten errors are shown, and after them the first of each kind
-  string kinds [$];
-
-  task automatic fail(input string what);
-    string kind;
-    bit known;
-    errors++;
-    kind = what;
-    for (int i = 0; i < what.len(); i++) begin
-      if (what[i] >= "0" && what[i] <= "9") begin
-        kind = what.substr(0, i - 1);
-        break;
-      end
-    end
-    known = 1'b0;
-    foreach (kinds[i]) begin
-      if (kinds[i] == kind) begin
-        known = 1'b1;
-      end
-    end
-    if (!known) begin
-      kinds.push_back(kind);
-    end
-    if (errors <= 10 || !known) begin
-      $display("ERROR %0t ps (cfg cycle %0d): %s", $time, cycle, what);
-    end
-  endtask
+  function automatic string error_context();
+    return $sformatf(" (cfg cycle %0d)", cycle);
+  endfunction
 
   // clk_core, and clk_cfg as every other clk_core edge through a gate
   logic clk_core;
@@ -721,57 +694,44 @@ module regs_tb;
     end
   endtask
 
+  // one write or read alone, with its handshake cycles checked
+  task automatic timed_write(input string label, input logic [31:0] data, input int aw_delay, input int w_delay,
+                             input int aw, input int w, input int b);
+    int start;
+    @(negedge clk_cfg);
+    start = cycle + 1;
+    put_write(16'h0010, data, 4'b1111, aw_delay, w_delay);
+    drain();
+    checks++;
+    if (aw_hs_cycle - start != aw || w_hs_cycle - start != w || b_hs_cycle - start != b) begin
+      fail($sformatf("%s: aw %0d w %0d b %0d cycles, %0d %0d %0d expected", label,
+                     aw_hs_cycle - start, w_hs_cycle - start, b_hs_cycle - start, aw, w, b));
+    end
+  endtask
+
+  task automatic timed_read(input string label, input logic [15:0] addr, input int ar, input int r,
+                            input logic [31:0] data);
+    int start;
+    @(negedge clk_cfg);
+    start = cycle + 1;
+    put_read(addr, 0);
+    drain();
+    checks++;
+    if (ar_hs_cycle - start != ar || r_hs_cycle - start != r || last_rdata !== data) begin
+      fail($sformatf("%s: ar %0d r %0d cycles, %0d %0d expected", label, ar_hs_cycle - start, r_hs_cycle - start,
+                     ar, r));
+    end
+  endtask
+
   // exact cycle of each handshake, counted from the edge after which the valids rise
   task automatic test_timing();
     int start;
     drain();
-    @(negedge clk_cfg);
-    start = cycle + 1;
-    put_write(16'h0010, 32'h0000_0001, 4'b1111, 0, 0);
-    drain();
-    checks++;
-    if (aw_hs_cycle - start != 2 || w_hs_cycle - start != 2 || b_hs_cycle - start != 4) begin
-      fail($sformatf("register write: aw %0d w %0d b %0d cycles, 2 2 4 expected",
-                     aw_hs_cycle - start, w_hs_cycle - start, b_hs_cycle - start));
-    end
-
-    @(negedge clk_cfg);
-    start = cycle + 1;
-    put_write(16'h0010, 32'h0000_0002, 4'b1111, 0, 3);
-    drain();
-    checks++;
-    if (aw_hs_cycle - start != 2 || w_hs_cycle - start != 5 || b_hs_cycle - start != 7) begin
-      fail($sformatf("address first: aw %0d w %0d b %0d cycles, 2 5 7 expected",
-                     aw_hs_cycle - start, w_hs_cycle - start, b_hs_cycle - start));
-    end
-
-    @(negedge clk_cfg);
-    start = cycle + 1;
-    put_write(16'h0010, 32'h0000_0003, 4'b1111, 4, 0);
-    drain();
-    checks++;
-    if (aw_hs_cycle - start != 6 || w_hs_cycle - start != 2 || b_hs_cycle - start != 8) begin
-      fail($sformatf("data first: aw %0d w %0d b %0d cycles, 6 2 8 expected",
-                     aw_hs_cycle - start, w_hs_cycle - start, b_hs_cycle - start));
-    end
-
-    @(negedge clk_cfg);
-    start = cycle + 1;
-    put_read(16'h0010, 0);
-    drain();
-    checks++;
-    if (ar_hs_cycle - start != 2 || r_hs_cycle - start != 3 || last_rdata !== 32'h3) begin
-      fail($sformatf("register read: ar %0d r %0d cycles, 2 3 expected", ar_hs_cycle - start, r_hs_cycle - start));
-    end
-
-    @(negedge clk_cfg);
-    start = cycle + 1;
-    put_read(16'h1000, 0);
-    drain();
-    checks++;
-    if (ar_hs_cycle - start != 2 || r_hs_cycle - start != 6 || last_rdata !== 32'h1111_1111) begin
-      fail($sformatf("ram read: ar %0d r %0d cycles, 2 6 expected", ar_hs_cycle - start, r_hs_cycle - start));
-    end
+    timed_write("register write", 32'h0000_0001, 0, 0, 2, 2, 4);
+    timed_write("address first", 32'h0000_0002, 0, 3, 2, 5, 7);
+    timed_write("data first", 32'h0000_0003, 4, 0, 6, 2, 8);
+    timed_read("register read", 16'h0010, 2, 3, 32'h3);
+    timed_read("ram read", 16'h1000, 2, 6, 32'h1111_1111);
 
     // a complete write beats a read offered in the same cycle, and the read sees the write
     @(negedge clk_cfg);
@@ -983,16 +943,7 @@ module regs_tb;
   endtask
 
   initial begin
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "directed";
-    end
-    rng = seed;
-    void'($urandom(rng));
-    errors = 0;
-    checks = 0;
+    start_test("directed");
     cycle = 0;
     direct_status = 1'b0;
     wake_force = 1'b0;
@@ -1063,18 +1014,9 @@ module regs_tb;
     end
 
     $display("regs_tb %s seed %0d: %0d writes, %0d reads, %0d checks", test, seed, writes_done, reads_done, checks);
-    if (errors == 0 && writes_done > 0 && reads_done > 0) begin
-      $display("PASS regs %s seed %0d", test, seed);
-    end else begin
-      $display("FAIL regs %s seed %0d: %0d errors", test, seed, errors);
-    end
-    $finish;
+    finish_test("regs", writes_done > 0 && reads_done > 0);
   end
 
-  initial begin
-    #(64'd2_000_000_000);
-    $display("FAIL regs %s seed %0d: watchdog", test, seed);
-    $finish;
-  end
+  initial watchdog("regs", 64'd2_000_000_000);
 
 endmodule

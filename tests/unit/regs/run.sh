@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 compile() {
   local rtl=$1 out=$2
-  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$out" -s regs_tb \
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I "$root/tests/unit" -o "$out" -s regs_tb \
     "$bench/regs_tb.sv" "$root/tests/unit/cdc/sync_cell_meta.sv" \
     "$rtl/regs.sv" "$rtl/clock_gate.sv" "$rtl/sram_256x32.sv" \
     "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
