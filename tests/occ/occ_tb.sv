@@ -43,8 +43,8 @@ module occ_tb;
   logic restart = 1'b0;
   logic check_unknown = 1'b0;
 
-  int passed = 0;
-  int failed = 0;
+  // results
+  `include "bench_results.svh"
 
   // free-running functional clocks
   initial begin
@@ -265,17 +265,6 @@ module occ_tb;
   realtime scan_en_rose = 0.0;
 
   always @(posedge scan_en) scan_en_rose = $realtime;
-
-  // results
-  task automatic report(input string name, input bit ok, input string detail);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s %s", name, detail);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s %s", name, detail);
-    end
-  endtask
 
   task automatic expect_pulses(inout bit ok, input string name, input string what, input int got,
                                input int want);
@@ -728,13 +717,7 @@ module occ_tb;
                                          unknown_levels));
     end
 
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish();
   end
 
 endmodule

@@ -69,7 +69,8 @@ def synthesize():
 def simulate(name, occ_source, define):
     BUILD.mkdir(parents=True, exist_ok=True)
     image = BUILD / f"{name}.vvp"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "occ_tb", "-o", str(image)]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", f"-I{ROOT / 'tb'}", "-s", "occ_tb", "-o",
+               str(image)]
     if define:
         command.append(f"-D{define}")
     command += kit_models()

@@ -47,7 +47,8 @@ def main():
     image = BUILD / "xprop.vvp"
     sources = [str(path) for path in models] + sorted(str(path) for path in rtl.glob("*.sv"))
     sources.append(str(ROOT / "tests" / "xprop" / "xprop_tb.sv"))
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "xprop_tb", "-o", str(image)]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", f"-I{ROOT / 'tb'}", "-s", "xprop_tb", "-o",
+               str(image)]
     try:
         compiled = subprocess.run(command + sources, capture_output=True, text=True, timeout=TIMEOUT_S)
     except subprocess.TimeoutExpired:

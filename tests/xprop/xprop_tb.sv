@@ -43,8 +43,8 @@ module xprop_tb;
   logic [1:0]  axi_rresp;
   logic        irq;
 
-  int passed = 0;
-  int failed = 0;
+  // results
+  `include "bench_results.svh"
 
   initial begin
     forever begin
@@ -153,16 +153,6 @@ module xprop_tb;
       irq_high_count = irq_high_count + 1;
     end
   end
-
-  task automatic report(input string name, input bit ok, input string detail);
-    if (ok) begin
-      passed = passed + 1;
-      $display("PASS %s %s", name, detail);
-    end else begin
-      failed = failed + 1;
-      $display("FAIL %s %s", name, detail);
-    end
-  endtask
 
   // axi4-lite master on cfg_clk
   task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output bit ok);
@@ -297,13 +287,7 @@ module xprop_tb;
     report("control_outputs_known", unknown_events == 0,
            $sformatf("(%0d unknown events, %0d clk_cfg cycles with irq high)", unknown_events,
                      irq_high_count));
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish();
   end
 
 endmodule
