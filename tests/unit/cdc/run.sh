@@ -7,6 +7,7 @@ build=${UNIT_BUILD:-$root/build/unit}/cdc
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 bench=$root/tests/unit/cdc
 mkdir -p "$build"
+source "$root/tests/unit/mutants.sh"
 
 compile() {
   local rtl=$1 out=$2
@@ -18,6 +19,18 @@ compile() {
 
 runs=("+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" "+test=wrap +seed=4")
 failed=0
+
+# a mutant is caught by the first run that does not pass
+try_mutant() {
+  local image=$1 dir=$2 args
+  for args in "${runs[@]}"; do
+    vvp -n "$image" $args > "$dir/run.log" 2>&1
+    if ! grep -q '^PASS ' "$dir/run.log"; then
+      grep -m1 -E '^ERROR|^FAIL' "$dir/run.log"
+      return
+    fi
+  done
+}
 
 if [ "${1:-}" != "--mutants" ]; then
   compile "$root/rtl" "$build/cdc_tb.vvp" || { echo "FAIL cdc: build"; exit 1; }
@@ -33,34 +46,4 @@ if [ "${1:-}" != "--mutants" ]; then
   exit $((failed != 0))
 fi
 
-# mutants: file, sed expression and what it breaks
-n=0
-while IFS=$'\t' read -r file expr what; do
-  case "$file" in ''|'#'*) continue;; esac
-  n=$((n + 1))
-  dir=$build/mutant$n
-  rm -rf "$dir"
-  cp -r "$root/rtl" "$dir"
-  sed -i "$expr" "$dir/$file"
-  if cmp -s "$root/rtl/$file" "$dir/$file"; then
-    echo "FAIL mutant $n ($what): edit matched nothing"
-    failed=$((failed + 1))
-    continue
-  fi
-  compile "$dir" "$dir/cdc_tb.vvp" || { echo "FAIL mutant $n ($what): build"; failed=$((failed + 1)); continue; }
-  caught=""
-  for args in "${runs[@]}"; do
-    vvp -n "$dir/cdc_tb.vvp" $args > "$dir/run.log" 2>&1
-    if ! grep -q '^PASS ' "$dir/run.log"; then
-      caught=$(grep -m1 -E '^ERROR|^FAIL' "$dir/run.log")
-      break
-    fi
-  done
-  if [ -n "$caught" ]; then
-    echo "PASS mutant $n ($what) caught: $caught"
-  else
-    echo "FAIL mutant $n ($what) survived"
-    failed=$((failed + 1))
-  fi
-done < "$bench/mutants.txt"
-exit $((failed != 0))
+run_mutants cdc_tb.vvp

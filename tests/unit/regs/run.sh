@@ -7,6 +7,7 @@ build=${UNIT_BUILD:-$root/build/unit}/regs
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 bench=$root/tests/unit/regs
 mkdir -p "$build"
+source "$root/tests/unit/mutants.sh"
 
 compile() {
   local rtl=$1 out=$2
@@ -20,6 +21,19 @@ compile() {
 runs=("+test=directed +seed=1" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3")
 failed=0
 
+# every run is tried on each mutant, and the first that does not pass names the catch
+try_mutant() {
+  local image=$1 dir=$2 args log caught=""
+  for args in "${runs[@]}"; do
+    log="$dir/run_$(echo "$args" | tr -c 'a-z0-9\n' _).log"
+    vvp -n "$image" $args > "$log" 2>&1
+    if [ -z "$caught" ] && ! grep -q '^PASS ' "$log"; then
+      caught=$(grep -m1 -E '^ERROR|^FAIL' "$log")
+    fi
+  done
+  echo "$caught"
+}
+
 if [ "${1:-}" != "--mutants" ]; then
   compile "$root/rtl" "$build/regs_tb.vvp" || { echo "FAIL regs: build"; exit 1; }
   for args in "${runs[@]}"; do
@@ -32,34 +46,4 @@ if [ "${1:-}" != "--mutants" ]; then
   exit $((failed != 0))
 fi
 
-# mutants: file, sed expression and what it breaks
-n=0
-while IFS=$'\t' read -r file expr what; do
-  case "$file" in ''|'#'*) continue;; esac
-  n=$((n + 1))
-  dir=$build/mutant$n
-  rm -rf "$dir"
-  cp -r "$root/rtl" "$dir"
-  sed -i "$expr" "$dir/$file"
-  if cmp -s "$root/rtl/$file" "$dir/$file"; then
-    echo "FAIL mutant $n ($what): edit matched nothing"
-    failed=$((failed + 1))
-    continue
-  fi
-  compile "$dir" "$dir/regs_tb.vvp" || { echo "FAIL mutant $n ($what): build"; failed=$((failed + 1)); continue; }
-  caught=""
-  for args in "${runs[@]}"; do
-    log="$dir/run_$(echo "$args" | tr -c 'a-z0-9\n' _).log"
-    vvp -n "$dir/regs_tb.vvp" $args > "$log" 2>&1
-    if [ -z "$caught" ] && ! grep -q '^PASS ' "$log"; then
-      caught=$(grep -m1 -E '^ERROR|^FAIL' "$log")
-    fi
-  done
-  if [ -n "$caught" ]; then
-    echo "PASS mutant $n ($what) caught: $caught"
-  else
-    echo "FAIL mutant $n ($what) survived"
-    failed=$((failed + 1))
-  fi
-done < "$bench/mutants.txt"
-exit $((failed != 0))
+run_mutants regs_tb.vvp
