@@ -358,6 +358,25 @@ module xform_tb;
     stimulus_busy--;
   endtask
 
+  // weights offered in the cycle in which a reset ends
+  task automatic ready_at_release(input int set, input bit core_reset);
+    ready_set = set;
+    wts_ready = 1'b1;
+    wts_parity = set[0];
+    if (core_reset) begin
+      rst_n = 1'b1;
+    end else begin
+      fir_rst_in_core_n = 1'b1;
+    end
+    queue_set[queue_tail] = set;
+    queue_tail++;
+    outstanding++;
+    ready_count++;
+    tick();
+    wts_ready = 1'b0;
+    wts_parity = 1'($urandom);
+  endtask
+
   task automatic wait_released();
     stimulus_busy++;
     while (outstanding != 0) tick();
@@ -488,17 +507,7 @@ module xform_tb;
     flush = 1'b1;
     tick();
     flush = 1'b0;
-    ready_set = set;
-    wts_ready = 1'b1;
-    wts_parity = set[0];
-    fir_rst_in_core_n = 1'b1;
-    queue_set[queue_tail] = set;
-    queue_tail++;
-    outstanding++;
-    ready_count++;
-    tick();
-    wts_ready = 1'b0;
-    wts_parity = 1'($urandom);
+    ready_at_release(set, 1'b0);
     stimulus_busy--;
     wait_taps();
     set++;
@@ -540,17 +549,7 @@ module xform_tb;
 
     // and a block in the first cycle after the fir reset ends
     load_set(set);
-    ready_set = set;
-    wts_ready = 1'b1;
-    wts_parity = set[0];
-    fir_rst_in_core_n = 1'b1;
-    queue_set[queue_tail] = set;
-    queue_tail++;
-    outstanding++;
-    ready_count++;
-    tick();
-    wts_ready = 1'b0;
-    wts_parity = 1'($urandom);
+    ready_at_release(set, 1'b0);
     stimulus_busy--;
     wait_taps();
     set++;
@@ -567,17 +566,7 @@ module xform_tb;
     flush = 1'b0;
     set++;
     load_set(set);
-    ready_set = set;
-    wts_ready = 1'b1;
-    wts_parity = set[0];
-    rst_n = 1'b1;
-    queue_set[queue_tail] = set;
-    queue_tail++;
-    outstanding++;
-    ready_count++;
-    tick();
-    wts_ready = 1'b0;
-    wts_parity = 1'($urandom);
+    ready_at_release(set, 1'b1);
     stimulus_busy--;
     wait_taps();
     set++;
