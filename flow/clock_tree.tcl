@@ -557,15 +557,13 @@ proc remove_pad {inst} {
   return [$input getName]
 }
 
-# Balancing cells that the clock stage put ahead of registers which come
-# out latest on the extracted wires are taken out again, latest register
-# first: a cell goes when every pin below it is a register of the domain
-# (not a port register and not on an always-on net) and each of those,
-# earlier by the cell's delay, stays no earlier than the domain's earliest
-# register. The clock stage balances on placement estimates, and its
-# cells sat ahead of the latest registers of routed trees (runs record 11).
-# Returns the names of the nets that gained pins, each cell with its delay.
-proc remove_late_pads {clocks} {
+# Clock arrival at ss of every register clock pin of the given clocks on the
+# timer, and the pins of each clock, leaving out macros, the port registers
+# (held to their ports' mean by sign-off's port skew), the clock unit's own
+# registers and the always-on registers. remove_late_pads and add_early_pads
+# keep these arrivals up to date by the delays of the cells they take out
+# or put in, since the timer has no parasitics for the nets they change.
+proc eco_clock_arrivals {clocks} {
   set excluded [dict create]
   foreach iterm [port_registers {axi_* smp_in_*} {axi_* irq anc_out_*}] {
     dict set excluded [iterm_name $iterm] 1
@@ -585,10 +583,28 @@ proc remove_late_pads {clocks} {
     dict set arrival [iterm_name $iterm] [lindex $found 1]
     dict lappend domain [lindex $found 0] $iterm
   }
+  return [dict create arrival $arrival domain $domain]
+}
+
+proc arrival_bounds {arrival iterms} {
+  set times [lmap iterm $iterms {dict get $arrival [iterm_name $iterm]}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Balancing cells that the clock stage put ahead of registers which come
+# out latest on the extracted wires are taken out again, latest register
+# first: a cell goes when every pin below it is a register of the domain
+# and each of those, earlier by the cell's delay, stays no earlier than the
+# domain's earliest register. The clock stage balances on placement
+# estimates, and its cells sat ahead of the latest registers of routed
+# trees (runs record 11). Returns the names of the nets that gained pins.
+proc remove_late_pads {state_var} {
+  upvar $state_var state
+  set arrival [dict get $state arrival]
   set nets {}
   set removed {}
-  dict for {clock iterms} $domain {
-    set earliest [tcl::mathfunc::min {*}[lmap iterm $iterms {dict get $arrival [iterm_name $iterm]}]]
+  dict for {clock iterms} [dict get $state domain] {
+    set earliest [lindex [arrival_bounds $arrival $iterms] 0]
     while {1} {
       set latest ""
       foreach iterm $iterms {
@@ -621,7 +637,7 @@ proc remove_late_pads {clocks} {
         break
       }
       set delay [expr {[lindex $out 1] - [lindex $in 1]}]
-      set first [tcl::mathfunc::min {*}[lmap iterm $below {dict get $arrival [iterm_name $iterm]}]]
+      set first [lindex [arrival_bounds $arrival $below] 0]
       if {$first - $delay < $earliest} {
         puts [format "remove_late_pads %s: %s above %s would bring %s %.3f ns ahead of the earliest" $clock [$pad getName] \
           [iterm_name $latest] [iterm_name [lindex $below 0]] [expr {$earliest - $first + $delay}]]
@@ -633,9 +649,89 @@ proc remove_late_pads {clocks} {
         dict set arrival [iterm_name $iterm] [expr {[dict get $arrival [iterm_name $iterm]] - $delay}]
       }
     }
-    set late [tcl::mathfunc::max {*}[lmap iterm $iterms {dict get $arrival [iterm_name $iterm]}]]
-    puts [format "remove_late_pads %s: earliest %.3f ns, latest %.3f ns by the removed cells' delays" $clock $earliest $late]
+    lassign [arrival_bounds $arrival $iterms] first last
+    puts [format "remove_late_pads %s: earliest %.3f ns, latest %.3f ns by the removed cells' delays" $clock $first $last]
   }
   puts "remove_late_pads: [llength $removed] cells out (name, delay, registers): $removed"
+  dict set state arrival $arrival
+  return [lsort -unique $nets]
+}
+
+# While a domain's registers spread over more than the target, the earliest
+# register's driver (a leaf repeater or a unit gate) gets a clkbuf_2 on its
+# clock input, as long as every register below it, later by the cell's
+# delay, stays no later than the domain's latest. The latest registers
+# hang on the deepest branch of the trunk, so with no balancing cell left
+# above them the spread is closed from below (runs record 13: core skew
+# 0.617 ns at ss against 0.6). pad_delay is the cell's delay at ss on its
+# one load, as in front of the cfg_clk port buffer. Returns the names of
+# the nets that changed.
+proc add_early_pads {state_var skew_target pad_delay} {
+  upvar $state_var state
+  set arrival [dict get $state arrival]
+  set master [clock_master clkbuf_2]
+  set nets {}
+  set added {}
+  dict for {clock iterms} [dict get $state domain] {
+    set latest [lindex [arrival_bounds $arrival $iterms] 1]
+    while {1} {
+      set earliest ""
+      foreach iterm $iterms {
+        if {$earliest eq "" || [dict get $arrival [iterm_name $iterm]] < [dict get $arrival [iterm_name $earliest]]} {
+          set earliest $iterm
+        }
+      }
+      set first [dict get $arrival [iterm_name $earliest]]
+      if {$latest - $first <= $skew_target} {
+        break
+      }
+      set driver [net_driver [$earliest getNet]]
+      if {$driver eq "NULL"} {
+        puts "add_early_pads $clock: no driver at [iterm_name $earliest]"
+        break
+      }
+      set inst [$driver getInst]
+      if {[clock_repeater $inst]} {
+        set input [input_iterm $inst]
+      } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm CLK]
+      } else {
+        puts "add_early_pads $clock: [$inst getName] above [iterm_name $earliest] is no clock cell"
+        break
+      }
+      set below {}
+      set foreign {}
+      foreach iterm [sinks_below [$driver getNet]] {
+        if {[dict exists $arrival [iterm_name $iterm]]} {
+          lappend below $iterm
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+          lappend foreign [iterm_name $iterm]
+        }
+      }
+      if {[llength $foreign]} {
+        puts "add_early_pads $clock: [$inst getName] above [iterm_name $earliest] also clocks [llength $foreign] other pins, [lrange $foreign 0 2]"
+        break
+      }
+      set last [lindex [arrival_bounds $arrival $below] 1]
+      if {$last + $pad_delay > $latest} {
+        puts [format "add_early_pads %s: a cell at %s would bring %s %.3f ns past the latest" $clock [$inst getName] \
+          [iterm_name $earliest] [expr {$last + $pad_delay - $latest}]]
+        break
+      }
+      set net [$input getNet]
+      insert_delay [list $input] $master 1 [pin_point $input]
+      set pad [net_driver [$input getNet]]
+      odb::dbBoolProperty_create [$pad getInst] clock_pad 1
+      lappend added [list [[$pad getInst] getName] [$inst getName] [llength $below]]
+      lappend nets [$net getName] [[$input getNet] getName]
+      foreach iterm $below {
+        dict set arrival [iterm_name $iterm] [expr {[dict get $arrival [iterm_name $iterm]] + $pad_delay}]
+      }
+    }
+    lassign [arrival_bounds $arrival $iterms] first last
+    puts [format "add_early_pads %s: earliest %.3f ns, latest %.3f ns by the added cells' delays" $clock $first $last]
+  }
+  puts "add_early_pads: [llength $added] cells in (name, driver, registers): $added"
+  dict set state arrival $arrival
   return [lsort -unique $nets]
 }

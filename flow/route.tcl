@@ -21,6 +21,13 @@ set eco_hold_margin 0.08
 # routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
 # over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
 set eco_clock_slew 0.2
+# Sign-off holds each domain's skew to 0.6 ns at ss. run20's route read the
+# core domain at 3.753 to 4.349 ns on the ECO's extraction, and sign-off at
+# 3.754 to 4.371 ns (runs record 13), so the ECO balances to 0.5 ns. A
+# clkbuf_2 on one load takes about 0.22 ns at ss, as in front of the cfg_clk
+# port buffer.
+set eco_clock_skew 0.5
+set eco_pad_delay 0.22
 
 open_stage groute
 set ::clock_tree_built 1
@@ -111,16 +118,28 @@ proc eco_round {round} {
   # the leaf driver on its parent net: in run22 the rounds split 38, 46 and
   # 50 leaves, the parents' inputs reached 2.1 ns of slew, and hold went
   # to -0.44 ns on the stage's own extraction (runs record 13).
-  global eco_clock_slew
+  global eco_clock_slew eco_clock_skew eco_pad_delay
   set leaves [dict create]
-  set leaf_nets {}
   if {$round == 1} {
     set leaves [slow_clock_leaves $eco_clock_slew]
-    set leaf_nets [lmap net [split_leaves $leaves] {$net getName}]
   }
+
+  # balancing of clk_core and clk_fir, read ahead of the splits, whose new
+  # nets have no parasitics and would read early
+  set clock_state [eco_clock_arrivals {clk_core clk_fir}]
+  set leaf_nets [remove_late_pads clock_state]
+  lappend leaf_nets {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
+
+  # leaf splits, on the leaves whose driver the balancing left in place
+  set leaves [dict filter $leaves script {name driver} {
+    set net [$block findNet $name]
+    expr {$net ne "NULL" && [net_driver $net] ne "NULL" && [clock_repeater [[net_driver $net] getInst]]}
+  }]
+  dict for {name driver} $leaves {
+    dict set leaves $name [net_driver [$block findNet $name]]
+  }
+  lappend leaf_nets {*}[lmap net [split_leaves $leaves] {$net getName}]
   puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
-  # balancing cells ahead of the latest registers of clk_core and clk_fir
-  lappend leaf_nets {*}[remove_late_pads {clk_core clk_fir}]
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
