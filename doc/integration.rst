@@ -396,3 +396,11 @@ SIGNOFF FAIL, and these misses stand open in signoff/pending:
   pin carries 27.82 fF against 27.56 fF at tt.
 - The idle ratio is 18.3% against 15% (0.227 mW in idle against 1.240 mW
   in the workload, standard cells at tt).
+
+A later build, run23 (runs, record 14, commit 931cda2), is not released.
+It meets setup and hold in every mode and corner, with slew, capacitance,
+routing, DRC and LVS clean, and sign-off leaves only the register
+clock-pin slew open (78 pins over 150 ps at tt, worst 193 ps). Its clock
+insertion at ss is 4.409 ns for clk_core in func and 5.432 ns in shift,
+with core skew 0.598 ns, and its idle ratio is 18.66%. Views of that build
+would replace the figures above once it is released.

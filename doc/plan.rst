@@ -829,15 +829,27 @@ cells out). Through sign-off (run20, runs, record 13) the splits left 90
 register clock pins over 150 ps at tt, against 404 before them, and the
 removal of ten balancing cells brought the core domain to 3.754 to
 4.371 ns at ss, skew 0.617 ns, with ``cfg_clk`` 0.046 ns ahead of its port
-registers.
+registers. In run23 (runs, record 14), with the trunks' rule kept and
+leaves split in the first round only, 78 pins stayed over 150 ps at tt
+and the core domain came to 3.812 to 4.409 ns, skew 0.598 ns.
 
-The route stage takes the double-width rule off the routed trunks before
-the antenna repair, whose incremental global routing failed with it
-(runs, record 10). The routed wire takes its width from the net's rule, so
-from then on the trunks are minimum width at the rule's spacing, in the
-final layout and in every extraction after it, and a step of a trunk
-under 0.6 um deep leaves a gap under the met3 spacing between the rule's
-end extensions (runs, record 13).
+The trunks keep their double-width rule through every detailed routing,
+save and extraction of the route stage. Only the incremental global
+routing of the antenna repair and of the ECO runs without it, since it
+failed with the rule on (runs, record 10). A routed wire takes its width
+from its net's rule, and with the rule taken off for good the final layout
+held the trunks at 0.3 um, where a step under 0.6 um deep left a gap under
+the met3 spacing between the rule's end extensions (runs, record 13).
+
+While a domain's registers still spread over 0.5 ns at ss once those
+cells are out, each ECO round also puts a clkbuf_2 (about 0.22 ns at ss)
+on the clock input of the earliest register's leaf driver or unit gate,
+as long as no register below it becomes later than the domain's latest.
+The 0.5 ns leaves 0.1 ns for routing again: run20's core domain read
+3.753 to 4.349 ns on the ECO's extraction and 3.754 to 4.371 ns at
+sign-off. On exp22's routed database this put 61 cells on ten-register
+leaves of the transform and brought the core domain from 3.816 to
+4.409 ns to 3.909 to 4.409 ns by the cells' delays (runs, record 14).
 
 RTL freeze
 ----------

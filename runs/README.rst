@@ -271,3 +271,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 6 routing, 12 DRC (m3.2 on two trunks)
      - 1,078,518, 93,327
+   * - 14-trunk-rule-kept (run23)
+     - 931cda2
+     - sign-off: SIGNOFF OPEN (clocks open: clock-pin slew; no check failed)
+     - +0.207 (ss, func)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 1,074,013, 92,999
