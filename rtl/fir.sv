@@ -124,11 +124,28 @@ module fir #(
     capture_ch <= smp_in_ch;
   end
 
-  always_ff @(posedge clk_fir_aon or negedge rst_n) begin
+  // The valid sample's clock opens while a word is offered or the sample is
+  // still set, so it sees the valid fall, and stays closed in idle, where an
+  // always-on clock pin and its balancing cells drew power for nothing (the
+  // idle-ratio miss of runs record 14). With the gate closed the sample is 0
+  // and would load 0.
+  logic valid_next;
+  logic valid_clk;
+
+  assign valid_next = smp_in_valid & init_done;
+
+  clock_gate u_valid_gate (
+    .clk     (clk_fir_aon),
+    .en      (valid_next | capture_valid),
+    .test_en (scan_en),
+    .gclk    (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
-      capture_valid <= smp_in_valid & init_done;
+      capture_valid <= valid_next;
     end
   end
 

@@ -87,8 +87,22 @@ module regs (
   logic [15:0] swap_prev;
   logic [2:0]  changed;
 
-  // always-on request samples
-  always_ff @(posedge clk_cfg or negedge rst_n) begin
+  // request samples
+  // Their clock opens while a valid is high or a sample is still set, so
+  // each sample still sees its valid fall, and stays closed in idle, where
+  // an always-on clock pin and its balancing cells drew power for nothing
+  // (the idle-ratio miss of runs record 14). With the gate closed every
+  // input and every sample is 0, the value the sample would load anyway.
+  logic seen_clk;
+
+  clock_gate u_seen_gate (
+    .clk     (clk_cfg),
+    .en      (axi_awvalid | axi_wvalid | axi_arvalid | aw_seen | w_seen | ar_seen),
+    .test_en (scan_en),
+    .gclk    (seen_clk)
+  );
+
+  always_ff @(posedge seen_clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_seen <= 1'b0;
       w_seen <= 1'b0;
