@@ -22,11 +22,14 @@ create_clock -name clk_fir -period 13.563 [get_ports clk_fir]
 set_clock_uncertainty -setup 0.35 [get_clocks clk_fir]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_fir]
 
-# The functional gates are enabled by ~test_mode or a capture pulse gated with
-# ~scan_en, which is low in shift. OpenSTA does not evaluate a latch-based
-# gate's enable, so their clock arcs are cut to keep clk_core and clk_fir off
-# the trees.
-set_disable_timing -from CLK -to GCLK [get_cells {u_clkrst/u_core_occ/u_func_gate/u_icg u_clkrst/u_fir_occ/u_func_gate/u_icg}]
+# The functional and root gates are enabled by ~test_mode or a capture pulse
+# gated with ~scan_en, which is low in shift. OpenSTA does not evaluate a
+# latch-based gate's enable, so their clock arcs are cut to keep clk_core and
+# clk_fir off the trees.
+set_disable_timing -from CLK -to GCLK [get_cells {
+  u_clkrst/u_core_occ/u_func_gate/u_icg u_clkrst/u_fir_occ/u_func_gate/u_icg
+  u_clkrst/u_core_occ/u_root_gate/u_icg u_clkrst/u_fir_occ/u_root_gate/u_icg
+}]
 
 source [file join [file dirname [info script]] common.sdc]
 

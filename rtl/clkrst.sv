@@ -35,7 +35,9 @@ module clkrst (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .capture_sel (~test_occ_sel),
-    .clk_out     (clk_core_aon)
+    .root_en     (core_run | core_wake),
+    .clk_out     (clk_core_aon),
+    .clk_root    (clk_core_root)
   );
 
   occ u_fir_occ (
@@ -44,7 +46,9 @@ module clkrst (
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .capture_sel (test_occ_sel),
-    .clk_out     (clk_fir_aon)
+    .root_en     (fir_run | fir_wake),
+    .clk_out     (clk_fir_aon),
+    .clk_root    (clk_fir_root)
   );
 
   // reset synchronizers
@@ -125,21 +129,6 @@ module clkrst (
     .rst_n (fir_rst_n),
     .d     (wake_to_fir),
     .q     (fir_wake)
-  );
-
-  // root gates, open in test mode
-  clock_gate u_core_root_gate (
-    .clk     (clk_core_aon),
-    .en      (core_run | core_wake),
-    .test_en (test_mode),
-    .gclk    (clk_core_root)
-  );
-
-  clock_gate u_fir_root_gate (
-    .clk     (clk_fir_aon),
-    .en      (fir_run | fir_wake),
-    .test_en (test_mode),
-    .gclk    (clk_fir_root)
   );
 
 endmodule

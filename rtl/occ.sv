@@ -4,7 +4,9 @@ module occ (
   input  logic scan_en,
   input  logic test_mode,
   input  logic capture_sel,
-  output logic clk_out
+  input  logic root_en,
+  output logic clk_out,
+  output logic clk_root
 );
 
   logic occ_clk;
@@ -16,6 +18,8 @@ module occ (
   logic func_clock;
   logic shift_open;
   logic shift_clock;
+  logic root_open;
+  logic root_clock;
 
   // pulse control runs in test mode only
   clock_gate_plain u_occ_gate (
@@ -69,6 +73,25 @@ module occ (
     .a (func_clock),
     .b (shift_clock),
     .y (clk_out)
+  );
+
+  // root branch
+  // The domain's root clock has a gate of its own at the pin, so that the
+  // trees hang one gate below it rather than two. It opens with the
+  // domain's run or wake in functional mode and with the functional branch
+  // in test mode.
+  assign root_open = func_open & (test_mode | root_en);
+
+  clock_gate_plain u_root_gate (
+    .clk  (clk_func),
+    .en   (root_open),
+    .gclk (root_clock)
+  );
+
+  clock_or u_root_or (
+    .a (root_clock),
+    .b (shift_clock),
+    .y (clk_root)
   );
 
 endmodule

@@ -312,8 +312,8 @@ module gating_tb;
     report("d_status_read", status[1:0] == 2'b11, $sformatf("(STATUS %08x)", status));
     report("d_regs_gate_opened", window_edges["u_regs.u_gate"] != 0,
            $sformatf("(u_regs.u_gate %0d edges, clk_core_root %0d, clk_fir_root %0d during the read)",
-                     window_edges["u_regs.u_gate"], window_edges["u_clkrst.u_core_root_gate"],
-                     window_edges["u_clkrst.u_fir_root_gate"]));
+                     window_edges["u_regs.u_gate"], window_edges["u_clkrst.u_core_occ.u_root_gate"],
+                     window_edges["u_clkrst.u_fir_occ.u_root_gate"]));
     idle_window("d_after", AFTER_READ_NS);
   endtask
 

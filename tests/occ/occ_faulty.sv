@@ -7,7 +7,9 @@ module occ (
   input  logic scan_en,
   input  logic test_mode,
   input  logic capture_sel,
-  output logic clk_out
+  input  logic root_en,
+  output logic clk_out,
+  output logic clk_root
 );
 
   logic occ_clk;
@@ -21,6 +23,8 @@ module occ (
   logic func_clock;
   logic shift_open;
   logic shift_clock;
+  logic root_open;
+  logic root_clock;
 
   clock_gate_plain u_occ_gate (
     .clk  (clk_func),
@@ -63,17 +67,28 @@ module occ (
 
   assign func_open = ~test_mode | (window & ~scan_en);
 
+  assign root_open = func_open & (test_mode | root_en);
+
 `ifdef FAULT_GATE_IN_HIGH
-  // fault: a plain and gate whose enable settles 2 ns into the high phase
+  // fault: plain and gates whose enables settle 2 ns into the high phase
   logic late_open;
+  logic late_root_open;
 
   assign #2 late_open = func_open;
+  assign #2 late_root_open = root_open;
   assign func_clock = clk_func & late_open;
+  assign root_clock = clk_func & late_root_open;
 `else
   clock_gate_plain u_func_gate (
     .clk  (clk_func),
     .en   (func_open),
     .gclk (func_clock)
+  );
+
+  clock_gate_plain u_root_gate (
+    .clk  (clk_func),
+    .en   (root_open),
+    .gclk (root_clock)
   );
 `endif
 
@@ -89,6 +104,12 @@ module occ (
     .a (func_clock),
     .b (shift_clock),
     .y (clk_out)
+  );
+
+  clock_or u_root_or (
+    .a (root_clock),
+    .b (shift_clock),
+    .y (clk_root)
   );
 
 endmodule
