@@ -265,6 +265,70 @@ proc build_tree {net cluster_size level_masters args} {
   return $depth
 }
 
+# estimated load of a clock net on its sinks, wire from the point's
+# bounding box with the sinks
+proc leaf_load {point sinks} {
+  global dbu leaf_pin_cap leaf_wire_cap
+  set span [group_span [concat $sinks [list [list {} {*}$point]]]]
+  set length [expr {$span / double($dbu) * (0.8 + 0.12 * sqrt([llength $sinks]))}]
+  return [expr {[llength $sinks] * $leaf_pin_cap + $length * $leaf_wire_cap}]
+}
+
+# A unit gate whose registers lie close enough drives its leaves itself: a
+# clkbuf_16 for each cluster of registers within leaf_load_limit, and none
+# where the registers alone are within it. Returns the count of leaves, or
+# -1 where the gate would carry over leaf_gate_limit and the caller builds
+# a tree.
+proc build_leaves {net} {
+  global leaf_load_limit leaf_gate_limit leaf_direct_limit leaf_buffer_cap leaf_pin_cap
+  set driver [net_driver $net]
+  set source [pin_point $driver]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *dlclkp* [$master getName]] || [clock_repeater [$iterm getInst]]} {
+      return -1
+    }
+    lappend sinks [list $iterm {*}[pin_point $iterm]]
+  }
+  if {![llength $sinks]} {
+    return -1
+  }
+  if {[leaf_load $source $sinks] <= $leaf_direct_limit} {
+    return 0
+  }
+  set clusters [list $sinks]
+  set done {}
+  while {[llength $clusters]} {
+    set cluster [lindex $clusters 0]
+    set clusters [lrange $clusters 1 end]
+    set center [centroid $cluster]
+    if {[llength $cluster] == 1 || [leaf_load $center $cluster] <= $leaf_load_limit} {
+      lappend done $cluster
+    } else {
+      lappend clusters {*}[split_sinks $cluster]
+    }
+  }
+  set centers [lmap cluster $done {list {} {*}[centroid $cluster]}]
+  set gate_load [expr {[leaf_load $source $centers] + [llength $done] * ($leaf_buffer_cap - $leaf_pin_cap)}]
+  if {$gate_load > $leaf_gate_limit} {
+    return -1
+  }
+  foreach cluster $done {
+    foreach sink $cluster {
+      [lindex $sink 0] disconnect
+    }
+    set leaf [add_repeater [clock_master clkbuf_16] $net [centroid $cluster]]
+    foreach sink $cluster {
+      [lindex $sink 0] connect $leaf
+    }
+  }
+  return [llength $done]
+}
+
 proc clock_repeater {inst} {
   return [regexp {__clk(buf|inv|dlybuf4s50)_} [[$inst getMaster] getName]]
 }

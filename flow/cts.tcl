@@ -18,12 +18,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  set name [$inst getName]
-  if {[string match u_clkrst/*root_gate* $name]} {
-    lappend root_nets $net
-  } elseif {![string match u_clkrst/* $name]} {
+  if {![string match u_clkrst/* [$inst getName]]} {
     lappend leaf_nets $net
   }
+}
+foreach name {u_clkrst/u_core_occ/u_root_or/u_or u_clkrst/u_fir_occ/u_root_or/u_or} {
+  lappend root_nets [[output_iterm [$block findInst $name]] getNet]
 }
 
 # gates beside the root gates
@@ -40,7 +40,7 @@ foreach net $leaf_nets {
     }
   }
   set root [net_driver [[[$gate getInst] findITerm CLK] getNet]]
-  if {![llength $sinks] || ![regexp {root_gate|cfg_gate} [[$root getInst] getName]]} {
+  if {![llength $sinks] || ![regexp {root_or|cfg_gate} [[$root getInst] getName]]} {
     continue
   }
   set span [expr {[group_span $sinks] / $dbu}]
@@ -147,9 +147,16 @@ if {[llength $cfg_registers]} {
 }
 
 # leaves
+set leaf_counts [dict create]
 foreach net $leaf_nets {
-  build_tree $net $leaf_cluster $leaf_masters -step $trunk_step
+  set leaves [build_leaves $net]
+  if {$leaves < 0} {
+    build_tree $net $leaf_cluster $leaf_masters -step $trunk_step
+  }
+  dict incr leaf_counts [expr {$leaves < 0 ? "tree" : $leaves == 0 ? "direct" : "buffered"}]
 }
+puts "unit gates: $leaf_counts"
+
 
 # scan_clk to the shift gates
 set scan_net [$block findNet scan_clk]
@@ -163,19 +170,19 @@ foreach iterm [$scan_net getITerms] {
 foreach gate $gates {
   set point [pin_point $gate]
   set length [expr {abs([lindex $point 0] - [lindex $pin_point 0]) + abs([lindex $point 1] - [lindex $pin_point 1])}]
-  set count [expr {max(int(ceil(double($length) / ($trunk_step * $dbu))), 1)}]
+  # an even count of inverters, rather than a clkbuf_16 first, which took
+  # 0.59 ns on 1.5 mm of wire to the fir OCC
+  set count [expr {max(int(ceil(double($length) / ($scan_step * $dbu))), 1)}]
+  incr count [expr {$count % 2}]
   set masters [lrepeat $count [clock_master $trunk_driver]]
-  if {[inverting [lindex $masters 0]] && $count % 2} {
-    lset masters 0 [clock_master $trunk_buffer]
-  }
   $gate connect [build_chain $scan_net $pin_point $point $masters]
 }
 
 # always-on loads
-# The OR of each OCC drives its root gate, and on the core side the cfg
-# gate, by itself. Its other loads (the always-on registers and the sample
-# capture gate) hang on one small buffer beside it: on the OR itself they
-# slowed the OR and the root gate by 0.1 ns. A clkbuf_2 there gave their
+# The always-on OR of each OCC drives the cfg gate on the core side by
+# itself. Its other loads (the always-on registers and the sample capture
+# and valid gates) hang on one small buffer beside it: on the OR itself
+# they slowed the OR and the gates after it by 0.1 ns. A clkbuf_2 there gave their
 # clock pins 154 and 163 ps at tt on the global-routed database of commit
 # 56b7394 (166 and 175 ps routed in runs record 10's run15): a clkbuf_4.
 foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
@@ -236,7 +243,8 @@ proc clock_groups {} {
       lappend groups [list [list [$inst findITerm CLK]] $registers]
     }
   }
-  foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or} {
+  foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/u_or
+                u_clkrst/u_core_occ/u_root_or/u_or u_clkrst/u_fir_occ/u_root_or/u_or} {
     lappend sources {*}[net_registers [[output_iterm [$block findInst $name]] getNet]]
   }
   # The always-on synchronizers and the divider get no balancing cell, which
@@ -335,7 +343,17 @@ proc balance {fraction} {
     if {$long} {
       insert_delay $loads [clock_master clkdlybuf4s50_1] $long
     }
-    if {$fine > 0} {
+    # In the last pass each load gets its own last clkbuf_2: one shared by
+    # six transform store words took 0.38 ns at 36 fF against the 0.23 ns
+    # it was given, and made them the latest of clk_core (runs record 14).
+    if {$fine > 0 && $fraction == 1.0 && [llength $loads] > 1} {
+      if {$fine > 1} {
+        insert_delay $loads [clock_master clkbuf_2] [expr {$fine - 1}]
+      }
+      foreach load $loads {
+        insert_delay [list $load] [clock_master clkbuf_2] 1 [pin_point $load]
+      }
+    } elseif {$fine > 0} {
       insert_delay $loads [clock_master clkbuf_2] $fine
     }
     if {$fraction < 1.0} {
@@ -348,6 +366,28 @@ proc balance {fraction} {
 }
 balance 0.9
 balance 1.0
+
+# late pads out, early pads in
+# A shared chain's last clkbuf_2 drives several gates, and at 36 fF it took
+# 0.38 ns against the 0.23 ns it was given, so a padded group of transform
+# store words became the latest of clk_core (runs record 14). The route
+# stage's ECO takes such cells out again on the extracted wires; taking
+# them out here as well keeps the trees' latest arrival where the
+# unpadded trunk puts it.
+# A clkbuf_2 ahead of a leaf driver also takes 38 fF off its parent, which
+# makes the leaf's siblings earlier, so the arrivals are read again after
+# each round.
+init_repeater_count
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set clock_state [eco_clock_arrivals {clk_core clk_fir}]
+  set changed [remove_late_pads clock_state]
+  lappend changed {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
+  if {![llength $changed]} {
+    break
+  }
+}
 
 # reset release delay
 # The reset synchronizers stand on the always-on clock, about 3 ns ahead of
@@ -430,7 +470,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || $driver eq ""} {
     continue
   }
-  if {![regexp {clkinv_16|clkbuf_16|dlclkp|u_clock_or} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} {
+  if {![regexp {clkinv_16|clkbuf_16|dlclkp|u_clock_or|u_root_or} "[[[$driver getInst] getMaster] getName] [[$driver getInst] getName]"]} {
     continue
   }
   set box [$net getTermBBox]

@@ -20,14 +20,11 @@ foreach port {scan_en test_mode} {
     -buffer_name input_$port -net_name ${port}_buffered
 }
 
-# clock port buffers
-# buffer_ports leaves clock inputs out as well. scan_clk gets its buffer
-# with its repeaters in the clock stage.
-foreach port {clk_core clk_fir} {
-  set net [[$block findBTerm $port] getNet]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__$clock_port_buffer -net [$net getName] \
-    -buffer_name input_$port -net_name ${port}_buffered
-}
+# clk_core and clk_fir get no port buffer. buffer_ports leaves clock inputs
+# out, and each pin drives only its OCC's two gates beside it, which the
+# chip's driver takes in 0.12 ns; a clkbuf_8 there added 0.29 ns of
+# insertion and 14 uW in idle (runs record 14). scan_clk gets its
+# repeaters in the clock stage.
 global_connect
 
 # core fence
@@ -80,7 +77,7 @@ odb::dbRegion_destroy $fence
 # the core side also holds the clk_cfg gate and divider. Detailed placement
 # legalizes them there. (The placer's own regions made it diverge.)
 set fir_side {
-  u_clkrst/u_fir_occ/* u_clkrst/u_fir_root_gate/* u_clkrst/u_fir_wake_sync/*
+  u_clkrst/u_fir_occ/* u_clkrst/u_fir_wake_sync/*
   u_clkrst/u_fir_reset/* u_clkrst/u_core_reset_in_fir/*
 }
 

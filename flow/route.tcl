@@ -21,13 +21,6 @@ set eco_hold_margin 0.08
 # routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
 # over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
 set eco_clock_slew 0.2
-# Sign-off holds each domain's skew to 0.6 ns at ss. run20's route read the
-# core domain at 3.753 to 4.349 ns on the ECO's extraction, and sign-off at
-# 3.754 to 4.371 ns (runs record 13), so the ECO balances to 0.5 ns. A
-# clkbuf_2 on one load takes about 0.22 ns at ss, as in front of the cfg_clk
-# port buffer.
-set eco_clock_skew 0.5
-set eco_pad_delay 0.22
 
 open_stage groute
 set ::clock_tree_built 1

@@ -48,7 +48,6 @@ set root_inset 20.0
 set sram_load_reach 50.0
 set sram_load_offset 20.0
 set root_offset 30.0
-set clock_port_buffer clkbuf_8
 set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
@@ -74,6 +73,12 @@ set trunk_driver clkinv_16
 set trunk_buffer clkbuf_16
 set trunk_masters {clkinv_16}
 set trunk_step 1200
+# scan_clk's repeaters to the OCCs stand further apart than the trunks'.
+# Over the 3.1 mm to the core OCC, three stages at 1.2 mm (the first a
+# clkbuf_16 for polarity) took 1.29 ns at ss (runs record 07), and two
+# clkinv_16 each driving 1.55 mm of the wide wire (about 0.37 pF) take
+# about 0.8 ns by the ss Liberty.
+set scan_step 1800
 set trunk_cluster 16
 # Sinks this close to a root gate, among them the gates moved onto the ring,
 # hang on buffers beside it instead of going out along the trunk and back.
@@ -87,7 +92,7 @@ set gate_ring 150
 # this far from it. Under the core root gate the latest registers hang on
 # the trunk (the transform store's word gates), and direct gates there only
 # loaded the root gate (runs record 07).
-set critical_roots {u_clkrst/u_fir_root_gate/u_icg}
+set critical_roots {u_clkrst/u_fir_occ/u_root_or/u_or}
 set critical_stages 1
 set critical_count 3
 set critical_ring 20
@@ -98,6 +103,21 @@ set trunk_min_length 1000
 # leaf of 39 registers over 734 um).
 set leaf_cluster 21
 set leaf_masters {clkinv_16}
+# A unit gate whose registers lie close drives one clkbuf_16 for each
+# cluster of them instead of a tree of clkinv_16, whose 38 fF input made
+# the gate itself take 0.51 to 0.55 ns at ss on the latest paths (runs
+# record 14); a clkbuf_16 loads it with 7.5 fF. Loads are estimates in fF,
+# register clock pins at 1.8 fF and wire at 0.2 fF/um over the bounding
+# box of a cluster and its driver, grown with the square root of the
+# count. A clkbuf_16 at 80 fF switches in about 0.10 ns at tt and the gate
+# at 60 fF in about 0.5 ns at ss; where the registers alone come to 25 fF
+# the gate drives them itself (0.10 ns at tt).
+set leaf_pin_cap 1.8
+set leaf_buffer_cap 7.5
+set leaf_wire_cap 0.2
+set leaf_load_limit 80
+set leaf_gate_limit 60
+set leaf_direct_limit 25
 # A leaf whose register clock pins are over the split limit (below) is
 # split in two: a copy takes half of the registers, and each of the two
 # stands at the old leaf's place, or leaf_reach short of its registers'
@@ -123,6 +143,13 @@ set reset_path 0.6
 set insertion_limit 3.8
 set skew_limit 0.6
 set cfg_clk_alignment_limit 0.25
+# Sign-off holds each domain's skew to 0.6 ns at ss. run20's route read the
+# core domain at 3.753 to 4.349 ns on the ECO's extraction, and sign-off at
+# 3.754 to 4.371 ns (runs record 13), so the clock stage and the route ECO
+# balance to 0.5 ns. A clkbuf_2 on one load takes about 0.22 ns at ss, as in
+# front of the cfg_clk port buffer.
+set eco_clock_skew 0.5
+set eco_pad_delay 0.22
 
 # timing repair
 # Margins for repair after the tree and at global routing. Sign-off on the

@@ -35,6 +35,8 @@ sta::worst_slack_cmd max
 set occ_outputs [dict create \
   u_clkrst/u_fir_occ/u_clock_or/u_or fir \
   u_clkrst/u_core_occ/u_clock_or/u_or core \
+  u_clkrst/u_fir_occ/u_root_or/u_or fir \
+  u_clkrst/u_core_occ/u_root_or/u_or core \
   u_clkrst/u_fir_occ/u_occ_gate/u_icg fir_occ \
   u_clkrst/u_core_occ/u_occ_gate/u_icg core_occ]
 set tree_of_net [dict create]

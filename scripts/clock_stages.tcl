@@ -61,7 +61,7 @@ proc latest_register {occ} {
       if {[string match *dlclkp* [[$inst getMaster] getName]]} {
         lappend gates $inst
         set net [[$inst findITerm CLK] getNet]
-      } elseif {[string match u_clkrst/${occ}/u_clock_or/* [$inst getName]]} {
+      } elseif {[string match u_clkrst/${occ}/u_root_or/* [$inst getName]]} {
         break
       } elseif {[clock_repeater $inst] || [string match *buf* [[$inst getMaster] getName]]} {
         set net [[input_iterm $inst] getNet]
@@ -70,7 +70,7 @@ proc latest_register {occ} {
         break
       }
     }
-    if {[llength $gates] != 2 || ![string match *root_gate* [[lindex $gates end] getName]]} {
+    if {[llength $gates] != 1} {
       continue
     }
     set time [arrival [iterm_name $iterm]]
@@ -93,9 +93,8 @@ foreach {domain port occ} {core clk_core u_core_occ fir clk_fir u_fir_occ} {
   lassign $found register_time register unit
   set points [list \
     pin $port \
-    occ_in u_clkrst/$occ/[expr {$mode eq "shift" ? "u_shift_gate" : "u_func_gate"}]/u_icg/CLK \
-    occ u_clkrst/$occ/u_clock_or/u_or/X \
-    root u_clkrst/u_${domain}_root_gate/u_icg/GCLK \
+    occ_in u_clkrst/$occ/[expr {$mode eq "shift" ? "u_shift_gate" : "u_root_gate"}]/u_icg/CLK \
+    occ u_clkrst/$occ/u_root_or/u_or/X \
     unit_in $unit/CLK \
     unit $unit/GCLK \
     register $register]
@@ -115,10 +114,9 @@ foreach {domain port occ} {core clk_core u_core_occ fir clk_fir u_fir_occ} {
   set t [dict create {*}$times]
   puts "$mode $domain: latest $register behind $unit"
   puts [format "  %-28s %6.3f ns" "pin (arrival)" [dict get $t pin]]
-  puts [format "  %-28s %6.3f ns" [expr {$mode eq "shift" ? "scan_clk route to the OCC" : "port buffer and wire"}] [expr {[dict get $t occ_in] - [dict get $t pin]}]]
-  puts [format "  %-28s %6.3f ns" "OCC gate and OR" [expr {[dict get $t occ] - [dict get $t occ_in]}]]
-  puts [format "  %-28s %6.3f ns" "root gate" [expr {[dict get $t root] - [dict get $t occ]}]]
-  puts [format "  %-28s %6.3f ns" "trunk to the unit gate" [expr {[dict get $t unit_in] - [dict get $t root]}]]
+  puts [format "  %-28s %6.3f ns" [expr {$mode eq "shift" ? "scan_clk route to the OCC" : "pin wire"}] [expr {[dict get $t occ_in] - [dict get $t pin]}]]
+  puts [format "  %-28s %6.3f ns" "root gate and OR" [expr {[dict get $t occ] - [dict get $t occ_in]}]]
+  puts [format "  %-28s %6.3f ns" "trunk to the unit gate" [expr {[dict get $t unit_in] - [dict get $t occ]}]]
   puts [format "  %-28s %6.3f ns" "unit gate" [expr {[dict get $t unit] - [dict get $t unit_in]}]]
   puts [format "  %-28s %6.3f ns" "tree below the unit gate" [expr {[dict get $t register] - [dict get $t unit]}]]
   puts [format "  %-28s %6.3f ns" "insertion" [dict get $t register]]
