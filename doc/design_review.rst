@@ -177,3 +177,75 @@ the specification's tables; the fixes and coverage are the project's.
      - low
      - The specification says so; the limit of 336,000 cycles holds with one sample period added to the figure
      - ``workload`` (``FIGURE block_cycles``)
+
+Review of the release 1.1 clock and power plan
+----------------------------------------------
+
+Release 1.1 puts the valid samples of the sample and AXI4-Lite ports
+behind gates of their own, rebuilds the trees with fewer and stronger
+stages for 3.8 ns from the pin in every mode, and holds standard-cell idle
+power to 15% of the workload with 13% as the aim. It was read against the
+requirements and the specification, and followed through ``rtl/clkrst.sv``,
+``rtl/occ.sv``, ``rtl/fir.sv``, ``rtl/regs.sv``, the clock gate, reset and
+synchronizer wrappers, the flow's placement, clock, route and settings
+scripts and the constraints' port loads, as they stood for the release.
+Delays, slews and energies in the table are read from the kit's ss and tt
+Liberty at the loads given, not from a run of the flow. The gating of the
+valid samples was worked through for a valid that rises and falls in
+consecutive cycles, a reset in mid-traffic with the test enable held open
+by the reset, shift and capture, and hold and setup at the gates, and no
+fault was found. Its gates stand early on the always-on net, so an enable
+that comes from a port has about the balancing delay in hand for hold. The
+fir and regs unit benches and the gating test pass on the release 1.1 RTL,
+and both unit benches fail when either gate's enable leaves out the
+register's own value.
+
+.. list-table:: Release 1.1 clock and power plan
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - In shift the core path from the ``scan_clk`` pin has the ``scan_clk`` route (about 0.8 ns by the flow's estimate for two clkinv_16 stages 1.55 mm apart), the OCC (0.66 ns), the root gate (0.41 ns) and the trunk (1.62 ns), 3.49 ns before any unit gate. A unit gate alone takes at least 0.39 ns at ss (sdlclkp_4 on 15 fF), so the clock stage reaches at least 3.88 ns, and the routed core tree came out 0.43 ns over its clock-stage estimate (runs, record 09)
+     - high
+     - None, open. Release 1.1 leaves the trunk as it is, and the OCC has no faster size, since dlclkp_1 on one or2 input takes 0.27 ns at ss against 0.33 ns for dlclkp_4, and or2_4 is the kit's largest or2. Shift needs a trunk about 0.5 ns faster or a shorter ``scan_clk`` route
+     - clock report in shift at ss (``scripts/clock_report.tcl``) on the routed database of the sign-off run of release 1.1
+   * - 29
+     - In func and capture the core path leaves no room for routing. Without the clk_core port buffer the pin reaches the OCC in about 0.12 ns, so pin, OCC (0.62 ns), root gate (0.41 ns) and trunk (1.62 ns) come to 2.77 ns. The latest registers are the transform store's words, 40 flip-flops (71 fF of clock pins) behind each word gate, more than any sdlclkp drives within 150 ps at tt, so a leaf stays below the gate. A word gate (sdlclkp_1) on one clkbuf_16 takes 0.44 ns and the clkbuf_16 on the word's pins and wire (about 110 fF) 0.44 ns at ss, so the clock stage reaches about 3.65 ns and the routed tree about 4.1 ns with the 0.43 ns recorded for the core. clk_cfg is padded to the latest clk_core arrival at the clock stage, so it misses with clk_core
+     - high
+     - None, open. The trunk is the one stage that release 1.1 does not rework, and only a faster trunk leaves room for the routing
+     - clock report in func and capture at ss (``scripts/clock_report.tcl``) on the routed database of the sign-off run of release 1.1
+   * - 30
+     - A unit gate that drives its registers directly is a sdlclkp_1, the cell that ``rtl/clock_gate.sv`` instantiates. At tt it reaches the 150 ps clock-pin limit at 14 fF, about five scan flip-flops (1.8 to 2.4 fF each) with a short wire. sdlclkp_2 reaches it at 27 fF and sdlclkp_4 at 47 fF. The route ECO splits only clock repeaters (``slow_clock_leaves``), so a gate-driven group over the limit is never mended
+     - medium
+     - None, open. Each gate that drives registers directly needs its size chosen by the flow and its group, wire included, held under those loads
+     - sign-off run of release 1.1 (clocks, slew)
+   * - 31
+     - The new gates stand beside their OCC, where the placement stage moves every load of the always-on nets. ``u_valid_gate`` drives one register at the sample pins, about 2.2 mm away (the fir OCC at x 1,076 um on the south edge, the pins at the middle of the west edge), and ``u_capture_gate`` its 27 registers at the same distance. Counted by registers the valid sample is the smallest group, but driven directly it puts about 0.35 to 0.5 pF of wire on a sdlclkp_1 whose limit is 0.155 pF, where it already takes 1.9 ns with 2.3 ns of slew at ss
+     - medium
+     - None, open. The clock stage builds repeaters out from every gate today (``build_tree``), and the direct-drive rule must keep them where the wire from the gate, not the register count, is large
+     - sign-off run of release 1.1 (slew and capacitance)
+   * - 32
+     - clkbuf_16 and clkbuf_8 leaves drive less than clkinv_16. At tt they reach 150 ps at 133 fF and 81 fF against about 219 fF for clkinv_16, so a leaf of 21 registers over 300 um (about 110 fF) reads 128 ps on clkbuf_16 and 197 ps on clkbuf_8 against 84 ps on clkinv_16, before the routed wire. At ss, under a clkinv_16 branch of four leaves, parent and leaf take 0.58 ns with clkbuf_16 and 0.63 ns with clkbuf_8 against 0.52 ns with clkinv_16. The small input pays only under a gate: below a sdlclkp_1, a clkbuf_16 leaf saves 0.22 ns (1.05 against 1.27 ns)
+     - medium
+     - None, open. The load rule has to come from these limits with the routed growth on top, and the leaf cell from the parent that drives it
+     - sign-off run of release 1.1 (clocks, slew), and the clock report for the insertion
+   * - 33
+     - On the specification's figures release 1.1 takes idle power from 0.227 mW (release run) to about 0.17 mW, taking out the chains' 38 uW, the clock port buffers' 14 uW and 9 uW of clock pins of the four valid samples (47 fJ a cycle each), and adding about 5 uW for the two closed gates (40 fJ each). The 13% aim then needs a workload of at least 1.31 mW at tt, and the 15% limit 1.13 mW. The power section still gives the 0.5 to 0.6 mW planning estimate and an idle allowance of 0.08 mW, so the plan cannot show either met, and the 1.35 mW of row 19 leaves under half a point to the aim
+     - medium
+     - None, open. The power section has to carry the measured workload and the always-on cells of release 1.1
+     - idle ratio script (``scripts/idle_ratio.py``) on the workload, idle and idle_block power runs of the sign-off run of release 1.1
+   * - 34
+     - Neither idle table names all that toggles in idle. The ``cfg_clk`` alignment cells on the always-on clk_cfg net (about 2 ns of clkdlybuf4s50_1 and clkbuf_2, 67 and 26 fJ a cycle at tt, 6 to 9 uW at 42 MHz) and the pin's 20 fF load (about 3 uW), the clkbuf_4 beside each OCC's OR (46 fJ a cycle, about 7 uW for both) and the clkbuf_2 below the cfg gate come to about 1.3 to 1.5 points of the ratio at 1.35 mW. The tables still count ``capture_valid`` and the three AXI4-Lite valid samples as clocked and leave out the two new gates
+     - low
+     - None, open
+     - gating test (``tests/gating``) for the gates, whose idle windows fail on any gate that pulses other than the OCC functional gates and the cfg gate, the two new gates included. The cells and the pin load are covered only within the idle ratio's total, not one by one
+   * - 35
+     - ``cfg_clk`` is aligned within 0.25 ns of the AXI4-Lite port registers with the constraints' 20 fF at the pin, and the specification gives no load for it. Its buf_4 port buffer takes 0.27 ns at 20 fF, 0.37 ns at 50 fF and 0.52 ns at 100 fF at ss, so 100 fF at the SoC moves the edge by 0.24 ns, the whole offset that the AXI4-Lite budgets allow on each side. A port buffer sized to the constraints' load, as release 1.1 plans for port buffers, would move it further
+     - medium
+     - None, open. The load at which the alignment holds has to be stated for integration, or the pin driven by a buffer that the expected load does not move
+     - not covered, since every check uses the constraints' 20 fF
