@@ -170,11 +170,11 @@ foreach iterm [$scan_net getITerms] {
 foreach gate $gates {
   set point [pin_point $gate]
   set length [expr {abs([lindex $point 0] - [lindex $pin_point 0]) + abs([lindex $point 1] - [lindex $pin_point 1])}]
-  # an even count of inverters, rather than a clkbuf_16 first, which took
-  # 0.59 ns on 1.5 mm of wire to the fir OCC
-  set count [expr {max(int(ceil(double($length) / ($scan_step * $dbu))), 1)}]
-  incr count [expr {$count % 2}]
+  set count [expr {max(int(ceil(double($length) / ($trunk_step * $dbu))), 1)}]
   set masters [lrepeat $count [clock_master $trunk_driver]]
+  if {[inverting [lindex $masters 0]] && $count % 2} {
+    lset masters 0 [clock_master $trunk_buffer]
+  }
   $gate connect [build_chain $scan_net $pin_point $point $masters]
 }
 

@@ -73,12 +73,6 @@ set trunk_driver clkinv_16
 set trunk_buffer clkbuf_16
 set trunk_masters {clkinv_16}
 set trunk_step 1200
-# scan_clk's repeaters to the OCCs stand further apart than the trunks'.
-# Over the 3.1 mm to the core OCC, three stages at 1.2 mm (the first a
-# clkbuf_16 for polarity) took 1.29 ns at ss (runs record 07), and two
-# clkinv_16 each driving 1.55 mm of the wide wire (about 0.37 pF) take
-# about 0.8 ns by the ss Liberty.
-set scan_step 1800
 set trunk_cluster 16
 # Sinks this close to a root gate, among them the gates moved onto the ring,
 # hang on buffers beside it instead of going out along the trunk and back.
