@@ -48,6 +48,7 @@ set root_inset 20.0
 set sram_load_reach 50.0
 set sram_load_offset 20.0
 set root_offset 30.0
+set clock_port_buffer clkbuf_2
 set fanout_limit 100
 set fanout_leaf_buffer sky130_fd_sc_hd__buf_6
 set fanout_trunk_buffer sky130_fd_sc_hd__buf_12
