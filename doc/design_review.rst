@@ -212,40 +212,40 @@ register's own value.
    * - 28
      - In shift the core path from the ``scan_clk`` pin has the ``scan_clk`` route (about 0.8 ns by the flow's estimate for two clkinv_16 stages 1.55 mm apart), the OCC (0.66 ns), the root gate (0.41 ns) and the trunk (1.62 ns), 3.49 ns before any unit gate. A unit gate alone takes at least 0.39 ns at ss (sdlclkp_4 on 15 fF), so the clock stage reaches at least 3.88 ns, and the routed core tree came out 0.43 ns over its clock-stage estimate (runs, record 09)
      - high
-     - None, open. Release 1.1 leaves the trunk as it is, and the OCC has no faster size, since dlclkp_1 on one or2 input takes 0.27 ns at ss against 0.33 ns for dlclkp_4, and or2_4 is the kit's largest or2. Shift needs a trunk about 0.5 ns faster or a shorter ``scan_clk`` route
-     - clock report in shift at ss (``scripts/clock_report.tcl``) on the routed database of the sign-off run of release 1.1
+     - Partly taken. The root gate moved into the OCC ahead of a root OR, which takes one gate off the path (4.658 ns at the clock stage of run30 against 5.103 ns in release 1.0, and 5.012 ns routed before the route ECO against 5.432 ns in run23). The specification's bound table shows that no arrangement of the core OCC meets shift within the idle ratio, so the miss stays open
+     - clock report in shift at ss (``scripts/clock_report.tcl``) on run30's routed database; no sign-off run of release 1.1 has finished
    * - 29
      - In func and capture the core path leaves no room for routing. Without the clk_core port buffer the pin reaches the OCC in about 0.12 ns, so pin, OCC (0.62 ns), root gate (0.41 ns) and trunk (1.62 ns) come to 2.77 ns. The latest registers are the transform store's words, 40 flip-flops (71 fF of clock pins) behind each word gate, more than any sdlclkp drives within 150 ps at tt, so a leaf stays below the gate. A word gate (sdlclkp_1) on one clkbuf_16 takes 0.44 ns and the clkbuf_16 on the word's pins and wire (about 110 fF) 0.44 ns at ss, so the clock stage reaches about 3.65 ns and the routed tree about 4.1 ns with the 0.43 ns recorded for the core. clk_cfg is padded to the latest clk_core arrival at the clock stage, so it misses with clk_core
      - high
-     - None, open. The trunk is the one stage that release 1.1 does not rework, and only a faster trunk leaves room for the routing
-     - clock report in func and capture at ss (``scripts/clock_report.tcl``) on the routed database of the sign-off run of release 1.1
+     - Partly taken. The root gate moved into the OCC, shared balancing chains end in one clkbuf_2 a gate, late balancing cells come out at the clock stage, and close unit gates drive clkbuf_16 leaves: 3.802 ns at the clock stage of run30, with the latest registers now an SRAM's read registers, and 4.033 ns routed before the route ECO (run30). The miss stays open
+     - clock report in func and capture at ss (``scripts/clock_report.tcl``) on run30's routed database; no sign-off run of release 1.1 has finished
    * - 30
      - A unit gate that drives its registers directly is a sdlclkp_1, the cell that ``rtl/clock_gate.sv`` instantiates. At tt it reaches the 150 ps clock-pin limit at 14 fF, about five scan flip-flops (1.8 to 2.4 fF each) with a short wire. sdlclkp_2 reaches it at 27 fF and sdlclkp_4 at 47 fF. The route ECO splits only clock repeaters (``slow_clock_leaves``), so a gate-driven group over the limit is never mended
      - medium
-     - None, open. Each gate that drives registers directly needs its size chosen by the flow and its group, wire included, held under those loads
-     - sign-off run of release 1.1 (clocks, slew)
+     - The placement stage resizes every gate to drive strength 4 before the tree, and the clock stage lets a gate drive registers only where their load, wire from the gate included, is estimated within 25 fF (about 0.10 ns at tt on sdlclkp_4). A gate-driven group that still comes out over the limit is not split by the ECO
+     - sign-off's clocks check (clock-pin slew at tt) on run30's routed database; no sign-off run of release 1.1 has finished
    * - 31
      - The new gates stand beside their OCC, where the placement stage moves every load of the always-on nets. ``u_valid_gate`` drives one register at the sample pins, about 2.2 mm away (the fir OCC at x 1,076 um on the south edge, the pins at the middle of the west edge), and ``u_capture_gate`` its 27 registers at the same distance. Counted by registers the valid sample is the smallest group, but driven directly it puts about 0.35 to 0.5 pF of wire on a sdlclkp_1 whose limit is 0.155 pF, where it already takes 1.9 ns with 2.3 ns of slew at ss
      - medium
-     - None, open. The clock stage builds repeaters out from every gate today (``build_tree``), and the direct-drive rule must keep them where the wire from the gate, not the register count, is large
-     - sign-off run of release 1.1 (slew and capacitance)
+     - Taken. The direct and buffered-leaf rules estimate the load from the gate's own position, so the gates beside the OCC, 2.2 mm from their registers, keep their repeater trees
+     - not covered yet: sign-off's electrical check, which no run of release 1.1 has reached
    * - 32
      - clkbuf_16 and clkbuf_8 leaves drive less than clkinv_16. At tt they reach 150 ps at 133 fF and 81 fF against about 219 fF for clkinv_16, so a leaf of 21 registers over 300 um (about 110 fF) reads 128 ps on clkbuf_16 and 197 ps on clkbuf_8 against 84 ps on clkinv_16, before the routed wire. At ss, under a clkinv_16 branch of four leaves, parent and leaf take 0.58 ns with clkbuf_16 and 0.63 ns with clkbuf_8 against 0.52 ns with clkinv_16. The small input pays only under a gate: below a sdlclkp_1, a clkbuf_16 leaf saves 0.22 ns (1.05 against 1.27 ns)
      - medium
-     - None, open. The load rule has to come from these limits with the routed growth on top, and the leaf cell from the parent that drives it
-     - sign-off run of release 1.1 (clocks, slew), and the clock report for the insertion
+     - Taken. clkbuf_16 leaves stand only directly below a unit gate, each within 80 fF estimated (about 0.10 ns at tt), and clkinv_16 stays under the branches
+     - sign-off's clocks check (clock-pin slew at tt) on run30's routed database, and the clock report for the insertion
    * - 33
      - On the specification's figures release 1.1 takes idle power from 0.227 mW (release run) to about 0.17 mW, taking out the chains' 38 uW, the clock port buffers' 14 uW and 9 uW of clock pins of the four valid samples (47 fJ a cycle each), and adding about 5 uW for the two closed gates (40 fJ each). The 13% aim then needs a workload of at least 1.31 mW at tt, and the 15% limit 1.13 mW. The power section still gives the 0.5 to 0.6 mW planning estimate and an idle allowance of 0.08 mW, so the plan cannot show either met, and the 1.35 mW of row 19 leaves under half a point to the aim
      - medium
-     - None, open. The power section has to carry the measured workload and the always-on cells of release 1.1
-     - idle ratio script (``scripts/idle_ratio.py``) on the workload, idle and idle_block power runs of the sign-off run of release 1.1
+     - Taken in the specification's power section and always-on budget. Measured on run30's routed database, the workload draws 1.1964 mW and idle 0.1695 mW (14.16%), within the limit and over the 13% aim
+     - idle ratio script (``scripts/idle_ratio.py``) on sign-off's workload, idle and idle_block power runs on run30's routed database: 14.16% (runs, record 15)
    * - 34
      - Neither idle table names all that toggles in idle. The ``cfg_clk`` alignment cells on the always-on clk_cfg net (about 2 ns of clkdlybuf4s50_1 and clkbuf_2, 67 and 26 fJ a cycle at tt, 6 to 9 uW at 42 MHz) and the pin's 20 fF load (about 3 uW), the clkbuf_4 beside each OCC's OR (46 fJ a cycle, about 7 uW for both) and the clkbuf_2 below the cfg gate come to about 1.3 to 1.5 points of the ratio at 1.35 mW. The tables still count ``capture_valid`` and the three AXI4-Lite valid samples as clocked and leave out the two new gates
      - low
-     - None, open
+     - Taken in the always-on budget, which lists the two new gates and names the alignment cells, the port buffers and the ORs as uncounted
      - gating test (``tests/gating``) for the gates, whose idle windows fail on any gate that pulses other than the OCC functional gates and the cfg gate, the two new gates included. The cells and the pin load are covered only within the idle ratio's total, not one by one
    * - 35
      - ``cfg_clk`` is aligned within 0.25 ns of the AXI4-Lite port registers with the constraints' 20 fF at the pin, and the specification gives no load for it. Its buf_4 port buffer takes 0.27 ns at 20 fF, 0.37 ns at 50 fF and 0.52 ns at 100 fF at ss, so 100 fF at the SoC moves the edge by 0.24 ns, the whole offset that the AXI4-Lite budgets allow on each side. A port buffer sized to the constraints' load, as release 1.1 plans for port buffers, would move it further
      - medium
-     - None, open. The load at which the alignment holds has to be stated for integration, or the pin driven by a buffer that the expected load does not move
+     - Taken in the integration notes, which give the load at which the alignment holds and how far the edge moves with load
      - not covered, since every check uses the constraints' 20 fF

@@ -404,3 +404,32 @@ clock-pin slew open (78 pins over 150 ps at tt, worst 193 ps). Its clock
 insertion at ss is 4.409 ns for clk_core in func and 5.432 ns in shift,
 with core skew 0.598 ns, and its idle ratio is 18.66%. Views of that build
 would replace the figures above once it is released.
+
+Release 1.1 (commit 7dae684, runs, record 15) is not released and has no
+views. For integration it changes the clock pins and the insertion. Each
+of ``clk_core`` and ``clk_fir`` drives a clkbuf_2 port buffer, and the
+root gates now stand in the OCCs at the pins. On its routed database
+before the route ECO (run30, extracted) the insertion is below, and the
+SoC's clk_fir balancing would take the fir figures once a release 1.1 build
+is signed off.
+
+.. table:: Release 1.1 clock insertion, run30's routed database before the ECO (ns)
+
+   ====== ================ ============ ============== ==============
+   Domain Mode             Pin          ss_100C_1v60   ff_n40C_1v95
+   ====== ================ ============ ============== ==============
+   core   func and capture ``clk_core`` 4.033          1.548
+   core   shift            ``scan_clk`` 5.012          1.955
+   cfg    func and capture ``clk_core`` 3.763          1.345
+   fir    func and capture ``clk_fir``  3.704          1.422
+   fir    shift            ``scan_clk`` 3.628          1.393
+   ====== ================ ============ ============== ==============
+
+``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.070 ns
+at ss and 0.025 ns at ff on that database) at the constraints' 20 fF load
+on the pin. Its buf_4 port buffer takes 0.25 ns at 20 fF, 0.34 ns at
+50 fF and 0.49 ns at 100 fF at ss (0.09, 0.13 and 0.20 ns at ff), so a
+load of 100 fF moves its edge by about 0.24 ns at ss, nearly the 0.25 ns
+that each AXI4-Lite budget allows. The SoC should keep the ``cfg_clk`` net
+at its pin near 20 fF, or count the extra delay against the master's side
+of the budgets.

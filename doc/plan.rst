@@ -316,26 +316,27 @@ counted here.
 
 .. table:: Always-on cells in idle, clock pins only, at tt
 
-   ======== ========== ==================================== =================================== ============== =====
-   Clock    Rate       Flip-flops                           Clock-gate cells                    Energy a cycle Power
-   ======== ========== ==================================== =================================== ============== =====
-   clk_core 84 MHz     7: divider, wake synchronizer (2),   4: OCC register gate and functional 489 fJ         41 uW
-                       reset synchronizers (4)              gate, cfg gate, core root gate
-   clk_cfg  42 MHz     5: reset synchronizer (2), AXI valid 3: regs, cdc, ``u_spath`` port 0    355 fJ         15 uW
-                       samples (3)
-   clk_fir  73.728 MHz 7: wake synchronizer (2), reset      4: OCC register gate and functional 489 fJ         36 uW
-                       synchronizers (4), ``capture_valid`` gate, capture gate, fir root gate
-   total               19                                   11                                                 92 uW
-   ======== ========== ==================================== =================================== ============== =====
+   ======== ========== =================================== ====================================== ============== =====
+   Clock    Rate       Flip-flops                          Clock-gate cells                       Energy a cycle Power
+   ======== ========== =================================== ====================================== ============== =====
+   clk_core 84 MHz     7: divider, wake synchronizer (2),  4: OCC register gate, functional gate, 489 fJ         41 uW
+                       reset synchronizers (4)             root gate, cfg gate
+   clk_cfg  42 MHz     2: reset synchronizer               4: regs, AXI4-Lite valid samples, cdc, 254 fJ         11 uW
+                                                           ``u_spath`` port 0
+   clk_fir  73.728 MHz 6: wake synchronizer (2), reset     5: OCC register gate, functional gate, 482 fJ         36 uW
+                       synchronizers (4)                   root gate, capture gate, valid gate
+   total               15                                  13                                                    87 uW
+   ======== ========== =================================== ====================================== ============== =====
 
-The cells alone come to about 92 uW, and the ten reset synchronizer
-flip-flops take about 34 uW of it. This is above the 0.08 mW that the
-planning estimate of the workload allows, before any wire is counted. That
-estimate was made for about 38,000 cells, and the first synthesis has
-90,823 (see the size section), so the workload's own power is open. With
-these cells alone the idle ratio holds only if the workload draws at least
-about 0.61 mW at tt. Until the idle ratio is measured on the final netlist
-this is a known risk.
+The cells alone come to about 87 uW, and the ten reset synchronizer
+flip-flops take about 34 uW of it. Release 1.0 also clocked the four valid
+samples of the sample and AXI4-Lite ports in idle, with the balancing
+chains that held them to their ports' mean arrival. Each now sits behind a
+gate that its valid or its own value opens (92 uW of cells in 1.0). The
+open functional gate and the ORs of each OCC, the port buffers, the
+``cfg_clk`` alignment cells and the always-on clock wires come on top and
+are not counted here. The workload of the release runs draws about
+1.2 mW at tt, so the idle ratio's 15% allows about 180 uW in idle.
 
 Latency and throughput
 ----------------------
@@ -677,184 +678,195 @@ register to meet hold.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion delay from the block pin, through the OCC and root gate to
-every register, must be 3.8 ns or less in every mode. The clock report
-measures it as the late arrival at ss_100C_1v60 with the 5% derate, so a
-path of 3.62 ns before the derate is the limit. The routed insertion of the
-first full pass came out about 0.2 ns over the clock stage's estimate, so a
-tree must reach its registers in about 3.6 ns at the clock stage.
-In the release run the routed core tree came out 0.73 ns over its estimate
-and the fir tree 0.27 ns (runs, record 08): the router put vertical trunk
-and leaf runs on minimum-width met2, which the double-width rule does not
-cover, and the clock stage gives every clock net the wide trunk wire.
-With clock nets held to met3 and met4 (commit 94af8e4) the routed trees
-took 4.61 ns (core) and 3.84 ns (fir) in func and 5.63 ns (core) in shift,
-0.43 and 0.13 ns over the same clock stage estimate, and the core skew fell
-from 1.17 to 0.77 ns (runs, record 09).
+The insertion delay from the block pin, through the OCC to every register,
+must be 3.8 ns or less in every mode. The clock report measures it as the
+late arrival at ss_100C_1v60 with the 5% derate. Routing has added 0.2 to
+0.3 ns to the clock stage's estimate in every release run (runs, records 08
+to 14), so a tree must reach its registers in about 3.5 ns at the clock
+stage.
 
-Every path has the same fixed part: the pin with its port buffer, the OCC's
-gate and OR, and the root gate. Below the root gate a unit gate either
-stands on a ring beside the root gate with its own tree out to its
-registers, or near its registers on the root gate's trunk. The table gives
-each stage of the latest path of each domain at ss, late, as
-``scripts/clock_stages.tcl`` measured it on the placed database of the
-chosen arrangement (runs, record 07).
+Bounds
+^^^^^^
 
-.. table:: Clock budget at ss_100C_1v60, late, from the pin (ns)
+The latest path of a domain is a fixed part at the pin, a trunk out to the
+unit gates, a unit gate and a leaf. The table gives the stages of a tree of
+minimum depth for the core domain (18,759 registers, about 150 unit gates
+and 3.04 mm from the core OCC to its farthest register), with delays read
+from the ss Liberty at the loads that the clock stage gives them.
 
-   ================================= ============ ============ ============ ============
-   Stage                             core, func   core, shift  fir, func    fir, shift
-   ================================= ============ ============ ============ ============
-   port buffer and wire              0.41                      0.39
-   ``scan_clk`` route to the OCC                  1.29                      0.42
-   OCC gate and OR                   0.62         0.66         0.60         0.59
-   root gate                         0.41         0.41         0.42         0.42
-   trunk to the unit gate            1.62         1.62         1.53         1.53
-   unit gate                         0.54         0.54         0.42         0.42
-   tree below the unit gate          0.58         0.58         0.40         0.40
-   insertion                         4.18         5.10         3.75         3.78
-   ================================= ============ ============ ============ ============
+.. table:: Stages of a minimum-depth tree at ss_100C_1v60 (ns)
 
-In both domains the latest registers hang on small gates that stand near
-their registers on the root gate's trunk: the transform store's 64 words in
-the core, the sample FIFO's words in the fir domain. The trees of the large
-gates on the ring come within 0.1 ns of them, and the balancing cells bring
-the rest of each domain up to within the skew limit.
+   =================== =========================================================== =================
+   Stage               Cell and load                                               Delay
+   =================== =========================================================== =================
+   pin                 the chip's buf_4 on the port buffer and wire                0.12
+   port buffer         clkbuf_2 on the OCC's three gates, about 20 fF              0.29
+   root gate           dlclkp_4 on the root OR, about 8 fF                         0.33
+   root OR             or2_4 on the trunk and local buffers, 26 fF                 0.29
+   first trunk stage   clkbuf_16 on 1.2 mm of wide wire, about 0.33 pF             0.59
+   branch levels (two) clkinv_16 on four clkinv_16 and their wires, 0.2 to 0.36 pF 0.37 to 0.55 each
+   unit gate           sdlclkp_4 on 12 to 42 fF                                    0.34 to 0.51
+   leaf                clkbuf_16 on 80 fF, or two clkinv_16                        0.35 to 0.50
+   ``scan_clk`` route  clkbuf_16 and two clkinv_16 over 3.1 mm                     1.29
+   =================== =========================================================== =================
+
+In func the stages come to about 3.3 to 3.8 ns. The trunk costs its count
+of levels more than its length: any root point needs a chain and two
+four-way levels to reach 150 gates, and a root in the middle of the domain
+saved only 0.21 ns of trunk for 0.9 mm less reach (runs, record 08). In
+shift the ``scan_clk`` route replaces the pin and the port buffer.
+
+.. table:: Bounds of the three arrangements of the core OCC, clock stage, ss (ns)
+
+   ======================== ============= ============= ============= ============= =================
+   Arrangement              Reach, func   clk_core      clk_core      clk_fir       Always-on clock
+                            and shift     func          shift         func, shift   switching in idle
+   ======================== ============= ============= ============= ============= =================
+   by the AXI gap (chosen)  3.04 mm,      3.802         4.658         3.415, 3.341  58 uW
+                            3.1 mm more                                             (76 uW in 1.0)
+                            of scan_clk
+   middle of the core       1.9 mm, the   about 4.1     about 3.95    3.70, 3.88    164 uW (1.0)
+   domain                   pin 1.17 mm                               (1.0)
+                            away
+   south edge, beside       3.0 mm,       about 3.95    about 3.98    3.85, 3.87    160 uW (1.0),
+   ``scan_clk``             the same                                  (1.0)         98 uW of it
+                                                                                    clk_cfg's wire
+   ======================== ============= ============= ============= ============= =================
+
+The chosen row is this release's clock stage (run30, commit 7dae684). The
+other rows were built in release 1.0 (runs, records 07 and 08: middle
+4.528 and 4.496 ns, south edge 4.33 and 4.36 ns), and their core figures
+here take off what this release's structure saved on the chosen row,
+0.38 ns. The always-on switching is ``scripts/always_on.tcl``'s C V^2 f of
+the nets that toggle in idle.
+
+No arrangement meets the limit in every mode. Shift from the AXI gap
+misses by about 0.9 ns at the clock stage, since ``scan_clk`` travels
+3.1 mm to the core OCC. The middle of the domain and the south edge would
+bring shift to about 3.95 ns, still over the 3.5 ns that routing leaves,
+and each adds about 90 to 100 uW of always-on switching: the clk_core
+wire from the pin to a central OCC, or clk_cfg's wire from the south edge
+to ``cfg_clk`` and the AXI4-Lite registers on the north edge. The idle
+ratio allows about 180 uW in idle in all, and this release's always-on
+structure takes most of it, so either would miss the idle ratio by itself.
+The core OCC therefore stays by the AXI gap, which gives the lowest func
+insertion and the only arrangement that meets the idle ratio, and the shift
+miss stays open.
+
+Structure
+^^^^^^^^^
+
+Release 1.1 rebuilt the trees with fewer and stronger stages.
+
+- The root gate of each domain stands in its OCC on the buffered pin,
+  ahead of a root OR with the shift branch, so the trees hang one gate
+  below the pin's gate instead of two (clocking section, root gates).
+- The port buffers of ``clk_core`` and ``clk_fir`` are clkbuf_2, sized to
+  the OCC's three gates beside the pin.
+- A unit gate whose registers lie close drives one clkbuf_16 for each
+  cluster of them within 80 fF, or the registers themselves within 25 fF.
+  A clkinv_16 leaf loads its gate with 38 fF, and the gates of the latest
+  paths took 0.51 to 0.55 ns on it. 24 of the 149 unit gates are built
+  this way; the SRAM read registers and the transform store's words spread
+  over 300 to 1,400 um and keep their trees.
+- Balancing chains shared by several gates end in one clkbuf_2 a gate. One
+  clkbuf_2 on six transform store words took 0.38 ns against the 0.23 ns
+  that balancing had given it, and made them the latest of clk_core.
+- After balancing, the clock stage takes out the delay cells above the
+  latest registers and puts a clkbuf_2 ahead of the earliest leaves while
+  a domain spreads over 0.5 ns, in rounds with the arrivals read again,
+  since a clkbuf_2 ahead of a clkinv_16 also unloads its parent by 38 fF.
+
+.. table:: Latest path of each domain, clock stage of run30, ss, late (ns)
+
+   ============================= ============ ============ ============ ============
+   Stage                         core, func   core, shift  fir, func    fir, shift
+   ============================= ============ ============ ============ ============
+   pin and port buffer           0.441                     0.455
+   ``scan_clk`` route to the OCC              1.286                     0.423
+   root gate and OR              0.686        0.697        0.701        0.659
+   trunk to the unit gate        1.612        1.612        1.194        1.194
+   unit gate                     0.522        0.522        0.559        0.559
+   tree below the unit gate      0.541        0.541        0.507        0.507
+   insertion                     3.802        4.658        3.415        3.341
+   ============================= ============ ============ ============ ============
+
+The latest registers of both domains are SRAM read registers
+(``u_nlms/u_wre`` port 0, ``u_fir/u_hist`` port 1), whose 34 registers
+follow their data across 300 to 1,400 um. Without the clock port buffers
+the core domain came to 3.496 ns, but sign-off wants a buffer at every
+switching port. At ff every domain is under 1.9 ns (shift core 1.891 ns).
+
+On run30's routed database, after the antenna rounds and before the route
+ECO (extracted, ss), clk_core came to 3.510 to 4.033 ns in func and capture
+and 4.489 to 5.012 ns in shift, clk_fir to 3.152 to 3.704 ns in func and
+3.112 to 3.628 ns in shift, and clk_cfg to 3.563 to 3.763 ns, 0.23 to
+0.35 ns over the clock stage. clk_fir and clk_cfg now meet the limit in
+every mode. clk_core misses it by 0.23 ns in func and capture and by
+1.21 ns in shift, against 0.61 and 1.63 ns in run23. Skew is 0.52 to
+0.55 ns at ss, and every domain is under 2.0 ns at ff. The ECO's first
+round read the core domain at 3.510 to 3.935 ns on its own extraction once
+it had taken nine balancing cells off the transform store's words, but the
+session ended before the ECO rounds, the final database and sign-off
+(runs, record 15).
+
+Always-on registers and the cfg domain
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The always-on registers (the reset and wake synchronizers and the clk_cfg
-divider) hang on the always-on nets without balancing cells, as the
-architecture's revision requires, so their clock arrives about 3 ns before
-the trees'. The clock report lists them as groups of their own, judged for
-insertion and not for skew. Their paths into the trees are reset recovery
-and removal and clock-gating checks, which sign-off times. The always-on
-port registers (``capture_valid`` and the three AXI4-Lite valid registers)
-are balanced to the other registers of their ports, because the port
-budgets count from the mean arrival at the port registers and sign-off's
-port skew holds each of them within 0.5 ns (clk_fir) or 0.71 ns (clk_cfg)
-of that mean. Their chains drew 38 uW of the 0.227 mW idle power in the
-release run (runs, record 08); left unbalanced (commit 94af8e4) they came
-2.2 ns early at ss and failed port skew, so the balancing stands (runs,
-record 09).
+divider) hang on the always-on nets without balancing cells, so their clock
+arrives about 2 ns before the trees'. The clock report lists them as groups
+of their own, judged for insertion and not for skew. Their paths into the
+trees are reset recovery and removal and clock-gating checks, which
+sign-off times. Each reset synchronizer's output has a chain of delay cells
+ahead of its fanout tree for the difference.
 
-Capture takes the func path. clk_cfg, on the core OCC, has its latest
-register at 3.96 ns in func and capture. At the clock stage the skew was
-0.63 ns (core), 0.36 ns (fir) and 0.22 ns (cfg) at ss, and at ff every
-domain was under 2.01 ns with skew under 0.27 ns (runs, record 07). No
-register stands within 300 um of a die corner, which takes about 0.3 mm off
-the reach of a tree that starts at an edge.
+The valid samples of the sample and AXI4-Lite ports no longer sit on the
+always-on nets. Each hangs behind a gate enabled by its valid input or its
+own value, and is balanced after the gate like any register, so the port
+budgets' mean arrival and sign-off's port skew hold without the balancing
+chains that release 1.0 clocked in idle (38 uW, runs, record 08).
 
-The fixed part before the trunk is 1.4 ns in func, so about 2.2 ns are left
-for the trunk, the unit gate and the tree. That covers the fir domain, whose
-farthest register is 2.9 mm from its OCC, with 0.05 ns to spare, but not the
-core domain at 3.0 mm, whose trunk alone takes 1.6 ns. In shift, ``scan_clk`` adds its
-route to the OCC: 0.4 ns to the fir OCC beside it, and 1.3 ns over the
-3.1 mm to the core OCC.
+clk_cfg, on the core OCC, is aligned with clk_core's latest arrival by the
+balancing. The forwarded ``cfg_clk`` leaves from the ungated clk_cfg net,
+ahead of the tree, and delay in front of its port buffer brings its edge to
+the mean clock arrival at the AXI4-Lite port registers, at the clock stage
+and again in the route ECO on the extracted wires (clkbuf_2 steps of about
+0.22 ns at ss). No register stands within 300 um of a die corner.
 
-.. table:: Reach and always-on clock load, placed database (runs, record 07)
-
-   ======== ========================== ===================== ===================
-   Clock    OCC                        Farthest register     Always-on load
-   ======== ========================== ===================== ===================
-   clk_fir  south edge, x 1,076 um     2.92 mm               113 fF at 73.7 MHz
-   clk_core AXI gap, x 2,078 um        3.04 mm (scan_clk:    152 fF at 84 MHz
-                                       3.14 mm more)
-   clk_cfg  with the core OCC          \-                    157 fF at 42 MHz
-   ======== ========================== ===================== ===================
-
-The always-on load is every net from the clock pin through the port buffer,
-the OCC and the cfg gate to the gates that idle closes and to the always-on
-registers, as ``scripts/always_on.tcl`` sums it. At 1.8 V it switches about
-90 uW.
-
-Two arrangements bound the choice, and both were measured at the clock
-stage (runs, record 07). With all three clock pins on the south edge at the
-domain boundary, func and shift take the same path (core 4.33 ns, fir
-3.85 ns), but the always-on clk_cfg net then runs 3 mm north to ``cfg_clk``:
-718 fF at 42 MHz, about 98 uW of switching in idle, against an allowance of
-about 0.1 mW for all clock power in idle. With the clock pins where the
-first pass had them, shift adds 1.0 to 1.3 ns of ``scan_clk`` route to both
-OCCs (core 5.02 ns, fir 4.56 ns). The block therefore takes ``clk_fir`` to
-the south edge beside ``scan_clk``, at the domain boundary, and keeps
-``clk_core`` in the AXI gap. The fir domain then meets the limit in every
-mode at the clock stage with 0.05 ns to spare, and the core domain misses it
-by about 0.4 ns in func and capture and by about 1.3 ns in shift. The core
-OCC must stay by the AXI gap for idle power, and ``scan_clk`` must stay on
-the south edge with the other test pins, so no arrangement of pins meets
-both limits for clk_core. Meeting it would take a faster structure below
-the root gate (fewer stages than the present trunk, unit gate and four-way
-levels) or a ``scan_clk`` pin on the north edge, which the requirements
-place on the south edge.
-
-A third arrangement put the core OCC in the middle of the core domain, with
-the clk_core port buffer at its pin and two clkinv_16 on the 1.17 mm between
-them (runs, record 08). The trunk to the transform store then took 1.41 ns
-in place of 1.62 ns, but the route from the pin added 0.53 ns, so func came
-to 4.53 ns and shift to 4.50 ns, and the always-on clock load doubled
-(164 uW). The latest core path has 11 cells from the pin, each 0.27 to
-0.61 ns at ss_100C_1v60, and a tree of 18,759 registers behind one root
-needs that many stages wherever the root stands.
-
-The clock stage builds its own trees: clkinv_16 trunks with a repeater
-about every 1.2 mm and at each branch point, unit gates whose registers
-spread widely moved to a ring around the root gate, the three deepest fir
-gates on the fir root gate directly, leaves of 21 registers, and balancing
-cells ahead of early branches, after the gate where the gate hangs on an
-always-on net. At ff every domain is under 2.1 ns.
+Leaves and routing
+^^^^^^^^^^^^^^^^^^
 
 Clock leaves whose register clock pins would come out over the clock-pin
 slew limit are split in two on the same input net: in the repair stage
 after the tree, on placement estimates, at 0.16 ns at ss, with margin for
 the routed wires, which read leaves of over 300 um 1.1 to 1.3 times their
-estimate, and again in the first round of the route stage's ECO on the extracted
-wires at 0.2 ns at ss, which keeps a pin within 143 ps at tt (runs,
-record 11). Later rounds split none: each split puts a copy of the leaf
-driver on its parent, and three rounds of splits overloaded the parents
-(runs, record 13).
-Splitting leaves inside the clock stage, before its balancing, raised the
-latest insertion by 0.2 to 0.3 ns, since each added clkinv_16 loads its
-parent with 37.7 fF; splitting 80 leaves only in the ECO (run17) gave an
-incremental global routing that ran for over an hour.
+estimate, and again in the first round of the route stage's ECO on the
+extracted wires at 0.2 ns at ss, which keeps a pin within 143 ps at tt
+(runs, record 11). Later rounds split none: each split puts a copy of the
+leaf driver on its parent, and three rounds of splits overloaded the
+parents (runs, record 13).
 
-Two more corrections wait for the routed, extracted wires, in the ECO
-rounds. The ``cfg_clk`` pin is aligned again with the mean clock arrival at
-the AXI4-Lite port registers (clkbuf_2 steps of about 0.22 ns at ss in front
-of its port buffer), since those registers' tree grew 0.25 ns more than the
-pin's path from the clock stage's estimate. And balancing cells that the
-clock stage put, on its estimates, ahead of what the extracted wires show
-to be the latest registers of clk_core and clk_fir come out again, latest
-first, as long as no register below them becomes earlier than the
-domain's earliest (on run15's routed database the core domain went from
-3.734 to 4.525 ns to 3.734 to 4.275 ns at ss before routing again, twelve
-cells out). Through sign-off (run20, runs, record 13) the splits left 90
-register clock pins over 150 ps at tt, against 404 before them, and the
-removal of ten balancing cells brought the core domain to 3.754 to
-4.371 ns at ss, skew 0.617 ns, with ``cfg_clk`` 0.046 ns ahead of its port
-registers. In run23 (runs, record 14), with the trunks' rule kept and
-leaves split in the first round only, 78 pins stayed over 150 ps at tt
-and the core domain came to 3.812 to 4.409 ns, skew 0.598 ns.
+The route ECO also takes out balancing cells that the extracted wires show
+ahead of the latest registers of clk_core and clk_fir, and puts clkbuf_2
+cells ahead of the earliest leaves while a domain spreads over 0.5 ns,
+leaving 0.1 ns of the skew limit for routing again.
 
-The trunks keep their double-width rule through every detailed routing,
-save and extraction of the route stage. Only the incremental global
-routing of the antenna repair and of the ECO runs without it, since it
-failed with the rule on (runs, record 10). A routed wire takes its width
-from its net's rule, and with the rule taken off for good the final layout
-held the trunks at 0.3 um, where a step under 0.6 um deep left a gap under
-the met3 spacing between the rule's end extensions (runs, record 13).
-
-While a domain's registers still spread over 0.5 ns at ss once those
-cells are out, each ECO round also puts a clkbuf_2 (about 0.22 ns at ss)
-on the clock input of the earliest register's leaf driver or unit gate,
-as long as no register below it becomes later than the domain's latest.
-The 0.5 ns leaves 0.1 ns for routing again: run20's core domain read
-3.753 to 4.349 ns on the ECO's extraction and 3.754 to 4.371 ns at
-sign-off. On exp22's routed database this put 61 cells on ten-register
-leaves of the transform and brought the core domain from 3.816 to
-4.409 ns to 3.909 to 4.409 ns by the cells' delays (runs, record 14).
+Trunks are double-width met3 and met4, with clock nets held to those two
+layers. The trunks keep their double-width rule through every detailed
+routing, save and extraction of the route stage. Only the incremental
+global routing of the antenna repair and of the ECO runs without it, since
+it failed with the rule on (runs, record 10). With the rule taken off for
+good the final layout held the trunks at 0.3 um, where a step under 0.6 um
+deep left a gap under the met3 spacing (runs, record 13).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 84ff7bf, with line and branch coverage of 98.2%
 and 96.9% over all bench runs. From then on an RTL change needs a reason from
-a report, a review or a failing test, given in its commit.
+a report, a review or a failing test, given in its commit. Release 1.1
+changed the RTL twice for the misses of runs record 14: the valid samples of
+the ports behind their own gates for the idle ratio (commit 71d64f4), and
+the root gates inside the OCCs for the insertion (commit d9a7ae6).
 

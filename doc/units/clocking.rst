@@ -1,9 +1,9 @@
 The ``clkrst`` unit holds every clock and reset structure of the block: one
-on-chip clock controller (OCC) for each fast domain, the clk_cfg gate and its
-divider, the two root gates, the wake synchronizers and the reset
-synchronizers. Each OCC forms the capture pulses of its domain ahead of every
-branch point, and the always-on registers, the clk_cfg divider and the
-root-gated units all see the same pulses. Every clock-path cell is a kit cell
+on-chip clock controller (OCC) for each fast domain, with the domain's root
+gate inside it, the clk_cfg gate and its divider, the wake synchronizers and
+the reset synchronizers. Each OCC forms the capture pulses of its domain
+ahead of every branch point, and the always-on registers, the clk_cfg
+divider and the root-gated units all see the same pulses. Every clock-path cell is a kit cell
 instantiated through a one-cell wrapper (``clock_gate``, ``clock_gate_plain``,
 ``clock_or``) to keep synthesis from restructuring it.
 
@@ -30,32 +30,36 @@ asynchronous to every other clock.
 Clock trees
 ~~~~~~~~~~~
 
-From a clock pin to any register there are at most the OCC and two gates in
-series. The OCC itself is a latch-based gate (``sky130_fd_sc_hd__dlclkp``)
-followed by an OR (``sky130_fd_sc_hd__or2_4``).
+From a clock pin to a register of a unit there are a port buffer, the OCC's
+root gate and root OR, and the unit's gate. Each branch of an OCC is a
+latch-based gate (``sky130_fd_sc_hd__dlclkp``) on the pin's buffered clock,
+and an OR (``sky130_fd_sc_hd__or2_4``) joins it with the shift branch. The
+root branch carries the idle gating of the trees, so no second gate stands
+between the OCC and the unit gates.
 
 .. table:: Tree structure
 
    =============== ====================================================== ==============================================
    Net             Path from the pin                                      Loads
    =============== ====================================================== ==============================================
-   clk_core_aon    ``clk_core``, ``u_core_occ``                           core reset and wake synchronizers, divider,
-                                                                          cfg gate, core root gate
-   clk_core_root   clk_core_aon, ``u_core_root_gate``                     unit gates and RAM port gates of fbank, nlms,
+   clk_core_aon    ``clk_core``, ``u_core_occ`` functional gate and OR    core reset and wake synchronizers, divider,
+                                                                          cfg gate
+   clk_core_root   ``clk_core``, ``u_core_occ`` root gate and root OR     unit gates and RAM port gates of fbank, nlms,
                                                                           xform and the core side of cdc
    clk_cfg         clk_core_aon, ``u_cfg_gate``                           cfg reset synchronizer, the clk_cfg gates of
-                                                                          regs, cdc and nlms (secondary-path RAM
+                                                                          regs (the AXI4-Lite valid samples among
+                                                                          them), cdc and nlms (secondary-path RAM
                                                                           port 0), port ``cfg_clk``
-   clk_fir_aon     ``clk_fir``, ``u_fir_occ``                             fir reset and wake synchronizers, the sample
-                                                                          capture gate, fir root gate
-   clk_fir_root    clk_fir_aon, ``u_fir_root_gate``                       unit gates and RAM port gates of fir, tapload
+   clk_fir_aon     ``clk_fir``, ``u_fir_occ`` functional gate and OR      fir reset and wake synchronizers, the sample
+                                                                          capture gate and valid gate
+   clk_fir_root    ``clk_fir``, ``u_fir_occ`` root gate and root OR       unit gates and RAM port gates of fir, tapload
                                                                           and the fir side of cdc
    OCC control     ``clk_core`` or ``clk_fir``, ``u_occ_gate`` in the OCC five OCC registers, clocked in test mode only
    =============== ====================================================== ==============================================
 
-In shift, scan_clk enters through the shift branch of both OCCs and follows
-the same trees. The unit gates and the cfg gate are then held open by
-``scan_en`` and the root gates by ``test_mode``.
+In shift, scan_clk enters through the shift branch of both OCCs, which
+feeds both ORs, and follows the same trees. The unit gates and the cfg gate
+are then held open by ``scan_en``.
 
 Modes
 ~~~~~
@@ -67,9 +71,10 @@ Modes
    ======== ========= ======= ============== ================================= ======================================
    func     0         0       any            clk_core and clk_fir              root gates on run or wake, cfg gate
                                                                                on the divider
-   shift    1         1       any            scan_clk on both                  all open
-   capture  1         0       0 core, 1 fir  two pulses on the selected one,   root gates open, cfg gate on the
-                                             none on the other                 divider
+   shift    1         1       any            scan_clk on both                  unit and cfg gates open, root gates
+                                                                               closed
+   capture  1         0       0 core, 1 fir  two pulses on the selected one,   root gates pass the pulses, cfg gate
+                                             none on the other                 on the divider
    ======== ========= ======= ============== ================================= ======================================
 
 Case analysis on the enable of a latch-based OCC gate is not relied on to
@@ -82,11 +87,13 @@ clk_core.
 On-chip clock controller
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each OCC (``u_core_occ``, ``u_fir_occ``) has a functional branch, a shift
-branch and an OR that joins them. In func mode the functional branch is open
-and the shift branch closed, so the OCC passes its functional clock. In shift
-the shift branch passes scan_clk, enabled by ``scan_en`` and ``test_mode``
-directly, and the functional branch is closed.
+Each OCC (``u_core_occ``, ``u_fir_occ``) has a functional branch, a root
+branch, a shift branch, and two ORs. The always-on output joins the
+functional and shift branches, and the root output joins the root and shift
+branches. In func mode the functional branch is open, the root branch opens
+on the domain's run or wake, and the shift branch is closed. In shift the
+shift branch passes scan_clk to both outputs, enabled by ``scan_en`` and
+``test_mode`` directly, and the other two branches are closed.
 
 .. table:: OCC cells and registers
 
@@ -98,15 +105,19 @@ directly, and the functional branch is closed.
    ``scan_en_last``                   OCC register     previous synchronized ``scan_en``
    ``pulse_first``, ``pulse_second``  OCC register     capture window, one cycle each
    ``u_func_gate`` (dlclkp)           functional       enable ``~test_mode | ((pulse_first | pulse_second) & ~scan_en)``
+   ``u_root_gate`` (dlclkp)           functional       enable ``func_open & (test_mode | root_en)``, where
+                                                       ``func_open`` is the functional gate's enable
    ``u_shift_gate`` (dlclkp)          scan_clk         enable ``test_mode & scan_en``
-   ``u_clock_or`` (or2)                                OCC output
+   ``u_clock_or`` (or2)                                always-on output
+   ``u_root_or`` (or2)                                 root output
    ================================== ================ ==========================================================
 
 The OCC registers are reset while ``test_mode`` is low, so they hold still in
 func mode. In a capture, the fall of ``scan_en`` is synchronized into the
 functional clock, and the capture window opens for two cycles. The
-functional gate is a latch that is transparent while the clock is low, so its
-enable changes only while the clock is low and every pulse passes whole, as
+functional and root gates are latches that are transparent while the clock
+is low, so their enables change only while the clock is low and every pulse
+passes whole, as
 in the reference "Glitch-Free Clock Switching RTL Design: Principles, Code
 and Verification", sections 2.1 and 3.2. The branches never overlap, because
 the shift branch closes as soon as ``scan_en`` falls and the functional branch
@@ -187,16 +198,22 @@ Root gates
 
 .. table:: Root gates
 
-   ==================== ============== ======================== =========== ===============
-   Instance             Clock          Enable                   Test enable Output
-   ==================== ============== ======================== =========== ===============
-   ``u_core_root_gate`` clk_core_aon   ``core_run | core_wake`` test_mode   clk_core_root
-   ``u_fir_root_gate``  clk_fir_aon    ``fir_run | fir_wake``   test_mode   clk_fir_root
-   ==================== ============== ======================== =========== ===============
+   ============================= ========== ========================================= ===============
+   Instance                      Clock      Enable                                    Output
+   ============================= ========== ========================================= ===============
+   ``u_core_occ.u_root_gate``    clk_core   ``func_open & (test_mode | core_run |     clk_core_root
+                                            core_wake)``
+   ``u_fir_occ.u_root_gate``     clk_fir    ``func_open & (test_mode | fir_run |      clk_fir_root
+                                            fir_wake)``
+   ============================= ========== ========================================= ===============
 
-Both are ``sky130_fd_sc_hd__sdlclkp`` cells. A root gate passes exactly the
-edges that follow a cycle in which its enable was high. The gates serve idle
-gating only and are open throughout test mode.
+Both are ``sky130_fd_sc_hd__dlclkp`` cells on the buffered pin, ahead of the
+root OR. In func mode ``func_open`` is 1, and a root gate passes exactly the
+edges that follow a cycle in which the domain's run or wake was high. In
+test mode it passes the capture pulses of the functional branch, so it
+serves idle gating only. Release 1.0 had the root gates after the OCC
+output as ``sdlclkp`` cells with ``test_mode`` as their test enable; the
+move takes one gate (0.42 ns at ss) off every tree path.
 
 Always-on logic
 ~~~~~~~~~~~~~~~
@@ -274,7 +291,7 @@ gate and a leaf register, as the units do. For both domains, with scan_clk
 held and running, and with ``scan_en`` falling at eight phases of the
 captured clock, it checks the following:
 
-- Exactly two pulses reach the selected OCC output, its root gate output
+- Exactly two pulses reach the selected OCC's always-on and root outputs
   and its leaf registers, and none reach the other domain.
 - clk_cfg has one pulse in a core capture and none in a fir capture.
 - No high or low phase on any clock output is shorter than 45% of its
@@ -285,7 +302,7 @@ captured clock, it checks the following:
 It also checks func mode, the root gates closing and reopening on run and
 wake requests, each reset alone with its release order, the bypass in test
 mode, and that no output is unknown after reset. Three faulty OCCs (three
-pulses, both domains pulsing, and a plain AND gate whose enable changes
+pulses, both domains pulsing, and plain AND gates whose enables change
 while the clock is high) must each be caught.
 
 ``tests/xprop/run_xprop.py`` runs the whole block in Icarus with four-state

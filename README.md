@@ -30,9 +30,16 @@ at ss in func, 5.432 ns in shift, against 3.8 ns) and the idle ratio
 (18.66% against 15%) miss. All three stand in signoff/pending with their
 three attempts. Core skew is 0.598 ns at ss, inside the 0.6 ns limit.
 The figures below come from run23 unless a row names another run.
-Commits after 931cda2 change the test benches (no design file) and add
-the route ECO's early-leaf balancing (commit a6aeff0), which no run has
-used yet. See "Open" below.
+
+Release 1.1 work (commits 71d64f4 to 7dae684, runs/15) rebuilt the clock
+trees from a root gate inside each OCC and put the port valid samples
+behind their own gates. Its one run, run30 from a fresh clone of commit
+7dae684, did not reach sign-off in this session: it was in the route
+stage's first ECO round when the session had to land. On its routed
+database before the ECO, clk_fir (3.704 ns) and clk_cfg (3.763 ns) meet
+the 3.8 ns insertion limit in every mode, clk_core takes 4.033 ns in func
+and 5.012 ns in shift, and the idle ratio is 14.16% against 15%. Release 1.1 is not
+released and not signed off. See "Release 1.1" and "Open" below.
 
 ## Test command
 
@@ -49,7 +56,9 @@ sky130A kit.
 
 Flow targets, each stage saving a database in build/flow/anc and rebuilt
 when its sources' content changes: `make synth floorplan pdn place cts
-repair shift groute route final gds views`. `shift` repairs hold and setup
+repair shift groute route final gds views`. `cts` builds the clock trees from each OCC's root OR,
+balances them, and takes out late and puts in early delay cells in rounds
+(doc/plan.rst, Clock insertion). `shift` repairs hold and setup
 under sign-off's shift constraints, whose paths from the fir tree into the
 clk_cfg tree the flow's own constraints cannot time; `groute` stops if
 global routing leaves overflow; `route` runs detailed routing (saved as
@@ -101,21 +110,21 @@ configuration) and so the power and IR-drop figures.
 | Setup, func and capture, ss/tt/ff | met | +0.207, +3.622, +4.141 ns (*estimate*); runs/13: -0.139 (the fir root gate's enable, fixed in 49f324a) | signoff slack |
 | Hold, func and capture, ss/tt/ff | met | +0.484, +0.176, +0.076 ns; runs/13: +0.368, +0.099, +0.012 | signoff slack |
 | Setup and hold, shift | met | setup +0.388, +5.824, +8.108 ns, hold +0.484, +0.176, +0.076 ns (ss, tt, ff); runs/13: setup +0.005 at ss | signoff slack |
-| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.409, clk_fir 3.918, clk_cfg 4.080 ns**; runs/13: 4.371, 3.884, 4.044; runs/10: 4.525, 3.905, 4.074 | scripts/clock_report.tcl, extracted |
-| Insertion, ss, shift | 3.8 ns | **clk_core 5.432, clk_fir 3.945 ns**; runs/13: 5.425, 3.905; runs/10: 5.711, 3.928 | scripts/clock_report.tcl, extracted |
+| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.409, clk_fir 3.918, clk_cfg 4.080 ns**; runs/15 (run30, commit 7dae684, routed before the ECO): **clk_core 4.033**, clk_fir 3.704, clk_cfg 3.763; runs/13: 4.371, 3.884, 4.044 | scripts/clock_report.tcl, extracted |
+| Insertion, ss, shift | 3.8 ns | **clk_core 5.432, clk_fir 3.945 ns**; runs/15 (as above): **clk_core 5.012**, clk_fir 3.628; runs/13: 5.425, 3.905 | scripts/clock_report.tcl, extracted |
 | Insertion, ff, every mode | 3.8 ns | at most 2.079 ns (shift), 1.658 ns in func | scripts/clock_report.tcl, extracted |
 | Skew per domain | 0.6 ns | ss: core 0.598, fir 0.486, cfg 0.099; ff: core 0.264, fir 0.246, cfg 0.060; runs/13, ss: **core 0.617**; runs/10, ss: **core 0.791** | scripts/clock_report.tcl, extracted |
 | cfg_clk against the AXI port registers | 0.25 ns | -0.081 ns (ss), +0.006 ns (ff), after the route ECO's clkbuf_2 ahead of the pin; runs/10: **-0.258 ns (ss)** | scripts/clock_report.tcl |
 | Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | pass, clk_fir 0.215 ns, clk_cfg 0.492 ns (ss); runs/09: **2.23 and 2.19 ns** | signoff clocks |
 | Clock-pin slew at tt | 150 ps | **78 of 21,304 pins over, worst 193 ps** (leaves split in the repair stage and in the route ECO's first round); runs/13: 90, worst 179 ps; runs/10: 404, worst 324 ps | signoff clocks |
 | Slew and capacitance | Liberty, 1.5 ns | pass, no pin over (worst slew 1.328 ns at ss, an SRAM address input) | signoff electrical |
-| A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir) | signoff electrical |
+| A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir; release 1.1 has clkbuf_2 there, not yet through sign-off) | signoff electrical |
 | Global routing overflow | 0 | 0 (runs/08, runs/09, runs/10) | flow groute stage |
 | Routing rules, antennas | clean | clean; runs/13: **1 met3 spacing** at a step of a trunk drawn at 0.3 um | signoff routing, antenna |
 | DRC, LVS | clean | clean; runs/13: **DRC m3.2, 2 at the same step** | signoff drc, lvs |
 | Power, workload, tt | report | 19.47 mW, 18.22 of it the nine SRAMs (*estimate*) | signoff power |
 | Static IR drop, fed at the met5 pins | 3% per rail | 0.010%, 0.177 mV (*estimate*) | signoff ir |
-| Idle ratio, standard cells | 15% | **18.66% (0.2333 against 1.2501 mW), the same after a block end**; runs/13: 18.95%; runs/09 without the port-register balancing: 16.2% (0.196 against 1.209 mW), which failed port skew | make idle-ratio |
+| Idle ratio, standard cells | 15% | runs/15 (run30, routed before the ECO): 14.16% (0.1695 against 1.1964 mW), the same after a block end; **18.66% (0.2333 against 1.2501 mW), the same after a block end**; runs/13: 18.95%; runs/09 without the port-register balancing: 16.2% (0.196 against 1.209 mW), which failed port skew | make idle-ratio |
 
 ## Exit criteria
 
@@ -123,30 +132,39 @@ configuration) and so the power and IR-drop figures.
 |---|---|
 | Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF OPEN on clock-pin slew, no check failed (runs/14); SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
-| Idle ratio 15% or less with the workload's activity | not met: 18.66% (runs/14), 18.95% (runs/13) |
+| Idle ratio 15% or less with the workload's activity | met on release 1.1's routed database before the ECO, 14.16% (runs/15), not yet on a sign-off run's final database; 18.66% in run23 (runs/14) |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met: `make views`, doc/integration.rst, this table |
 
 ## Open
 
-Each target miss is in signoff/pending with its figure and three
-attempts. runs/08 to runs/14 have the analysis.
+Each open item is in signoff/pending with its figure and four
+attempts. runs/08 to runs/15 have the analysis.
 
-- Clock insertion: at ss in func the core tree takes 4.409 ns and fir
-  3.918 ns, and in shift the core tree takes 5.432 ns (runs/14). 18,759
-  registers behind one root need 11 cells of 0.27 to 0.61 ns at ss, and
-  ``scan_clk`` on the south edge travels 3.1 mm to the core OCC. The
-  arrangements of runs/07 and runs/08 missed too.
+- Release 1.1 has no sign-off run. run30 (runs/15) stopped in the route
+  stage's first ECO round when the session landed, so setup, hold,
+  routing, DRC, LVS, port skew and the clock-pin slew of release 1.1 are
+  unknown. The next step is `make signoff` from a fresh clone of the
+  release 1.1 commit, which takes about 5 hours (detailed routing alone
+  took 2 h 56 min in run30).
+- Clock insertion: release 1.1 takes clk_core to 4.033 ns at ss in func
+  and 5.012 ns in shift (run30, routed before the ECO), against 4.409 and
+  5.432 ns in run23. clk_fir and clk_cfg meet 3.8 ns. The bound table in
+  doc/plan.rst (Clock insertion) shows why: the pin's port buffer, root
+  gate and OR and a trunk, gate and leaf for 18,759 registers come to
+  about 3.8 ns before routing from any root point, and ``scan_clk`` adds
+  1.29 ns from the south edge. The OCC arrangements that shorten it would
+  break the idle ratio.
 - Clock-pin slew: 78 register clock pins over 150 ps at tt, worst 193 ps
   (runs/14; 404 and 324 ps in runs/10). These are leaves that the route
   ECO's split at 0.2 ns at ss leaves between 150 and 193 ps at tt. This
   is sign-off's one open item.
-- Idle ratio 18.66% (runs/14): all of the idle power is the always-on
-  structure. The third attempt (no balancing on the always-on port
-  registers) reached 16.2% but failed port skew.
-- Core skew passes by 2 ps (0.598 ns at ss). The route ECO's early-leaf
-  balancing (commit a6aeff0) aims at 0.5 ns. It was judged on a probe of
-  exp22's routed database (61 cells, core 3.909 to 4.409 ns before routing
-  again) and has not been through a run.
+- Idle ratio: 14.16% on run30's routed database (runs/15), within 15%
+  but over the 13% that would leave margin, and not yet from a final
+  database. The ten reset synchronizer flip-flops (about 34 uW) still run
+  in idle.
+- Core skew: 0.523 ns at ss on run30's routed database before the ECO,
+  with the early-leaf balancing at the clock stage and in the ECO (commit
+  a6aeff0 and 22f00a2). No sign-off run has judged it.
 - Antennas into SRAM inputs: in run19 and run20 two nets into data inputs
   of the subband-history SRAM stayed over the met4 side-area ratio after
   six rounds of diodes (runs/12). The route stage's later antenna rounds
@@ -163,7 +181,22 @@ attempts. runs/08 to runs/14 have the analysis.
   The unit benches catch them through behaviour that the specification
   states (`make units`, in CI).
 
-RTL is frozen at commit 84ff7bf (doc/plan.rst, RTL freeze).
+RTL is frozen at commit 84ff7bf (doc/plan.rst, RTL freeze). Release 1.1
+changed it twice with reasons from runs/14: commits 71d64f4 (valid
+samples behind their own gates) and d9a7ae6 (root gates inside the OCCs).
+
+## Release 1.1
+
+Release 1.1 is commit 7dae684 (with the documents of the commits after
+it): the root gate of each domain inside its OCC, ahead of a root OR, the
+port valid samples behind gates opened by their valid or their own value,
+clkbuf_2 clock port buffers, clkbuf_16 leaves below close unit gates, and
+balancing that lands where it is aimed (runs/15, doc/plan.rst, Clock
+insertion). Its verdict is open: run30, `make signoff` from a fresh clone
+of 7dae684, did not reach sign-off in this session, and `make views` did
+not run on it, so no view of release 1.1 exists and doc/integration.rst
+still describes release 1.0's views. The figures it has are the clock
+stage's and those of the routed database before the ECO (runs/15).
 
 ## Release 1.0
 
