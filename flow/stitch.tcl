@@ -157,11 +157,24 @@ set remaining {}
 foreach size [lsort -integer -decreasing -index 0 $sizes] {
   lappend remaining [lindex $size 1]
 }
+# The always-on domains (the wake synchronizers) are clocked about 2 ns
+# ahead of the trees, and a chain that began or ended on one failed
+# sign-off's port skew in shift (run30, runs record 15: 2.02 ns against
+# 1.2 ns at scan_out[7]). They join before the last tree domain, and no
+# chain boundary falls on them.
+proc always_on_domain {root} {
+  return [string match *_aon $root]
+}
 set order $path([lindex $remaining 0])
 set remaining [lrange $remaining 1 end]
 while {[llength $remaining]} {
   set best ""
-  foreach root $remaining {
+  set trees [lmap root $remaining {expr {[always_on_domain $root] ? [continue] : $root}}]
+  set eligible $remaining
+  if {[llength $trees] == 1 && [llength $remaining] > 1} {
+    set eligible [lsearch -all -inline -not -exact $remaining [lindex $trees 0]]
+  }
+  foreach root $eligible {
     foreach candidate [list $path($root) [lreverse $path($root)]] {
       set gap [distance [lindex $order end] [lindex $candidate 0]]
       if {$best eq "" || $gap < $best} {
@@ -177,11 +190,17 @@ while {[llength $remaining]} {
 
 # chains
 set total [llength $order]
+if {[always_on_domain $domain([lindex $order 0])] || [always_on_domain $domain([lindex $order end])]} {
+  error "the scan order begins or ends in an always-on domain"
+}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set chains($chain) [lrange $order $first [expr {$first + $length - 1}]]
-  incr first $length
+  set last [expr {$chain == $chain_count - 1 ? $total : $first + $total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  while {$last < $total && ([always_on_domain $domain([lindex $order [expr {$last - 1}]])] || [always_on_domain $domain([lindex $order $last])])} {
+    incr last
+  }
+  set chains($chain) [lrange $order $first [expr {$last - 1}]]
+  set first $last
 }
 
 # No synchronizer first stage may drive anything but its second stage, so
