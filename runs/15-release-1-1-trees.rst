@@ -191,6 +191,27 @@ a little. What still runs in idle is 0.111 mW of clock network (the OCC
 gates and ORs, the port buffers, the cfg gate and the always-on wires) and
 the reset synchronizers.
 
+Sign-off's clocks check on the same database (``signoff run --only clocks``,
+stage ``routed``) passed 17 of 21 items:
+
+.. code-block:: text
+
+   port_skew/func/ss_100C_1v60/clk_fir   pass  0.27038 ns (at most 0.5); 0 of 47 port registers over
+   port_skew/func/ss_100C_1v60/clk_cfg   pass  0.086566 ns (at most 0.71424); 0 of 106 port registers over
+   slew/func/tt_025C_1v80                fail  193.69 ps (at most 150), u_xform/measuring$_DFF_PN0_/CLK; 10 of 21306 pins over
+   port_skew/shift/ss_100C_1v60/scan_clk fail  2.0227 ns (at most 1.2), u_clkrst/u_core_wake_sync/q$_DFF_PN1_/CLK
+                                               at 2.273, mean 4.296; 1 of 16 port registers over
+
+The clock-pin slew is read before the ECO's 42 leaf splits: 10 pins over
+150 ps at tt against 78 on run23's final database. The port skew in shift
+is new. The placement stage joins the scan domains end to end, and the
+two-flop domain of the core wake synchronizer, on the always-on clock
+about 2 ns ahead of the trees, came last, so it ended chain 7 at
+``scan_out[7]``. Commit 61d91df joins the always-on domains before the last
+tree domain and keeps chain boundaries off them. On its placed database
+every chain begins and ends in a tree domain and the chain check passes,
+but no full run has used it.
+
 What was not done
 -----------------
 

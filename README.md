@@ -38,8 +38,12 @@ behind their own gates. Its one run, run30 from a fresh clone of commit
 stage's first ECO round when the session had to land. On its routed
 database before the ECO, clk_fir (3.704 ns) and clk_cfg (3.763 ns) meet
 the 3.8 ns insertion limit in every mode, clk_core takes 4.033 ns in func
-and 5.012 ns in shift, and the idle ratio is 14.16% against 15%. Release 1.1 is not
-released and not signed off. See "Release 1.1" and "Open" below.
+and 5.012 ns in shift, and the idle ratio is 14.16% against 15%. Sign-off's clocks check on that
+database found 10 register clock pins over 150 ps at tt (before the ECO's
+leaf splits) and a port skew miss in shift at ``scan_out[7]``, whose last
+flop was a wake synchronizer on the always-on clock. Commit 61d91df keeps
+chain ends off the always-on domains, and no run has used it yet. Release
+1.1 is not released and not signed off. See "Release 1.1" and "Open" below.
 
 ## Test command
 
@@ -115,8 +119,8 @@ configuration) and so the power and IR-drop figures.
 | Insertion, ff, every mode | 3.8 ns | at most 2.079 ns (shift), 1.658 ns in func | scripts/clock_report.tcl, extracted |
 | Skew per domain | 0.6 ns | ss: core 0.598, fir 0.486, cfg 0.099; ff: core 0.264, fir 0.246, cfg 0.060; runs/13, ss: **core 0.617**; runs/10, ss: **core 0.791** | scripts/clock_report.tcl, extracted |
 | cfg_clk against the AXI port registers | 0.25 ns | -0.081 ns (ss), +0.006 ns (ff), after the route ECO's clkbuf_2 ahead of the pin; runs/10: **-0.258 ns (ss)** | scripts/clock_report.tcl |
-| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg | pass, clk_fir 0.215 ns, clk_cfg 0.492 ns (ss); runs/09: **2.23 and 2.19 ns** | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **78 of 21,304 pins over, worst 193 ps** (leaves split in the repair stage and in the route ECO's first round); runs/13: 90, worst 179 ps; runs/10: 404, worst 324 ps | signoff clocks |
+| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg, 1.2 ns scan_clk | pass, clk_fir 0.215 ns, clk_cfg 0.492 ns (ss); runs/15 (routed before the ECO): clk_fir 0.270, clk_cfg 0.087, **scan_clk 2.023 ns in shift** (a wake synchronizer ending chain 7, fixed in 61d91df, not yet run); runs/09: **2.23 and 2.19 ns** | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **78 of 21,304 pins over, worst 193 ps** (leaves split in the repair stage and in the route ECO's first round); runs/15 (routed before the ECO's splits): **10 of 21,306 over, worst 193.69 ps**; runs/13: 90, worst 179 ps; runs/10: 404, worst 324 ps | signoff clocks |
 | Slew and capacitance | Liberty, 1.5 ns | pass, no pin over (worst slew 1.328 ns at ss, an SRAM address input) | signoff electrical |
 | A buffer at each switching port | every port | pass (clkbuf_8 on clk_core and clk_fir; release 1.1 has clkbuf_2 there, not yet through sign-off) | signoff electrical |
 | Global routing overflow | 0 | 0 (runs/08, runs/09, runs/10) | flow groute stage |
@@ -142,8 +146,10 @@ attempts. runs/08 to runs/15 have the analysis.
 
 - Release 1.1 has no sign-off run. run30 (runs/15) stopped in the route
   stage's first ECO round when the session landed, so setup, hold,
-  routing, DRC, LVS, port skew and the clock-pin slew of release 1.1 are
-  unknown. The next step is `make signoff` from a fresh clone of the
+  routing, DRC, LVS and the final clock-pin slew of release 1.1 are
+  unknown. On its routed database before the ECO, sign-off's clocks check
+  failed the port skew in shift (fixed in 61d91df, not yet run) and found
+  10 clock pins over 150 ps at tt. The next step is `make signoff` from a fresh clone of the
   release 1.1 commit, which takes about 5 hours (detailed routing alone
   took 2 h 56 min in run30).
 - Clock insertion: release 1.1 takes clk_core to 4.033 ns at ss in func
@@ -187,8 +193,8 @@ samples behind their own gates) and d9a7ae6 (root gates inside the OCCs).
 
 ## Release 1.1
 
-Release 1.1 is commit 7dae684 (with the documents of the commits after
-it): the root gate of each domain inside its OCC, ahead of a root OR, the
+Release 1.1 is commit 7dae684, with the documents of the commits after it
+and the scan stitching fix of commit 61d91df, which no run has used: the root gate of each domain inside its OCC, ahead of a root OR, the
 port valid samples behind gates opened by their valid or their own value,
 clkbuf_2 clock port buffers, clkbuf_16 leaves below close unit gates, and
 balancing that lands where it is aimed (runs/15, doc/plan.rst, Clock
