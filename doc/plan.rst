@@ -807,8 +807,8 @@ every mode. clk_core misses it by 0.23 ns in func and capture and by
 0.55 ns at ss, and every domain is under 2.0 ns at ff. The ECO's first
 round read the core domain at 3.510 to 3.935 ns on its own extraction once
 it had taken nine balancing cells off the transform store's words, but the
-session ended before the ECO rounds, the final database and sign-off
-(runs, record 15).
+run failed in the ECO's antenna routing (DRT-0352) before the final
+database and sign-off (runs, record 15).
 
 Always-on registers and the cfg domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -17,8 +17,8 @@ fresh clone.
    * - run30
      - 7dae684, a fresh clone, ``make signoff NUM_CORES=8 ROUTE_CORES=14
        SIGNOFF_RECORD=--record``, build folder empty at the start
-     - stopped with the session in the route stage's first ECO round, with
-       no final database, no views and no sign-off
+     - failed in the route stage at 09:10, in the first ECO round's antenna
+       routing (DRT-0352), with no final database, no views and no sign-off
 
 Changes
 -------
@@ -127,9 +127,28 @@ found 78, 21, 11, 5, 4 and 1 nets, and each routing after them converged to
    eco round 1: 42 clock leaves over 0.2 ns split
    eco round 1: 386 cells new, resized or moved; 918 nets routed again
 
-run30 was still in the first ECO round's routing when this session had to
-land its work, which ends the run, so it has no final database, views or
-sign-off, and the own checks on the final netlist did not run. The figures below are measured on the routed
+The ECO round's own routing of 918 nets converged to 0 violations. Its
+antenna round then found 12 nets, and ``repair_antennas`` put in 79
+diodes and rerouted 38 nets (the largest of degree 79), after which
+detailed routing stopped at once:
+
+.. code-block:: text
+
+   antenna round 1: 12 nets
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO GRT-0015] Inserted 79 diodes.
+   [INFO GRT-0009] rerouting 38 nets.
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: route.tcl, 207 DRT-0352
+
+``route_again`` routes again only on pins without access points, so the
+stage ended there, and run30 has no final database, views or sign-off, and
+the own checks on the final netlist did not run. run23's first ECO round
+found 20 nets and 45 violations in the same step and routed them. The cause
+in run30 (which guides, and whether the diodes or the 42 new leaf drivers
+crowd them) is not found yet; the route stage needs a way past it before
+the next run, for instance routing again with the new diodes' guides
+rebuilt. The figures below are measured on the routed
 database that the stage saved after the antenna rounds (``routed.odb``),
 with the stage's own extraction at ss and ff for the clock report and
 sign-off's power check, on the stage ``routed``, for the idle ratio. The

@@ -282,7 +282,7 @@ unless the stage says routed. Records of the runs follow the table.
      - 1,074,013, 92,999
    * - 15-release-1-1-trees (run30)
      - 7dae684
-     - stopped in the route stage's first ECO round when the session landed; no sign-off
+     - route stage, failed in the first ECO round's antenna routing (DRT-0352); no sign-off
      - -0.18 (ss, routed before the ECO)
      - -0.23
      - +0.02 (routed before the ECO)

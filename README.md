@@ -34,8 +34,9 @@ The figures below come from run23 unless a row names another run.
 Release 1.1 work (commits 71d64f4 to 7dae684, runs/15) rebuilt the clock
 trees from a root gate inside each OCC and put the port valid samples
 behind their own gates. Its one run, run30 from a fresh clone of commit
-7dae684, did not reach sign-off in this session: it was in the route
-stage's first ECO round when the session had to land. On its routed
+7dae684, did not reach sign-off: it failed in the route stage, where the
+first ECO round's antenna repair left route guides that detailed routing
+refused (DRT-0352). On its routed
 database before the ECO, clk_fir (3.704 ns) and clk_cfg (3.763 ns) meet
 the 3.8 ns insertion limit in every mode, clk_core takes 4.033 ns in func
 and 5.012 ns in shift, and the idle ratio is 14.16% against 15%. Sign-off's clocks check on that
@@ -144,14 +145,16 @@ configuration) and so the power and IR-drop figures.
 Each open item is in signoff/pending with its figure and four
 attempts. runs/08 to runs/15 have the analysis.
 
-- Release 1.1 has no sign-off run. run30 (runs/15) stopped in the route
-  stage's first ECO round when the session landed, so setup, hold,
+- Release 1.1 has no sign-off run. run30 (runs/15) failed in the route
+  stage's first ECO round (DRT-0352, route guides congested after the
+  antenna repair's 79 diodes), so setup, hold,
   routing, DRC, LVS and the final clock-pin slew of release 1.1 are
   unknown. On its routed database before the ECO, sign-off's clocks check
   failed the port skew in shift (fixed in 61d91df, not yet run) and found
-  10 clock pins over 150 ps at tt. The next step is `make signoff` from a fresh clone of the
-  release 1.1 commit, which takes about 5 hours (detailed routing alone
-  took 2 h 56 min in run30).
+  10 clock pins over 150 ps at tt. The next steps are a way past
+  DRT-0352 in the route stage and then `make signoff` from a fresh clone,
+  which takes about 5 hours (detailed routing alone took 2 h 56 min in
+  run30).
 - Clock insertion: release 1.1 takes clk_core to 4.033 ns at ss in func
   and 5.012 ns in shift (run30, routed before the ECO), against 4.409 and
   5.432 ns in run23. clk_fir and clk_cfg meet 3.8 ns. The bound table in
@@ -199,8 +202,8 @@ port valid samples behind gates opened by their valid or their own value,
 clkbuf_2 clock port buffers, clkbuf_16 leaves below close unit gates, and
 balancing that lands where it is aimed (runs/15, doc/plan.rst, Clock
 insertion). Its verdict is open: run30, `make signoff` from a fresh clone
-of 7dae684, did not reach sign-off in this session, and `make views` did
-not run on it, so no view of release 1.1 exists and doc/integration.rst
+of 7dae684, failed in the route stage (DRT-0352 in the first ECO round's
+antenna routing), and `make views` did not run on it, so no view of release 1.1 exists and doc/integration.rst
 still describes release 1.0's views. The figures it has are the clock
 stage's and those of the routed database before the ECO (runs/15).
 
