@@ -28,7 +28,7 @@ the register clock-pin slew at tt (78 of 21,304 pins over 150 ps, worst
 193 ps). Among the project's own checks, clock insertion (core 4.409 ns
 at ss in func, 5.432 ns in shift, against 3.8 ns) and the idle ratio
 (18.66% against 15%) miss. All three stand in signoff/pending with their
-three attempts. Core skew is 0.598 ns at ss, inside the 0.6 ns limit.
+attempts, four each since release 1.1. Core skew is 0.598 ns at ss, inside the 0.6 ns limit.
 The figures below come from run23 unless a row names another run.
 
 Release 1.1 work (commits 71d64f4 to 7dae684, runs/15) rebuilt the clock
@@ -36,15 +36,15 @@ trees from a root gate inside each OCC and put the port valid samples
 behind their own gates. Its one run, run30 from a fresh clone of commit
 7dae684, did not reach sign-off: it failed in the route stage, where the
 first ECO round's antenna repair left route guides that detailed routing
-refused (DRT-0352). On its routed
-database before the ECO, clk_fir (3.704 ns) and clk_cfg (3.763 ns) meet
-the 3.8 ns insertion limit in every mode, clk_core takes 4.033 ns in func
-and 5.012 ns in shift, and the idle ratio is 14.16% against 15%. Sign-off's clocks check on that
-database found 10 register clock pins over 150 ps at tt (before the ECO's
-leaf splits) and a port skew miss in shift at ``scan_out[7]``, whose last
-flop was a wake synchronizer on the always-on clock. Commit 61d91df keeps
-chain ends off the always-on domains, and no run has used it yet. Release
-1.1 is not released and not signed off. See "Release 1.1" and "Open" below.
+refused (DRT-0352). On its routed database before the ECO, clk_fir (3.704
+ns) and clk_cfg (3.763 ns) meet the 3.8 ns insertion limit in every mode,
+clk_core takes 4.033 ns in func and 5.012 ns in shift, and the idle ratio
+is 14.16% against 15%. Sign-off's clocks check on that database found 10
+register clock pins over 150 ps at tt (before the ECO's leaf splits) and a
+port skew miss in shift at `scan_out[7]`, whose last flop was a wake
+synchronizer on the always-on clock. Commit 61d91df keeps chain ends off
+the always-on domains, and no run has used it yet. Release 1.1 is not
+released and not signed off. See "Release 1.1" and "Open" below.
 
 ## Test command
 
@@ -135,7 +135,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF OPEN on clock-pin slew, no check failed (runs/14); SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: SIGNOFF OPEN on clock-pin slew, no check failed (runs/14); release 1.1's run30 failed in the route stage before sign-off (runs/15); SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
 | Idle ratio 15% or less with the workload's activity | met on release 1.1's routed database before the ECO, 14.16% (runs/15), not yet on a sign-off run's final database; 18.66% in run23 (runs/14) |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met: `make views`, doc/integration.rst, this table |
