@@ -12,6 +12,22 @@ proc route_again {} {
     if {!$failed} {
       return
     }
+    # Guides that a global routing left over capacity stop the detailed
+    # router (DRT-0352) unless the global router's allow-congestion setting
+    # is on; each repair_antennas call sets that setting again from its own
+    # flag. Run30's route stage stopped this way after the first ECO round's
+    # antenna repair (runs record 15). The setting is put on and the routing
+    # run again, once: the detailed router takes the overflowed edges on the
+    # real tracks, and sign-off's routing and DRC checks judge the result.
+    if {[string match "*DRT-0352*" $message] || [string match "*DRT-0352*" $output]} {
+      if {[info exists congestion_retry]} {
+        error "reroute: route guides still congested with congestion allowed ($message)"
+      }
+      set congestion_retry 1
+      puts "reroute: route guides congested (DRT-0352); congestion allowed and routing run again (try $try)"
+      grt::set_allow_congestion 1
+      continue
+    }
     # every pin that the router named, since it names several at once
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {![llength $pins]} {
@@ -47,7 +63,12 @@ proc repair_routed_antennas {} {
     puts "antenna round $round: $left nets"
     set before [placement_snapshot]
     trunk_rules off
-    repair_antennas -ratio_margin 30
+    # -allow_congestion: in the ECO rounds the repair routes its nets again
+    # on the global grid that the incremental routing left with overflow
+    # (route.tcl); without the flag the repair turns the global router's
+    # allow-congestion setting off and the detailed router then stops on
+    # the congested guides (DRT-0352, run30, runs record 15).
+    repair_antennas -ratio_margin 30 -allow_congestion
     trunk_rules on
     legalize_changed $before
     route_again
