@@ -12,20 +12,26 @@ proc route_again {} {
     if {!$failed} {
       return
     }
-    # Guides that a global routing left over capacity stop the detailed
-    # router (DRT-0352) unless the global router's allow-congestion setting
-    # is on; each repair_antennas call sets that setting again from its own
-    # flag. Run30's route stage stopped this way after the first ECO round's
-    # antenna repair (runs record 15). The setting is put on and the routing
-    # run again, once: the detailed router takes the overflowed edges on the
-    # real tracks, and sign-off's routing and DRC checks judge the result.
+    # The global router marks the guides it writes as congested when its
+    # grid is over capacity and congestion is not allowed, and the detailed
+    # router refuses them (DRT-0352): run30's route stage stopped so after
+    # the first ECO round's antenna repair (runs record 15). Turning the
+    # router's setting on afterwards does not clear the marks (a probe on
+    # run30's routed database, runs record 16), so the marked guides are
+    # written again unmarked, with the same boxes, and the routing is run
+    # again, once: the detailed router takes the overflowed edges on the
+    # real tracks, as after the ECO's incremental global routing, and
+    # sign-off's routing and DRC checks judge the result.
     if {[string match "*DRT-0352*" $message] || [string match "*DRT-0352*" $output]} {
       if {[info exists congestion_retry]} {
-        error "reroute: route guides still congested with congestion allowed ($message)"
+        error "reroute: route guides still congested after they were written unmarked ($message)"
       }
       set congestion_retry 1
-      puts "reroute: route guides congested (DRT-0352); congestion allowed and routing run again (try $try)"
-      grt::set_allow_congestion 1
+      set unmarked [unmark_congested_guides]
+      if {$unmarked == 0} {
+        error "reroute: DRT-0352 with no guide marked congested ($message)"
+      }
+      puts "reroute: route guides congested (DRT-0352); $unmarked guides written again unmarked (try $try)"
       continue
     }
     # every pin that the router named, since it names several at once
@@ -46,6 +52,37 @@ proc route_again {} {
     }
   }
   error "reroute: detailed routing failed ten times"
+}
+
+# Writes every guide marked congested again without the mark, with its net,
+# layers and box, and returns how many it wrote.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked 0
+    set specs {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        incr marked
+      }
+      lappend specs [list $guide [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {!$marked} {
+      continue
+    }
+    foreach spec $specs {
+      lassign $spec guide layer via box term jumper
+      if {![$guide isCongested]} {
+        continue
+      }
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via $box 0]
+      $copy setIsConnectedToTerm $term
+      $copy setIsJumper $jumper
+      incr count
+    }
+  }
+  return $count
 }
 
 
