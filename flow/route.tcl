@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] sram_loads.tcl]
+source [file join [file dirname [info script]] sram_caps.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
@@ -21,6 +22,11 @@ set eco_hold_margin 0.08
 # routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
 # over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
 set eco_clock_slew 0.2
+# An SRAM output within this fraction of its capacitance limit at ss gets
+# its load beside the pin (sram_capacitance_near, sram_caps.tcl): run31's
+# route stage left dout0[0] of u_fir/u_tap0 at 28.08 fF against 27.56 fF,
+# which the timer's violator report did not list (runs record 16).
+set sram_cap_margin 0.03
 
 open_stage groute
 set ::clock_tree_built 1
@@ -101,7 +107,7 @@ proc align_cfg_clk {round} {
 }
 proc eco_round {round} {
   global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
-  global sram_load_offset
+  global sram_load_offset sram_cap_margin
   set before [placement_snapshot]
   trunk_rules off
   global_route -start_incremental
@@ -138,8 +144,8 @@ proc eco_round {round} {
   unset_dont_use $eco_weak_buffers
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
-  set sram_pins [sram_capacitance_misses]
-  puts "eco round $round: SRAM outputs over their capacitance limit: $sram_pins"
+  set sram_pins [sram_capacitance_near $sram_cap_margin]
+  puts "eco round $round: SRAM outputs within [expr {round($sram_cap_margin * 100)}]% of their capacitance limit or over it: $sram_pins"
   if {[llength $sram_pins]} {
     puts "eco round $round: [move_sram_loads 0 $sram_load_offset $sram_pins] SRAM output loads moved"
   }
@@ -197,11 +203,21 @@ proc eco_round {round} {
     puts "route: eco round $round leaves $left nets over the antenna rules (antenna_eco$round.rpt); sign-off's antenna check will fail on them"
   }
 }
-proc electrical_misses {} {
-  global eco_clock_slew
+# Slew and capacitance misses, SRAM outputs near or over their limit, and
+# setup or hold below zero on the stage's extraction: each asks for another
+# round. In run31 (runs record 16) the rounds stopped after the first with
+# setup at -0.12 ns here and no electrical miss counted, and sign-off found
+# setup at -0.075 ns and one SRAM output over its limit.
+proc eco_misses {} {
+  global eco_clock_slew sram_cap_margin
   set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
   puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set sram [llength [sram_capacitance_near $sram_cap_margin]]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "eco misses: %d slew or capacitance, %d SRAM outputs near their limit, setup %.3f ns, hold %.3f ns" $electrical $sram $setup $hold]
+  return [expr {$electrical + $sram + ($setup < 0.0) + ($hold < 0.0)}]
 }
 
 eco_round 1
@@ -218,15 +234,15 @@ save_stage route
 # saved again only after that routing.
 extract_both eco
 report_route "routed again, extracted"
-set misses [electrical_misses]
-puts "electrical misses after round 1: $misses"
-# Up to two more rounds while slew or capacitance misses remain.
+set misses [eco_misses]
+puts "misses after round 1: $misses"
+# Up to two more rounds while misses remain.
 for {set round 2} {$misses > 0 && $round <= 3} {incr round} {
   eco_round $round
   check_antennas -report_file [file join $stage_dir antenna.rpt]
   save_stage route
   extract_both eco$round
   report_route "round $round, extracted"
-  set misses [electrical_misses]
-  puts "electrical misses after round $round: $misses"
+  set misses [eco_misses]
+  puts "misses after round $round: $misses"
 }
