@@ -405,28 +405,36 @@ insertion at ss is 4.409 ns for clk_core in func and 5.432 ns in shift,
 with core skew 0.598 ns, and its idle ratio is 18.66%. Views of that build
 would replace the figures above once it is released.
 
-Release 1.1 (commit 7dae684, runs, record 15) is not released and has no
-views. For integration it changes the clock pins and the insertion. Each
-of ``clk_core`` and ``clk_fir`` drives a clkbuf_2 port buffer, and the
-root gates now stand in the OCCs at the pins. On its routed database
-before the route ECO (run30, extracted) the insertion is below, and the
-SoC's clk_fir balancing would take the fir figures once a release 1.1 build
-is signed off.
+Release 1.1 (commit d2ddcd9, runs, record 16) has views from its sign-off
+run, run31, which ended SIGNOFF FAIL: setup misses by 0.075 ns at ss in
+func on five clock-gate enables of the core domain, one SRAM read-data pin
+is 0.52 fF over its capacitance limit, and 33 register clock pins are
+over 150 ps at tt. Those views come from that build and are not signed
+off. For integration release 1.1 changes the clock pins and the
+insertion. Each of ``clk_core`` and ``clk_fir`` drives a clkbuf_2 port
+buffer, and the root gates now stand in the OCCs at the pins. The SoC's
+clk_fir balancing takes the fir rows below; the core and cfg rows are over
+the 3.8 ns target at ss.
 
-.. table:: Release 1.1 clock insertion, run30's routed database before the ECO (ns)
+.. table:: Release 1.1 clock insertion, run31's final database, extracted (ns)
 
-   ====== ================ ============ ============== ==============
-   Domain Mode             Pin          ss_100C_1v60   ff_n40C_1v95
-   ====== ================ ============ ============== ==============
-   core   func and capture ``clk_core`` 4.033          1.548
-   core   shift            ``scan_clk`` 5.012          1.955
-   cfg    func and capture ``clk_core`` 3.763          1.345
-   fir    func and capture ``clk_fir``  3.704          1.422
-   fir    shift            ``scan_clk`` 3.628          1.393
-   ====== ================ ============ ============== ==============
+   ====== ================ ============ ======================== ========================
+   Domain Mode             Pin          ss_100C_1v60             ff_n40C_1v95
+   ====== ================ ============ ======================== ========================
+   core   func and capture ``clk_core`` 3.534 to 4.071           1.303 to 1.565
+   core   shift            ``scan_clk`` 4.489 to 5.026           1.627 to 1.961
+   cfg    func and capture ``clk_core`` 3.563 to 3.900           1.242 to 1.375
+   fir    func and capture ``clk_fir``  3.144 to 3.715           1.129 to 1.396
+   fir    shift            ``scan_clk`` 3.124 to 3.636           1.118 to 1.368
+   ====== ================ ============ ======================== ========================
 
-``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.070 ns
-at ss and 0.025 ns at ff on that database) at the constraints' 20 fF load
+Sign-off's mean clock arrival at the port registers of run31 (the figure
+the port budgets count from): clk_fir 3.295, 1.834 and 1.235 ns at ss, tt
+and ff in func (3.289, 1.831 and 1.233 ns in capture); clk_cfg 3.579,
+1.922 and 1.266 ns; ``scan_clk`` in shift 4.337, 2.448 and 1.660 ns.
+
+``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.049 ns
+at ss and 0.017 ns at ff on that database) at the constraints' 20 fF load
 on the pin. Its buf_4 port buffer takes 0.25 ns at 20 fF, 0.34 ns at
 50 fF and 0.49 ns at 100 fF at ss (0.09, 0.13 and 0.20 ns at ff), so a
 load of 100 fF moves its edge by about 0.24 ns at ss, nearly the 0.25 ns

@@ -733,8 +733,12 @@ shift the ``scan_clk`` route replaces the pin and the port buffer.
                                                                                     clk_cfg's wire
    ======================== ============= ============= ============= ============= =================
 
-The chosen row is this release's clock stage (run30, commit 7dae684). The
-other rows were built in release 1.0 (runs, records 07 and 08: middle
+The chosen row is this release's clock stage (run30, commit 7dae684).
+The sign-off run, run31 (commit d2ddcd9, whose placement differs by the
+scan stitching of commit 61d91df), came to 3.784 ns for the core domain
+and 3.412 ns for the fir domain in func at its clock stage, by the
+stage's own arrivals (runs, record 16); its shift figures at that stage
+were not read. The other rows were built in release 1.0 (runs, records 07 and 08: middle
 4.528 and 4.496 ns, south edge 4.33 and 4.36 ns), and their core figures
 here take off what this release's structure saved on the chosen row,
 0.38 ns. The always-on switching is ``scripts/always_on.tcl``'s C V^2 f of
@@ -800,15 +804,20 @@ switching port. At ff every domain is under 1.9 ns (shift core 1.891 ns).
 On run30's routed database, after the antenna rounds and before the route
 ECO (extracted, ss), clk_core came to 3.510 to 4.033 ns in func and capture
 and 4.489 to 5.012 ns in shift, clk_fir to 3.152 to 3.704 ns in func and
-3.112 to 3.628 ns in shift, and clk_cfg to 3.563 to 3.763 ns, 0.23 to
-0.35 ns over the clock stage. clk_fir and clk_cfg now meet the limit in
-every mode. clk_core misses it by 0.23 ns in func and capture and by
-1.21 ns in shift, against 0.61 and 1.63 ns in run23. Skew is 0.52 to
-0.55 ns at ss, and every domain is under 2.0 ns at ff. The ECO's first
-round read the core domain at 3.510 to 3.935 ns on its own extraction once
-it had taken nine balancing cells off the transform store's words, but the
-run failed in the ECO's antenna routing (DRT-0352) before the final
-database and sign-off (runs, record 15).
+3.112 to 3.628 ns in shift, and clk_cfg to 3.563 to 3.763 ns (runs,
+record 15). On run31's final database, the sign-off run of this release
+(commit d2ddcd9, extracted with the views' parasitics, ss), clk_core came
+to 3.534 to 4.071 ns in func and capture and 4.489 to 5.026 ns in shift,
+clk_fir to 3.144 to 3.715 ns in func and 3.124 to 3.636 ns in shift, and
+clk_cfg to 3.563 to 3.900 ns, 0.12 to 0.37 ns over its clock stage
+(core 3.784 ns, fir 3.412 ns). clk_fir meets the limit in every mode.
+clk_core misses it by 0.27 ns in func and capture and by 1.23 ns in
+shift, against 0.61 and 1.63 ns in run23, and clk_cfg by 0.10 ns, its
+latest register an SRAM read register of the secondary-path RAM. Skew is
+0.51 to 0.57 ns at ss, and every domain is under 2.0 ns at ff (shift core
+1.961 ns). The route ECO's first round split 34 clock leaves over 0.2 ns
+at ss; 33 register clock pins stayed over 150 ps at tt, worst 158 ps
+(runs, record 16).
 
 Always-on registers and the cfg domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

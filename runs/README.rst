@@ -289,3 +289,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 after detailed routing and six antenna rounds
      - -
+   * - 16-release-1-1-signoff (run31)
+     - d2ddcd9
+     - sign-off, SIGNOFF FAIL (slack, electrical; clocks open)
+     - -0.075 (ss, sign-off)
+     - -0.278 (5 endpoints)
+     - +0.014 (ff, sign-off)
+     - 0
+     - clean (sign-off drc and routing)
+     - 1,067,483 cell area, 91,654 cells
