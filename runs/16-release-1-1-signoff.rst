@@ -169,6 +169,19 @@ ECO, the core domain came out 0.04 ns later and the cfg domain 0.14 ns later.
 The clock-pin slew fell from 78 pins over 150 ps (worst 193 ps, run23) to
 33 (worst 158 ps), on the transform store's words.
 
+The 33 clock pins over 150 ps at tt sit on seven clkinv_16 leaves of the
+transform store's words, read on the final database with the views'
+parasitics, one corner a session (``scripts/clock_pin_slew.tcl``, run
+once at tt and once at ss): four leaves of 3 to 6 registers that read
+0.213 to 0.226 ns at ss, at least one of them (``clock_repeater_2450``)
+a leaf that the ECO's first round had already split, and three of 10
+registers at 0.212 to 0.216 ns. All are over the ECO's 0.2 ns at ss,
+which the first round alone acts on. Over all register clock pins, ss
+slew is 1.39 to 1.79 times the tt slew (median 1.49), so 0.2 ns at ss
+does not hold every pin within 150 ps at tt. Halving such a leaf leaves
+its wire: these words span 300 to 1,400 um (plan, Clock insertion), and
+the leaves need building by span below those gates.
+
 A stage after the route stage
 -----------------------------
 
