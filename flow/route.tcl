@@ -214,8 +214,9 @@ proc eco_misses {} {
   puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set sram [llength [sram_capacitance_near $sram_cap_margin]]
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  # the timer returns seconds
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "eco misses: %d slew or capacitance, %d SRAM outputs near their limit, setup %.3f ns, hold %.3f ns" $electrical $sram $setup $hold]
   return [expr {$electrical + $sram + ($setup < 0.0) + ($hold < 0.0)}]
 }
