@@ -109,6 +109,12 @@ proc eco_round {round} {
   global block design_margin eco_setup_margin eco_hold_margin eco_weak_buffers
   global sram_load_offset sram_cap_margin
   set before [placement_snapshot]
+  # SRAM outputs are read on the extracted wires, before repair: a net that
+  # the repairs below change is then timed on estimated wires, and in run33's
+  # second round (runs record 17) the reading after repair listed no pin
+  # where the extracted wires had u_fir/u_tap0 dout0[0] at 28.08 fF.
+  set sram_pins [sram_capacitance_near $sram_cap_margin]
+  puts "eco round $round: SRAM outputs within [expr {round($sram_cap_margin * 100)}]% of their capacitance limit or over it: $sram_pins"
   trunk_rules off
   global_route -start_incremental
   align_cfg_clk $round
@@ -144,8 +150,6 @@ proc eco_round {round} {
   unset_dont_use $eco_weak_buffers
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
-  set sram_pins [sram_capacitance_near $sram_cap_margin]
-  puts "eco round $round: SRAM outputs within [expr {round($sram_cap_margin * 100)}]% of their capacitance limit or over it: $sram_pins"
   if {[llength $sram_pins]} {
     puts "eco round $round: [move_sram_loads 0 $sram_load_offset $sram_pins] SRAM output loads moved"
   }
