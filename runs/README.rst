@@ -298,3 +298,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - clean (sign-off drc and routing)
      - 1,067,483 cell area, 91,654 cells
+   * - 17-eco-rounds-signoff (run33)
+     - 58d40e5
+     - sign-off, SIGNOFF FAIL (electrical; clocks open)
+     - +0.350 (ss, sign-off; +0.197 in shift)
+     - 0
+     - +0.080 (ff, sign-off)
+     - 0
+     - clean (sign-off drc and routing)
+     - 1,068,146 cell area, 91,741 cells
