@@ -405,36 +405,37 @@ insertion at ss is 4.409 ns for clk_core in func and 5.432 ns in shift,
 with core skew 0.598 ns, and its idle ratio is 18.66%. Views of that build
 would replace the figures above once it is released.
 
-Release 1.1 (commit d2ddcd9, runs, record 16) has views from its sign-off
-run, run31, which ended SIGNOFF FAIL: setup misses by 0.075 ns at ss in
-func on five clock-gate enables of the core domain, one SRAM read-data pin
-is 0.52 fF over its capacitance limit, and 33 register clock pins are
-over 150 ps at tt. Those views come from that build and are not signed
-off. For integration release 1.1 changes the clock pins and the
-insertion. Each of ``clk_core`` and ``clk_fir`` drives a clkbuf_2 port
-buffer, and the root gates now stand in the OCCs at the pins. The SoC's
-clk_fir balancing takes the fir rows below; the core and cfg rows are over
-the 3.8 ns target at ss.
+Release 1.1's views now come from run33 (commit 58d40e5, runs, record
+17), which ended SIGNOFF FAIL anc (not signed off): 26 passed; failed: electrical; open: clocks: setup and hold are met in every mode and
+corner, one SRAM read-data pin (u_fir/u_tap0 dout0[0]) is 3.11 fF over its
+capacitance limit at ss, and 33 register clock pins are over 150 ps at
+tt. Those views come from that build and are not signed off. They replace
+run31's (commit d2ddcd9, runs, record 16), whose clock insertion differed
+from the table below by at most 0.04 ns. For integration release 1.1
+changes the clock pins and the insertion. Each of ``clk_core`` and
+``clk_fir`` drives a clkbuf_2 port buffer, and the root gates now stand in
+the OCCs at the pins. The SoC's clk_fir balancing takes the fir rows
+below; the core and cfg rows are over the 3.8 ns target at ss.
 
-.. table:: Release 1.1 clock insertion, run31's final database, extracted (ns)
+.. table:: Release 1.1 clock insertion, run33's final database, extracted (ns)
 
    ====== ================ ============ ======================== ========================
    Domain Mode             Pin          ss_100C_1v60             ff_n40C_1v95
    ====== ================ ============ ======================== ========================
-   core   func and capture ``clk_core`` 3.534 to 4.071           1.303 to 1.565
-   core   shift            ``scan_clk`` 4.489 to 5.026           1.627 to 1.961
+   core   func and capture ``clk_core`` 3.547 to 4.034           1.303 to 1.550
+   core   shift            ``scan_clk`` 4.490 to 4.990           1.628 to 1.947
    cfg    func and capture ``clk_core`` 3.563 to 3.900           1.242 to 1.375
-   fir    func and capture ``clk_fir``  3.144 to 3.715           1.129 to 1.396
-   fir    shift            ``scan_clk`` 3.124 to 3.636           1.118 to 1.368
+   fir    func and capture ``clk_fir``  3.144 to 3.718           1.129 to 1.397
+   fir    shift            ``scan_clk`` 3.124 to 3.638           1.118 to 1.368
    ====== ================ ============ ======================== ========================
 
-Sign-off's mean clock arrival at the port registers of run31 (the figure
-the port budgets count from): clk_fir 3.295, 1.834 and 1.235 ns at ss, tt
-and ff in func (3.289, 1.831 and 1.233 ns in capture); clk_cfg 3.579,
-1.922 and 1.266 ns; ``scan_clk`` in shift 4.337, 2.448 and 1.660 ns.
+The mean clock arrival at the port registers of run33, which the port
+budgets count from (``flow/arrival.tcl`` on the views' parasitics):
+clk_fir 3.295, 1.834 and 1.235 ns at ss, tt and ff in func (3.289, 1.830
+and 1.233 ns in capture); clk_cfg 3.579, 1.922 and 1.266 ns; ``scan_clk`` in shift 4.337, 2.449 and 1.660 ns (sign-off's figures).
 
 ``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.049 ns
-at ss and 0.017 ns at ff on that database) at the constraints' 20 fF load
+at ss and 0.017 ns at ff on run33's final database) at the constraints' 20 fF load
 on the pin. Its buf_4 port buffer takes 0.25 ns at 20 fF, 0.34 ns at
 50 fF and 0.49 ns at 100 fF at ss (0.09, 0.13 and 0.20 ns at ff), so a
 load of 100 fF moves its edge by about 0.24 ns at ss, nearly the 0.25 ns

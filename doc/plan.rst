@@ -817,7 +817,14 @@ latest register an SRAM read register of the secondary-path RAM. Skew is
 0.51 to 0.57 ns at ss, and every domain is under 2.0 ns at ff (shift core
 1.961 ns). The route ECO's first round split 34 clock leaves over 0.2 ns
 at ss; 33 register clock pins stayed over 150 ps at tt, worst 158 ps
-(runs, record 16).
+(runs, record 16). run33 (commit 58d40e5, a fresh clone, runs, record 17)
+repeated run31's stages up to its first ECO round and ran two more
+rounds: clk_core came to 3.547 to 4.034 ns in func and capture and 4.490
+to 4.990 ns in shift, clk_fir to 3.144 to 3.718 ns in func and 3.124 to
+3.638 ns in shift, and clk_cfg to 3.563 to 3.900 ns, with skew of 0.34
+to 0.57 ns at ss and every domain under 1.95 ns at ff. Again 33
+register clock pins stayed over 150 ps at tt, worst 160 ps on the same
+transform-store register as in run31.
 
 Always-on registers and the cfg domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -9,36 +9,33 @@ in sky130hd. The specification is doc/plan.rst, the port and register
 behaviour doc/interface.rst, the integration notes doc/integration.rst and
 the review table doc/design_review.rst. Run records are in runs/.
 
-![Routed layout](runs/16-layout.png)
+![Routed layout](runs/17-layout.png)
 
-The routed layout of run31 (final GDS, commit d2ddcd9, runs/16),
+The routed layout of run33 (final GDS, commit 58d40e5, runs/17),
 2,866 x 2,211 um: the four tap RAMs and the history RAM on the west in the
 fir domain, the subband-history and secondary-path RAMs on the north and
 the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps. Release 1.0's picture
 (runs/08) is doc/layout.png.
 
-**Status: not signed off.** run31, `make signoff` from a fresh clone of
-commit d2ddcd9 (release 1.1, runs/16), ended `SIGNOFF FAIL anc (not signed
-off): 25 passed; failed: slack, electrical; open: clocks`. Setup misses by
-0.075 ns at ss in func on five clock-gate enables of the core domain
-(shift and capture are met at every corner, hold at every mode and
-corner, worst +0.014 ns at ff), and one SRAM read-data pin carries
-28.08 fF against its 27.56 fF limit. The open item is the register
-clock-pin slew at tt, now 33 of 21,306 pins over 150 ps (worst 158 ps,
-against 78 and 193 ps in run23). Routing, DRC, LVS, antennas, IR, power,
-gate-level simulation and equivalence pass. Among the project's own
-checks, clock insertion misses at ss (clk_core 4.071 ns in func and
-5.026 ns in shift, clk_cfg 3.900 ns, against 3.8 ns; clk_fir 3.715 ns
-meets it) and the idle ratio passes at 14.38% against 15%.
-run23 (runs/14, commit 931cda2, release 1.0's flow) stays the sign-off
-with no failed check (SIGNOFF OPEN on the clock-pin slew). The figures below come
-from run31 unless a row names another run.
-
-The route stage now goes on to a second and third ECO round while setup
-or hold misses or an SRAM output is within 3% of its limit (commit
-07db11f). Its run, run32, was started from run31's clone at the route
-stage and had not finished when this README landed; see "Open".
+**Status: not signed off.** run33, `make signoff` from a fresh clone
+(commit 58d40e5, the route stage's further ECO rounds, runs/17), ended
+`SIGNOFF FAIL anc (not signed off): 26 passed; failed: electrical; open: clocks`. Setup and hold are met in every mode and corner
+(worst setup +0.197 ns at ss in shift and +0.350 ns in func, worst hold +0.080 ns at ff). Electrical fails on
+one SRAM read-data pin, u_fir/u_tap0 dout0[0] at 30.67 fF against its
+27.56 fF limit at ss: the die-corner keep-out covers the strip under the
+read-data pins of the four corner SRAMs, so their loads stand 70 to
+120 um away, and each ECO round that moved one pin's load pushed the
+next pin's load away (runs/17). The open item is the register clock-pin
+slew at tt, 33 of 21,306 pins over 150 ps (worst 160 ps) on the transform
+store's words. Routing, DRC, LVS, antennas, IR, power, gate-level
+simulation and equivalence pass. Among the project's own checks, clock
+insertion misses at ss (clk_core 4.034 ns in func and 4.990 ns in shift,
+clk_cfg 3.900 ns, against 3.8 ns; clk_fir 3.718 ns meets it) and the idle
+ratio passes at 14.38% against 15%. run23 (runs/14, commit 931cda2,
+release 1.0's flow) stays the sign-off with no failed check (SIGNOFF OPEN
+on the clock-pin slew). The figures below come from run33 unless a row
+names another run.
 
 ## Test command
 
@@ -65,14 +62,14 @@ global routing leaves overflow; `route` runs detailed routing (saved as
 extraction, in one session; further ECO rounds, up to three in all, run
 while slew or capacitance misses, setup or hold below zero, or SRAM
 outputs within 3% of their capacitance limit remain on the extracted
-wires (commit 07db11f, not yet through a run), and clock leaves are split
+wires (commit 07db11f, run33: three rounds), and clock leaves are split
 in the first round only. The clock trunks keep their
 double-width rule except around incremental global routing. Each ECO round
 takes out balancing cells above the latest registers of clk_core and
 clk_fir and puts clkbuf_2 cells ahead of the earliest leaves while a
 domain spreads over 0.5 ns at ss. Stages run on 6 threads and detailed
-routing on 8 by default (NUM_CORES, ROUTE_CORES; the runs of runs/15 and
-runs/16 used 8 and 14); results repeat only at the same counts.
+routing on 8 by default (NUM_CORES, ROUTE_CORES; the runs of runs/15,
+runs/16 and runs/17 used 8 and 14); results repeat only at the same counts.
 `make signoff` builds to GDS and the hand-off views, then runs `signoff run
 signoff/anc.toml` in full and, beside it, the project's own scripts (`make
 own-checks`: the tests above, scan shift through every chain on the final
@@ -83,8 +80,9 @@ runs/signoff.csv.
 
 ## Targets against results
 
-Figures are from `make signoff` in a fresh clone of commit d2ddcd9
-(runs/16, run31, release 1.1) unless the row names runs/14 (run23, a fresh
+Figures are from `make signoff` in a fresh clone of commit 58d40e5
+(runs/17, run33, release 1.1) unless the row names runs/16 (run31, a
+fresh clone of commit d2ddcd9), runs/14 (run23, a fresh
 clone of commit 931cda2, the last sign-off with no failed check), runs/08
 (a fresh clone of commit 39e9855, release 1.0) or runs/15 (run30, commit
 7dae684, its routed database before the route ECO). Figures that rest on
@@ -105,92 +103,96 @@ configuration) and so the power and IR-drop figures.
 | Die outline (goal) | 6,340,000 um2 | 6,337,315 um2, 2,865.8 x 2,211.4 um | signoff placement |
 | Starting utilization, aspect | 46%, 1.3:1 | pass, core 2,845.6 x 2,189.6 um | scripts/check_floorplan.py |
 | Domain regions | every register in its domain | 2,244 fir and 19,077 core, none outside | scripts/check_floorplan.py |
-| Cells | about 38,000 (planned 76,000) | 81,330 synthesized, 91,654 placed at the end | signoff size; final database |
+| Cells | about 38,000 (planned 76,000) | 81,330 synthesized, 91,741 placed at the end | signoff size; final database |
 | Scan chains | 8, within 10% | 8 of 2,661 flops, 17 chain checks passed | scripts/check_chains.py |
 | Scan shift through every chain | pass | 8 passed on the final netlist | tests/scan/run_shift.py |
-| Setup, func, ss/tt/ff | met | **-0.075** (5 endpoints, the core gate-open net), +3.719, +4.253 ns (*estimate*); runs/14: +0.207 | signoff slack |
-| Setup, capture and shift, ss/tt/ff | met | capture +0.389, +3.719, +4.253 ns; shift +0.196, +5.765, +8.037 ns | signoff slack |
-| Hold, every mode, ss/tt/ff | met | +0.386, +0.096, +0.014 ns | signoff slack |
-| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.071**, clk_fir 3.715, **clk_cfg 3.900 ns**; runs/15 (routed before the ECO): 4.033, 3.704, 3.763; runs/14: 4.409, 3.918, 4.080 | scripts/clock_report.tcl, extracted |
-| Insertion, ss, shift | 3.8 ns | **clk_core 5.026**, clk_fir 3.636 ns; runs/14: 5.432, 3.945 | scripts/clock_report.tcl, extracted |
-| Insertion, ff, every mode | 3.8 ns | at most 1.961 ns (shift), 1.565 ns in func | scripts/clock_report.tcl, extracted |
-| Skew per domain | 0.6 ns | ss: core 0.537, fir 0.571, cfg 0.337; ff: core 0.262 (shift 0.333), fir 0.267, cfg 0.133 | scripts/clock_report.tcl, extracted |
+| Setup, func, ss/tt/ff | met | +0.350, +3.719, +4.253 ns (*estimate*); runs/16: **-0.075** (5 endpoints, the core gate-open net) | signoff slack |
+| Setup, capture and shift, ss/tt/ff | met | capture +0.432, +3.719, +4.253 ns; shift +0.197, +5.765, +8.037 ns | signoff slack |
+| Hold, every mode, ss/tt/ff | met | +0.452, +0.175, +0.080 ns; runs/16: +0.386, +0.096, +0.014 | signoff slack |
+| Insertion, ss, func and capture | 3.8 ns | **clk_core 4.034**, clk_fir 3.718, **clk_cfg 3.900 ns**; runs/16: 4.071, 3.715, 3.900; runs/14: 4.409, 3.918, 4.080 | scripts/clock_report.tcl, extracted |
+| Insertion, ss, shift | 3.8 ns | **clk_core 4.990**, clk_fir 3.638 ns; runs/16: 5.026, 3.636; runs/14: 5.432, 3.945 | scripts/clock_report.tcl, extracted |
+| Insertion, ff, every mode | 3.8 ns | at most 1.947 ns (shift), 1.550 ns in func | scripts/clock_report.tcl, extracted |
+| Skew per domain | 0.6 ns | ss: core 0.487 (shift 0.500), fir 0.573 (shift 0.515), cfg 0.337; ff: core 0.248 (shift 0.319), fir 0.268, cfg 0.133 | scripts/clock_report.tcl, extracted |
 | cfg_clk against the AXI port registers | 0.25 ns | +0.049 ns (ss), +0.017 ns (ff) | scripts/clock_report.tcl |
-| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg, 1.2 ns scan_clk | pass, clk_fir 0.300, clk_cfg 0.186, scan_clk 0.336 ns (ss); runs/15: **scan_clk 2.023 ns** (fixed in 61d91df) | signoff clocks |
-| Clock-pin slew at tt | 150 ps | **33 of 21,306 pins over, worst 158 ps**; runs/14: 78, worst 193 ps; runs/10: 404, worst 324 ps | signoff clocks |
-| Slew and capacitance | Liberty, 1.5 ns | **u_fir/u_tap0/u_ram/dout0[0] 28.08 fF at ss, 27.64 fF at tt, against 27.56 fF**; no slew over | signoff electrical |
+| Port skew, port registers against their port's mean | 0.5 ns clk_fir, 0.71 ns clk_cfg, 1.2 ns scan_clk | pass, clk_fir 0.300, clk_cfg 0.186, scan_clk 0.337 ns (ss); runs/15: **scan_clk 2.023 ns** (fixed in 61d91df) | signoff clocks |
+| Clock-pin slew at tt | 150 ps | **33 of 21,306 pins over, worst 160 ps**; runs/16: 33, worst 158 ps; runs/14: 78, worst 193 ps | signoff clocks |
+| Slew and capacitance | Liberty, 1.5 ns | **u_fir/u_tap0/u_ram/dout0[0] 30.67 fF at ss, 29.88 fF at tt, against 27.56 fF**; runs/16: 28.08 fF; no slew over | signoff electrical |
 | A buffer at each switching port | every port | pass (clkbuf_2 on clk_core and clk_fir) | signoff electrical |
 | Global routing overflow | 0 | 0 | flow groute stage |
 | Routing rules, antennas | clean | clean | signoff routing, antenna |
 | DRC, LVS | clean | clean | signoff drc, lvs |
 | Power, workload, tt | report | 19.42 mW, 18.22 of it the nine SRAMs (*estimate*) | signoff power |
 | Static IR drop, fed at the met5 pins | 3% per rail | 0.010%, 0.177 mV (*estimate*) | signoff ir |
-| Idle ratio, standard cells | 15% | 14.38% (0.1730 against 1.2031 mW), the same after a block end; runs/14: **18.66%** | make idle-ratio |
+| Idle ratio, standard cells | 15% | 14.38% (0.1730 against 1.2031 mW), the same after a block end; runs/16: 14.38%; runs/14: **18.66%** | make idle-ratio |
 
 ## Exit criteria
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run31 (release 1.1, runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and one SRAM pin's capacitance, with the clock-pin slew open; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
-| Idle ratio 15% or less with the workload's activity | met: 14.38% on run31's final database, idle and after a block end (runs/16) |
-| GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met for run31's build: `make views` in run31, every view read back (runs/16), doc/integration.rst, this table |
+| Idle ratio 15% or less with the workload's activity | met: 14.38% on run33's final database, idle and after a block end (runs/17) |
+| GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met for run33's build: `make views` in run33, every view read back (runs/17), doc/integration.rst, this table |
 
 ## Open
 
 The clock-pin slew and clock insertion are in signoff/pending with their
-figures and four attempts; setup and the SRAM pin's capacitance failed in
-run31 and are not pending. runs/08 to runs/16 have the analysis.
+figures and four attempts; the SRAM pin's capacitance failed in run33 and
+is not pending. runs/08 to runs/17 have the analysis.
 
-- Setup in func at ss: -0.075 ns on five transform-store word gates, whose
-  SCE pins take the core domain's gate-open net (scan_en or the core
-  reset) through clkbuf_4 wire buffers at 0.74 ns of slew (runs/16). The
-  route stage's rounds stopped after the first with setup at -0.12 ns on
-  its own reading, since only slew and capacitance counts asked for more.
-  Commit 07db11f lets setup, hold and SRAM outputs near their limit ask for
-  a second and third round; on run31's database a trial repair cleared the
-  setup miss with one resized cell (+0.196 ns on the route stage's
-  parasitics), but the trial's routing, in a new session, stalled, so the
-  repair has to run inside the route stage. The path is launched by the
-  reset synchronizer's output falling at a clock edge, which it cannot do;
-  an exception would need a proof and is not written.
-- SRAM output capacitance: u_fir/u_tap0 dout0[0] at 28.08 fF against
-  27.56 fF at ss (27.64 fF at tt), its one load 106 um away. The timer's
-  violator report that the route stage used to find such pins did not list
-  it; commit 07db11f reads each SRAM output net instead and moves the load
-  of any within 3% of the limit.
-- run32, commit 07db11f from run31's clone with the build kept, restarts
-  at the route stage; it started at 13:25 and had not finished when this
-  README landed. Its figures, and whether the second round meets setup and
-  the SRAM limit without new misses, are not known.
-- Clock insertion: clk_core 4.071 ns at ss in func and capture and
-  5.026 ns in shift, clk_cfg 3.900 ns (its latest register an SRAM read
+- SRAM output capacitance: u_fir/u_tap0 dout0[0] at 30.67 fF against
+  27.56 fF at ss (29.88 fF at tt) in run33; run31 had it at 28.08 fF. The
+  die-corner keep-out (300 um, hard) covers the strip under the low
+  read-data pins of the four corner SRAMs, so their loads stand 70 to
+  120 um away (30 outputs with the nearest load over 60 um on run33's
+  placement), and the route ECO's rounds moved one pin's load onto sites
+  that the other pin's load had held, in turn (runs/17). With the
+  keep-out at 60 um (trial, clock stage) every output had a load within
+  52 um and insertion came out 0.04 ns earlier, but 46 registers then
+  stood in the corners that the specification keeps free. The fix that
+  keeps the rule, a keep-out for registers only so that a buffer can
+  stand beside each pin, is not written. Commit 69c89c6 reads the SRAM
+  outputs before each round's repairs; it has not run.
+- Setup in func at ss is met in run33 (+0.350 ns; worst in any mode
+  +0.197 ns in shift): the second ECO round resized one cell on the core
+  gate-open net, which run31 missed by 0.075 ns. That path is launched by
+  the reset synchronizer's output falling at a clock edge, which it cannot
+  do; no exception is written for it.
+- Clock insertion: clk_core 4.034 ns at ss in func and capture and
+  4.990 ns in shift, clk_cfg 3.900 ns (its latest register an SRAM read
   register of the secondary-path RAM), against 3.8 ns; clk_fir meets it in
-  every mode (run31). The bound table in doc/plan.rst (Clock insertion)
+  every mode at 3.718 ns (run33; run31: 4.071, 5.026, 3.900 and
+  3.715 ns). The bound table in doc/plan.rst (Clock insertion)
   shows why: the pin's port buffer, root gate and OR and a trunk, gate and
   leaf for 18,759 registers come to about 3.8 ns before routing from any
   root point, and ``scan_clk`` adds 1.29 ns from the south edge. The OCC
   arrangements that shorten it would break the idle ratio.
-- Clock-pin slew: 33 register clock pins over 150 ps at tt, worst 158 ps,
-  on the transform store's words (run31; 78 and 193 ps in run23). These
-  are leaves between 150 and 158 ps at tt that the route ECO's split at
-  0.2 ns at ss lets through. A second split round overloads the parents
-  (run22), so the fix is a threshold read at tt or leaves built by span
-  below those gates.
-- Idle ratio: 14.38% on run31's final database, within 15% but over the
+- Clock-pin slew: 33 register clock pins over 150 ps at tt, worst 160 ps,
+  on the transform store's words (run33; 33 and 158 ps in run31, 78 and
+  193 ps in run23). Each word's 32 registers are placed with the bit
+  slices that read them, up to 1,200 um apart, below one sdlclkp_4 and
+  one clkinv_16 that drive five or six leaves standing together. Leaves
+  moved to their own registers (trial A, runs/17) took the clock stage's
+  pins over 0.2 ns at ss from 207 to 114 but cost 0.16 ns of core
+  insertion; split copies kept near their registers (trial C) changed
+  little. The remaining fix is gates per group of nearby bits or a
+  placement that keeps a word together; neither is tried.
+- Idle ratio: 14.38% on run33's final database, within 15% but over the
   13% that would leave margin. The ten reset synchronizer flip-flops
   (about 34 uW) still run in idle.
-- Hold at ff: +0.014 ns in every mode (run31), met but thin.
+- Hold at ff: +0.080 ns in every mode (run33; +0.014 ns in run31).
 - DRT-0352 in the route ECO's antenna routing (run30) is fixed at its
   source (commit d2ddcd9, the antenna repair allows congestion, held in
   run31). The retry that the same commit put into ``route_again`` does not
   clear the congested marks (probe, runs/16); commit 957b1ad replaced it
   with one that writes the marked guides again unmarked, which passed the
-  probe but has not run in a route stage.
+  probe; no route stage since (run31, run33) has met DRT-0352, so it has
+  not run there.
 - Antennas into SRAM inputs: in run19 and run20 two nets into data inputs
   of the subband-history SRAM stayed over the met4 side-area ratio after
   six rounds of diodes (runs/12). Later route stages' antenna rounds
-  cleared them, and sign-off's antenna check passed in run23 and run31. A
+  cleared them, and sign-off's antenna check passed in run23, run31 and
+  run33. A
   repeater beside such an input, the fix at the cause, is not written.
 - Detailed routing in a new session on a saved routed database stalls
   (runs/14; run31's ECO trial, 492 violations from the 4th to the 64th
@@ -223,8 +225,17 @@ ss, tt and ff, netlists with and without supply pins, SPEF per corner,
 stand-alone SDC for func, shift and capture) and read every view back:
 PASS for the layout, the netlist at slow, typical and fast, and the GDS.
 doc/integration.rst gives release 1.1's clock insertion per mode and
-corner from that build. The commits after d2ddcd9 change the route stage
-(957b1ad, 07db11f) and add run31's documents; no run has finished on them.
+corner from that build.
+
+Release 1.1's views are now run33's: commit 58d40e5, which adds to
+d2ddcd9 only route stage changes (957b1ad, 07db11f, 58d40e5: the retry on
+DRT-0352, further ECO rounds while setup, hold or an SRAM output miss,
+the miss line in ns) and documents. `make signoff` from a fresh clone of
+58d40e5 (runs/17) ended `SIGNOFF FAIL anc (not signed off): 26 passed;
+failed: electrical; open: clocks`; `make views` ran in that build and
+every view read back PASS (layout, netlist at slow, typical and fast,
+GDS). doc/integration.rst gives the insertion from run33. Commit 69c89c6
+and the documents after it have not been through a run.
 
 ## Release 1.0
 
@@ -244,5 +255,5 @@ ended `SIGNOFF FAIL anc (not signed off): 25 passed; failed: slack,
 clocks, electrical, record`. Under the release bars an open item fails, and
 the record check compared the run with the runs/signoff.csv of commit
 39e9855, written by the previous full run (runs/06). runs/signoff.csv now
-holds the figures of run31 (runs/16, written by its `--record`). The design is not signed off: the misses above
+holds the figures of run33 (runs/17, written by its `--record`). The design is not signed off: the misses above
 stand, each with its best figure.
