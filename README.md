@@ -228,9 +228,11 @@ doc/integration.rst gives release 1.1's clock insertion per mode and
 corner from that build.
 
 Release 1.1's views are now run33's: commit 58d40e5, which adds to
-d2ddcd9 only route stage changes (957b1ad, 07db11f, 58d40e5: the retry on
+d2ddcd9 route stage changes (957b1ad, 07db11f, 58d40e5: the retry on
 DRT-0352, further ECO rounds while setup, hold or an SRAM output miss,
-the miss line in ns) and documents. `make signoff` from a fresh clone of
+the net-by-net SRAM reading, the miss line in ns), three probe scripts
+outside the flow (scripts/clock_pin_slew.tcl, eco_trial.tcl,
+probe_congested_guides.tcl) and documents. `make signoff` from a fresh clone of
 58d40e5 (runs/17) ended `SIGNOFF FAIL anc (not signed off): 26 passed;
 failed: electrical; open: clocks`; `make views` ran in that build and
 every view read back PASS (layout, netlist at slow, typical and fast,
