@@ -5,8 +5,9 @@ This session's machine was new: run32 (runs record 16), which restarted
 run31's clone at the route stage on commit 07db11f, was lost with the
 previous machine before its route stage ended, and no build folder
 survived. run33 is its repeat from a fresh clone. The session also read
-the clock leaves under the transform store's words and judged two leaf
-changes at the clock and repair stages.
+the clock leaves under the transform store's words, judged two leaf
+changes at the clock and repair stages, and traced the SRAM pin's miss to
+the die-corner keep-out, with one floorplan trial.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,9 @@ Route stage
 -----------
 
 Detailed routing on 14 threads took 2 h 30 min (14:59 to 17:29, against
-1 h 43 min for the same routing in run31; this machine is slower) and
+1 h 43 min for the same routing in run31 on the previous machine; one or
+two threads of probes ran beside it at times, and the CI check in its
+last 20 minutes) and
 ended, as run31's did, at 0 violations at the 43rd iteration (60,544
 after the 0th). The five antenna rounds (89, 24, 4, 2 and 1 nets) and
 the first ECO round repeated run31's figures (``route.log``):
