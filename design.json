@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_cross.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_gate_plain.sv",
     "rtl/clock_or.sv",
@@ -55,6 +56,7 @@
       "+test=burst",
       "+test=framing",
       "+test=reset_fir",
+      "+test=reset_fir_adapt",
       "+test=reset_core",
       "+test=overrun",
       "+test=fir_slow"

@@ -73,19 +73,21 @@ module clkrst (
     .rst_n     (fir_rst_n)
   );
 
-  // each domain sees the other leave reset only after it has
-  reset_sync u_fir_reset_in_core (
+  // each domain sees the other enter and leave reset on its own clock
+  reset_cross u_fir_reset_in_core (
     .clk       (clk_core_aon),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .rst_in_n  (fir_rst_n),
-    .rst_n     (fir_rst_in_core_n)
+    .rst_out_n (fir_rst_in_core_n)
   );
 
-  reset_sync u_core_reset_in_fir (
+  reset_cross u_core_reset_in_fir (
     .clk       (clk_fir_aon),
+    .rst_n     (fir_rst_n),
     .test_mode (test_mode),
     .rst_in_n  (core_rst_n),
-    .rst_n     (core_rst_in_fir_n)
+    .rst_out_n (core_rst_in_fir_n)
   );
 
   // clk_cfg divider

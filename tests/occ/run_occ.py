@@ -14,6 +14,7 @@ TIMEOUT_S = 120
 RTL = [
     "rtl/clkrst.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_cross.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_gate_plain.sv",

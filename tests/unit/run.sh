@@ -58,13 +58,17 @@ bench_nlms() {
   [ $all = 0 ] || bash tests/unit/nlms/run.sh icarus
 }
 
+bench_clkrst() {
+  bash tests/unit/clkrst/run.sh
+}
+
 bench_regs() {
   bash tests/unit/regs/run.sh || return 1
   [ $all = 0 ] || bash tests/unit/regs/run.sh --mutants
 }
 
 # longest first
-benches="xform cdc fir fbank nlms regs"
+benches="xform cdc fir fbank nlms regs clkrst"
 
 run_one() {
   local name=$1
