@@ -232,7 +232,12 @@ Transform
 For each pair the transform takes the 8 bands of 8 complex weights and
 rebuilds 128 real taps.
 
-1. 8-point FFT per band: ``V[k][l] = sum over i of W[p][k][i] * exp(-2j pi i l / 8)``.
+1. 8-point FFT per band of the turned conjugate weights:
+   ``V[k][l] = sum over i of conj(W[p][k][i]) * (-1)**(k i) * exp(-2j pi i l / 8)``.
+   The conjugate and the sign are needed because band ``k`` of the filterbank
+   is centred on ``-2 pi k / 32`` and turns by ``(-1)**k`` from one block to
+   the next. For ``l = -2..1``, ``V[k][l mod 8]`` is then the response of
+   the fullband filter at bin ``4 k + l``, and step 2 takes these points.
 2. Stacking into a 128-bin spectrum: for bin ``b = 0..29``,
    ``kb = (b + 2) // 4`` and ``F[b] = V[kb][(b - 4 * kb) mod 8]``. Bins 30
    to 64 are zero, ``F[0]`` is taken as its real part, and

@@ -3,8 +3,10 @@ import random
 import sys
 
 try:
+    from .fbank import float_subbands
     from .xform_twiddles import twiddle
 except ImportError:
+    from fbank import float_subbands
     from xform_twiddles import twiddle
 
 PAIRS = 8
@@ -86,9 +88,16 @@ def weight_slice(value):
     return word(rnd(value, SLICE_SHIFT))
 
 
+def turned(real, imag, band, i):
+    """conj(s) * (-1)**(band * i), with each negation saturated."""
+    if band * i % 2:
+        return word(-real), imag
+    return real, word(-imag)
+
+
 def band_spectrum(wre, wim, pair, band):
     first = 64 * pair + 8 * band
-    x = [(weight_slice(wre[first + i]), weight_slice(wim[first + i])) for i in range(WEIGHTS)]
+    x = [turned(weight_slice(wre[first + i]), weight_slice(wim[first + i]), band, i) for i in range(WEIGHTS)]
     return dit(x, 3, -1, FFT_SHIFTS)
 
 
@@ -139,13 +148,21 @@ def taps(wre, wim):
     return result
 
 
+def band_turns():
+    """(-1)**(band * i) for the weights of one pair."""
+    import numpy as np
+
+    return np.array([[(-1) ** (band * i) for i in range(WEIGHTS)] for band in range(BANDS)], dtype=float)
+
+
 def float_taps(wre, wim):
     import numpy as np
 
     weights = (np.array(wre, dtype=float) + 1j * np.array(wim, dtype=float)) / 2**24
     result = []
     for pair in range(PAIRS):
-        spectra = np.fft.fft(weights[64 * pair:64 * pair + 64].reshape(BANDS, WEIGHTS), axis=1)
+        x = np.conj(weights[64 * pair:64 * pair + 64].reshape(BANDS, WEIGHTS)) * band_turns()
+        spectra = np.fft.fft(x, axis=1)
         spectrum = np.zeros(TAPS, dtype=complex)
         for b in range(BINS):
             band = (b + 2) // 4
@@ -169,7 +186,7 @@ def weights_for(filters):
             v = np.zeros(WEIGHTS, dtype=complex)
             for b in range(max(0, 4 * band - 2), 4 * band + 2):
                 v[(b - 4 * band) % 8] = spectrum[b]
-            w = np.fft.ifft(v) * 2**24
+            w = np.conj(np.fft.ifft(v)) * band_turns()[band] * 2**24
             wre += [int(round(value)) for value in w.real]
             wim += [int(round(value)) for value in w.imag]
     return wre, wim
@@ -195,6 +212,50 @@ def tone_filter(b, peak):
     return peak * np.cos(2 * np.pi * b * n / TAPS + 0.3 * (b > 0))
 
 
+def sinc_filter(centre):
+    """0.25 times a sinc of cutoff 0.22 of the Nyquist frequency, under a 64-tap Hann window."""
+    import numpy as np
+
+    t = np.arange(TAPS) - centre
+    window = np.where(np.abs(t) < 32, 0.5 + 0.5 * np.cos(np.pi * t / 32), 0.0)
+    return 0.25 * np.sinc(0.22 * t) * window
+
+
+def fitted_weights(h, blocks, generator):
+    """Pair 0 weights fitted by least squares to the filterbank's bands of white noise and of that noise through h."""
+    import numpy as np
+
+    length = 16 * blocks + 64
+    noise = [generator.gauss(0, 1) for _ in range(length)]
+    signals = (noise, np.convolve(noise, h)[:length])
+    bands = []
+    for signal in signals:
+        rows = []
+        for m in range(blocks):
+            t = 16 * m + 63
+            rows.append([complex(*v) for v in float_subbands([signal[t - q] for q in range(64)])])
+        bands.append(np.array(rows))
+    wre = [0] * (PAIRS * BANDS * WEIGHTS)
+    wim = [0] * (PAIRS * BANDS * WEIGHTS)
+    for band in range(BANDS):
+        history = np.array([[bands[0][m - i][band] for i in range(WEIGHTS)] for m in range(WEIGHTS, blocks)])
+        w = np.linalg.lstsq(history, bands[1][WEIGHTS:, band], rcond=None)[0] * 2**24
+        for i in range(WEIGHTS):
+            wre[8 * band + i] = int(round(w[i].real))
+            wim[8 * band + i] = int(round(w[i].imag))
+    return wre, wim
+
+
+def open_loop_error(centre, generator):
+    """Power of pair 0's rebuilt taps less the filter they were fitted to, in dB of the filter's power."""
+    import numpy as np
+
+    h = sinc_filter(centre)
+    wre, wim = fitted_weights(h, 800, generator)
+    error = np.array(taps(wre, wim)[:TAPS]) - h * 2**15
+    return float(10 * np.log10(np.sum(error**2) / np.sum((h * 2**15) ** 2)))
+
+
 def self_check():
     import numpy as np
 
@@ -208,6 +269,8 @@ def self_check():
     expect([rne(v, 1) for v in (-3, -1, 1, 3, 5, 4)] == [-2, 0, 0, 2, 2, 2], "rne")
     expect(rnd(-3, 1) == -1 and rnd(3, 1) == 2, "rnd")
     expect([twiddle(k) for k in (0, 32, 64, 96)] == [(32768, 0), (0, 32768), (-32768, 0), (0, -32768)], "axes")
+    least = -(1 << 19)
+    expect(turned(least, least, 3, 5) == (-least - 1, least) and turned(least, 7, 2, 5) == (least, -7), "turn")
 
     zero = [0] * 512
     expect(taps(zero, zero) == [0] * 1024, "zero weights give nonzero taps")
@@ -263,12 +326,18 @@ def self_check():
     result = taps(wre, wim)
     expect(all(-32768 <= v <= 32767 for v in result) and 32767 in result, "full-scale weights")
 
+    # weights fitted through the filterbank rebuild the filter they were fitted to
+    generator = random.Random(26)
+    fits = [open_loop_error(centre, generator) for centre in (10, 30, 60)]
+    fit_text = ", ".join(f"{error:.1f}" for error in fits)
+    expect(max(fits) < -20, f"open-loop fit error {fit_text} dB")
+
     for text in failures:
         print(f"FAIL {text}")
     if failures:
         return 1
     print(f"PASS xform model self-check ({rms:.3f} LSB rms, {worst:.2f} LSB worst against float, "
-          f"single weights within {worst_single:.2f} LSB)")
+          f"single weights within {worst_single:.2f} LSB, open-loop fit error {fit_text} dB)")
     return 0
 
 

@@ -89,7 +89,10 @@ module xform (
     endcase
   endfunction
 
-  function automatic logic [19:0] weight_slice(input logic [31:0] value);
+  // A negated slice inverts the word before the rounding add, since
+  // (~v + 256) >> 9 is exactly -rnd(v, 9). Its lower clip is -(2**19 - 1),
+  // the saturated negation of a slice clipped at -2**19.
+  function automatic logic [19:0] weight_slice(input logic [31:0] value, input logic negate);
     logic signed [32:0] sum;
     logic signed [23:0] rounded;
     sum = $signed({value[31], value}) + 33'sd256;
@@ -333,7 +336,8 @@ module xform (
   // weights and store reads
   always_ff @(posedge clk) begin
     if (load_take) begin
-      rd_q <= {weight_slice(wts_rd_re), weight_slice(wts_rd_im)};
+      // conj(w) * (-1)**(band * i), with the band in received[5:3] and i[0] in received[2]
+      rd_q <= {weight_slice(wts_rd_re, received[3] & received[2]), weight_slice(wts_rd_im, !(received[3] & received[2]))};
     end else begin
       rd_q[39:20] <= mask_re_q ? 20'd0 : read_data[39:20];
       rd_q[19:0] <= mask_im_q ? 20'd0 : read_data[19:0];

@@ -62,6 +62,16 @@ def weight_sets():
     sets.append(([w + n for w, n in zip(wre, noise)], [w - n for w, n in zip(wim, noise)]))
     sets.append(xform.weights_for([xform.lowpass_filter(generator, 8192) for _ in range(8)]))
     sets.append((random_weights(generator, 26), random_weights(generator, 26)))
+
+    # slices at and above the positive limit where the load negates them,
+    # which clip at -(2**19 - 1)
+    wre = random_weights(generator, 23)
+    wim = random_weights(generator, 23)
+    for pair in range(8):
+        for low, high in ((1 << 28, 1 << 31), ((1 << 28) - 256, (1 << 28) + 256)):
+            wre[64 * pair + 8 * (2 * generator.randrange(4) + 1) + 2 * generator.randrange(4) + 1] = generator.randrange(low, high)
+            wim[64 * pair + 8 * generator.randrange(8) + 2 * generator.randrange(4)] = generator.randrange(low, high)
+    sets.append((wre, wim))
     return sets
 
 
