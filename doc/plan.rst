@@ -122,8 +122,20 @@ accepted, before that period's burst. At the check for a block of parity
   ``b+1``, and they wait there for their own check.
 
 tapload takes no tap of a later set while a complete set waits for its
-swap, so the tap FIFO holds the transform back. A first-tap flag received
-while a set is partly written restarts the set at tap 0. Taps arrive in the
+swap, so the tap FIFO holds the transform back. Two rules keep a late set
+from holding it for good.
+
+- A set that completes while the block being received has the set's
+  parity and has had its check comes from two blocks before. Its own check
+  has passed, and it is abandoned as it completes.
+- While a set that is on time waits, the core takes every period, because
+  it has finished the block that the set came from. A complete period
+  dropped for want of room while a complete set waits and tap words wait
+  behind it therefore shows a late set, whose check may need periods that
+  the stalled core cannot take. That set is abandoned.
+
+A first-tap flag received while a set is partly written restarts the set
+at tap 0. Taps arrive in the
 order pair 0 to 7, tap 0 to 127, where pair ``p = 2r + s`` joins reference
 ``r`` and speaker ``s``. Tap ``k`` of pair ``p`` is written to tap RAM
 ``r``, word ``128 * bank + k``, bits ``16 * s + 15`` to ``16 * s``.
@@ -289,8 +301,10 @@ reset and until that clear has finished.
    Reset         Effect on the other domain
    ============= =====================================================================
    rst_fir_n     Both FIFOs are cleared. The core abandons a partial block and the
-                 transform abandons the block it is working on. Registers, weights,
-                 powers and the delay lines keep their values.
+                 transform abandons the block it is working on. A block that is
+                 complete when rst_fir_n is asserted still updates the weights, and
+                 none of its taps are sent. Registers, weights, powers and the delay
+                 lines keep their values.
    rst_core_n    Both FIFOs are cleared. tapload abandons a partly written set. The
                  FIR filter keeps its active bank and history. Its anti-noise
                  samples are zero until CTRL.MUTE, which resets to 1, is cleared.

@@ -311,8 +311,14 @@ class Anc:
 
     def settle(self):
         """All that the core and tapload can finish has finished."""
-        if self.idle is None and self.inflight:
+        while self.idle is None and self.inflight:
             entry = self.inflight.pop(0)
+            # a set that completes while a block of its parity is received after its check is
+            # two blocks late, since its own check has passed
+            receiving = (self.complete_periods // 16) % 2
+            if entry["tag"] == receiving and not self.check_pending:
+                self.events.append(("late", self.complete_periods // 16, entry["tag"]))
+                continue
             self.idle = {"tag": entry["tag"], "taps": entry["taps"], "complete": True}
 
     def period_open(self):

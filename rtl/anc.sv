@@ -85,6 +85,9 @@ module anc (
   logic        swap_check;
   logic        swap_parity;
   logic        swap_expected;
+  logic        room_drop;
+  logic        block_parity;
+  logic        check_due;
 
   // subband stream
   logic        sb_valid;
@@ -257,6 +260,9 @@ module anc (
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
+    .room_drop     (room_drop),
+    .block_parity  (block_parity),
+    .check_due     (check_due),
     .drop_count    (drop_count),
     .init_done     (fir_init_done),
     .busy          (fir_busy)
@@ -279,6 +285,9 @@ module anc (
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
+    .room_drop     (room_drop),
+    .block_parity  (block_parity),
+    .check_due     (check_due),
     .overrun_count (overrun_count),
     .swap_count    (swap_count),
     .busy          (tapload_busy)

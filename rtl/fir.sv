@@ -28,6 +28,9 @@ module fir #(
   input  logic        tap_init_done,
 
   output logic        swap_check,
+  output logic        room_drop,
+  output logic        block_parity,
+  output logic        check_due,
   output logic        swap_parity,
   output logic        swap_expected,
   output logic [15:0] drop_count,
@@ -81,7 +84,6 @@ module fir #(
   logic [3:0]  period_count;
   logic        parity;
   logic [1:0]  blocks_done;
-  logic        check_due;
   logic [2:0]  push_ch;
 
   logic        hist_en0;
@@ -150,7 +152,7 @@ module fir #(
   end
 
   // unit clock; a pulse output keeps it for the edge that ends the pulse
-  assign busy = capture_valid | ~init_done | running | smp_push | anc_out_valid;
+  assign busy = capture_valid | ~init_done | running | smp_push | anc_out_valid | room_drop;
 
   clock_gate u_gate (
     .clk     (clk_fir_root),
@@ -458,6 +460,8 @@ module fir #(
   end
 
   // blocks and the swap check
+  assign block_parity = parity;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 4'd0;
@@ -465,10 +469,12 @@ module fir #(
       blocks_done <= 2'd0;
       check_due <= 1'b0;
       swap_check <= 1'b0;
+      room_drop <= 1'b0;
       swap_parity <= 1'b0;
       swap_expected <= 1'b0;
     end else begin
       swap_check <= accept_ref & check_due;
+      room_drop <= period_complete & ~smp_space;
       if (accept_ref & check_due) begin
         check_due <= 1'b0;
         swap_parity <= parity;

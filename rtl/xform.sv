@@ -95,10 +95,12 @@ module xform (
   function automatic logic [19:0] weight_slice(input logic [31:0] value, input logic negate);
     logic signed [32:0] sum;
     logic signed [23:0] rounded;
-    sum = $signed({value[31], value}) + 33'sd256;
+    sum = $signed({value[31], value} ^ {33{negate}}) + 33'sd256;
     rounded = $signed(sum[32:9]);
     if (rounded > 24'sd524287) begin
       return 20'h7ffff;
+    end else if (negate && rounded < -24'sd524287) begin
+      return 20'h80001;
     end else if (rounded < -24'sd524288) begin
       return 20'h80000;
     end
@@ -166,6 +168,10 @@ module xform (
   logic        wr_en_q;
 
   logic        abandon;
+  logic [1:0]  owed;
+  logic [1:0]  owed_next;
+  logic [1:0]  skipped;
+  logic        skip;
   logic        accept;
   logic        start;
   logic        load_take;
@@ -219,7 +225,7 @@ module xform (
   assign abandon = !fir_rst_in_core_n;
   assign measure_full = &measure_count;
   assign gate_en = busy | wts_ready | pending | blk_last_pop | xform_done
-                 | (measuring & !measure_full) | (abandon & (active | measuring));
+                 | (measuring & !measure_full) | (abandon & (active | measuring | owed != 2'd0));
 
   clock_gate u_gate (
     .clk     (clk_core_root),
@@ -231,9 +237,36 @@ module xform (
   // a block that only waits on a full tap fifo lets the core clock stop
   assign busy = active & !((phase == OUTPUT || phase == FLUSH) && tap_valid && tap_full);
 
+  // Blocks that the filterbank had completed when the fir side was reset still
+  // update the weights, but their taps would reach tapload tagged for a block
+  // count that has restarted. Their wts_ready is answered without a transform.
+  always_comb begin
+    owed_next = owed;
+    if (blk_last_pop && !wts_ready && owed != 2'd3) begin
+      owed_next = owed + 2'd1;
+    end else if (wts_ready && !blk_last_pop && owed != 2'd0) begin
+      owed_next = owed - 2'd1;
+    end
+  end
+  assign skip = skipped != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= 2'd0;
+      skipped <= 2'd0;
+    end else begin
+      owed <= owed_next;
+      if (abandon) begin
+        skipped <= owed_next;
+      end else if (wts_ready && skip) begin
+        skipped <= skipped - 2'd1;
+      end
+    end
+  end
+
   // block start and weight reads; words still in flight from an abandoned
   // block are not taken, because fewer words have been requested
-  assign accept = wts_ready & !abandon;
+  assign accept = wts_ready & !abandon & !skip;
   assign start = !active & !abandon & (pending | accept);
   assign requested = {count[7:2], 1'b0} + (count[1] ? 7'd2 : {6'd0, count[0]});
   assign load_take = active & wts_rd_valid & (phase == LOAD) & ({1'b0, received} < requested);
@@ -287,6 +320,10 @@ module xform (
         pending_parity <= wts_parity;
         pending_tag <= measure_wait;
       end else begin
+        if (wts_ready && skip) begin
+          xform_done <= 1'b1;
+        end
+
         if (accept) begin
           pending <= 1'b1;
           pending_parity <= wts_parity;

@@ -35,13 +35,14 @@ on a clock edge. A RAM port gate passes no other edge.
    Unit    ``busy`` is high while
    ======= ================================================================================
    fir     ``capture_valid``, ``init_done`` low, a burst or muted output running,
-           ``smp_push`` or ``anc_out_valid`` high
-   tapload clearing, ``tw_en``, ``tap_pop`` or ``swap_check`` high, or ``tap_valid`` high
-           while no complete set waits
+           ``smp_push``, ``anc_out_valid`` or ``room_drop`` high
+   tapload clearing, ``tw_en``, ``tap_pop``, ``swap_check`` or ``room_drop`` high, or
+           ``tap_valid`` high while no complete set waits
    ======= ================================================================================
 
 A complete set that waits for its swap leaves ``tapload`` idle even with
-words in the tap FIFO. The check pulse from ``fir`` restarts its clock.
+words in the tap FIFO. The check pulse or ``room_drop`` from ``fir``
+restarts its clock.
 
 Reset and initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -121,6 +122,11 @@ the new block and ``swap_expected`` high when at least two blocks have been
 completed since the reset, that is when the block two before the new one
 was completed. No check is made for block 0.
 
+``block_parity`` is the parity of the block whose periods are being
+received, and ``check_due`` is high from the push of a block's sixteenth
+period until its check. ``room_drop`` is high in the cycle after a
+complete period is dropped because ``smp_space`` was low.
+
 Burst and pipeline
 ^^^^^^^^^^^^^^^^^^
 
@@ -170,10 +176,11 @@ Tap loader
 ^^^^^^^^^^
 
 ``tapload`` holds a set in one of three states: hunting for a first-tap
-flag, filling, and complete. It is hunting after a reset and after every
-check. Tap ``k`` of pair ``p`` goes to the RAM and half that the bank swap
-rules give, at word ``128 * (1 - active_bank) + k`` of the idle bank, one
-cycle after the word is taken.
+flag, filling, and complete. It is hunting after a reset, after a check
+that swaps in or abandons its set, and after a late set is abandoned. Tap
+``k`` of pair ``p`` goes to the RAM and half that the bank swap rules give,
+at word ``128 * (1 - active_bank) + k`` of the idle bank, one cycle after
+the word is taken.
 
 .. table:: Tap words
 
@@ -181,7 +188,9 @@ cycle after the word is taken.
    State       Word                    Action
    =========== ======================= ==========================================================
    any         first-tap flag          write tap 0, set the set's parity from the word, filling
-   filling     no flag                 write the next tap; after tap 1,023 the set is complete
+   filling     no flag                 write the next tap; after tap 1,023 the set is complete,
+                                       or abandoned if ``block_parity`` equals its tag while
+                                       ``check_due`` is low
    hunting     no flag                 drop
    complete    (none taken)            wait for the check
    =========== ======================= ==========================================================
@@ -207,6 +216,9 @@ The check is processed at the edge that ends the ``swap_check`` cycle.
 
 A set tagged ``q`` that was not swapped in is abandoned, and the rest of
 its words are dropped until the next first-tap flag. A set tagged with the
-other parity, complete or still being written, is kept for the next check. A word taken at the check edge is handled in the new state. No word is
-taken while a complete set waits, so a swap never meets a write. Both
-counters are 16 bits and wrap.
+other parity, complete or still being written, is kept for the next check.
+A complete set is also abandoned, as late, at the edge that ends a
+``room_drop`` cycle in which ``tap_valid`` is high. A word taken at the
+check edge is handled in the new state. No word is taken while a complete
+set waits, so a swap never meets a write. Both counters are 16 bits and
+wrap.

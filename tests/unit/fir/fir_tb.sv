@@ -43,6 +43,9 @@ module fir_tb;
   logic        swap_check;
   logic        swap_parity;
   logic        swap_expected;
+  logic        room_drop;
+  logic        block_parity;
+  logic        check_due;
   logic [15:0] drop_count;
   logic [15:0] overrun_count;
   logic [15:0] swap_count;
@@ -110,6 +113,9 @@ module fir_tb;
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
+    .room_drop     (room_drop),
+    .block_parity  (block_parity),
+    .check_due     (check_due),
     .drop_count    (drop_count),
     .init_done     (init_done),
     .busy          (fir_busy)
@@ -132,6 +138,9 @@ module fir_tb;
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
+    .room_drop     (room_drop),
+    .block_parity  (block_parity),
+    .check_due     (check_due),
     .overrun_count (overrun_count),
     .swap_count    (swap_count),
     .busy          (tapload_busy)
