@@ -210,10 +210,10 @@ FINAL_CLOCKS = $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mo
 
 .PHONY: signoff signoff-run own-checks
 signoff: views
-	$(MAKE) --no-print-directory -j 2 signoff-run own-checks
+	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks
 
 signoff-run: views
-	-$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/anc
+	$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/anc
 
 own-checks: $(STAGES)/final.odb $(VIEWS)/anc_slow.lib $(VIEWS)/anc_fast.lib
 	rm -rf $(OWN) && mkdir -p $(OWN)
@@ -252,6 +252,7 @@ test:
 	python3 tests/xprop/run_xprop.py
 	python3 tests/gating/run_gating.py
 	python3 tests/raminit/run_raminit.py
+	bash tests/make/run_signoff_status.sh
 
 units:
 	bash tests/unit/run.sh
