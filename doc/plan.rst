@@ -561,8 +561,11 @@ placement of the first full pass it found 2,079).
 
 Every macro has a halo free of cells, and the mouths of the channels and
 edge strips get soft blockages so that the placer does not fill them. No
-cell is placed within 300 um of a die corner (see the clock insertion
-budget).
+register stands within 300 um of a die corner (see the clock insertion
+budget). Global placement keeps every cell out of the corners, and after
+each legalization the registers that stand in one are moved out of it.
+Other cells may stand there later, so that a buffer on an SRAM read-data
+pin in a corner stands beside the pin.
 
 Pins
 ~~~~

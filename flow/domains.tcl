@@ -58,13 +58,74 @@ proc domain_registers {} {
   return $found
 }
 
+# a point within corner_keepout of a die corner, in database units
+proc in_die_corner {x y} {
+  global corner_keepout
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set keepout [expr {$corner_keepout * [$block getDbUnitsPerMicron]}]
+  return [expr {min($x - [$die xMin], [$die xMax] - $x) < $keepout && min($y - [$die yMin], [$die yMax] - $y) < $keepout}]
+}
+
+# Registers in a die corner go out of it across the nearer of its two inner
+# sides, distance um past it, or across the other side where the nearer one
+# leads into a macro. Returns the number of registers moved.
+proc leave_corners {distance} {
+  global corner_keepout
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set edge [expr {round(($corner_keepout + $distance) * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![in_die_corner [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      continue
+    }
+    if {[$box xMin] - [$die xMin] < [$die xMax] - [$box xMax]} {
+      set x [expr {[$die xMin] + $edge}]
+    } else {
+      set x [expr {[$die xMax] - $edge - [$box getDX]}]
+    }
+    if {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]} {
+      set y [expr {[$die yMin] + $edge}]
+    } else {
+      set y [expr {[$die yMax] - $edge - [$box getDY]}]
+    }
+    set exits [lsort -integer -index 0 [list \
+      [list [expr {abs($x - [$box xMin])}] $x [$box yMin]] \
+      [list [expr {abs($y - [$box yMin])}] [$box xMin] $y]]]
+    lassign [lindex $exits 0] - x y
+    foreach macro $macros {
+      if {$x < [$macro xMax] && [$macro xMin] < $x + [$box getDX] && $y < [$macro yMax] && [$macro yMin] < $y + [$box getDY]} {
+        lassign [lindex $exits 1] - x y
+        break
+      }
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+
 # Registers that legalization left on the wrong side of the domain boundary
-# go back across it and are legalized again, farther each round.
+# or in a die corner go back and are legalized again, farther each round.
 proc keep_domains {boundary_x} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boundary [expr {round($boundary_x * $dbu)}]
   set total 0
+  set cornered 0
   foreach distance {3.0 10.0 25.0} {
     set step [expr {round($distance * $dbu)}]
     set moved 0
@@ -83,12 +144,15 @@ proc keep_domains {boundary_x} {
         }
       }
     }
-    if {!$moved} {
+    set left [leave_corners $distance]
+    if {!$moved && !$left} {
       break
     }
     incr total $moved
+    incr cornered $left
     detailed_placement
   }
   puts "domain boundary: $total registers moved back to their side"
+  puts "die corners: $cornered registers moved out"
   return $total
 }

@@ -197,8 +197,7 @@ foreach {name x y row domain} $macro_places {
 # keep-outs
 # Each macro gets a halo free of cells. Soft blockages at both ends of every
 # channel and edge strip keep the placer from filling the mouths that the
-# read-address and port 0 nets route through. No cell is placed in the die's
-# corners, which the clock trunks would reach last.
+# read-address and port 0 nets route through.
 proc blockage {x1 y1 x2 y2 {soft 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -245,79 +244,6 @@ foreach row {south north} {
     }
   }
 }
-
-# The corners lose their rows as well, so that no tap is placed where no
-# cell may stand (a tap in a hard blockage fails the placement check).
-set corner_boxes {}
-foreach corner [list [list 0 0] [list $die_width 0] [list 0 $die_height] [list $die_width $die_height]] {
-  lassign $corner x y
-  set x1 [expr {max(0.0, $x - $corner_keepout)}]
-  set y1 [expr {max(0.0, $y - $corner_keepout)}]
-  set x2 [expr {min($die_width, $x1 + $corner_keepout)}]
-  set y2 [expr {min($die_height, $y1 + $corner_keepout)}]
-  blockage $x1 $y1 $x2 $y2
-  lappend corner_boxes [list $x1 $y1 $x2 $y2]
-}
-
-proc cut_corner_rows {boxes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cut 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set spans [list [list [$box xMin] [$box xMax]]]
-    foreach corner $boxes {
-      lassign $corner x1 y1 x2 y2
-      set x1 [expr {round($x1 * $dbu)}]
-      set y1 [expr {round($y1 * $dbu)}]
-      set x2 [expr {round($x2 * $dbu)}]
-      set y2 [expr {round($y2 * $dbu)}]
-      if {[$box yMax] <= $y1 || [$box yMin] >= $y2} {
-        continue
-      }
-      set kept {}
-      foreach span $spans {
-        lassign $span low high
-        if {$high <= $x1 || $low >= $x2} {
-          lappend kept $span
-          continue
-        }
-        if {$low < $x1} {
-          lappend kept [list $low $x1]
-        }
-        if {$high > $x2} {
-          lappend kept [list $x2 $high]
-        }
-      }
-      set spans $kept
-    }
-    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} {
-      continue
-    }
-    set site [$row getSite]
-    set pitch [$row getSpacing]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_y [expr {[lindex [$row getOrigin] 1]}]
-    set row_x [$box xMin]
-    odb::dbRow_destroy $row
-    incr cut
-    set part 0
-    foreach span $spans {
-      lassign $span low high
-      # Segments start and end on the row's own site grid.
-      set first [expr {$row_x + int(ceil(($low - $row_x) / double($pitch))) * $pitch}]
-      set sites [expr {int(($high - $first) / $pitch)}]
-      if {$sites <= 0} {
-        continue
-      }
-      odb::dbRow_create $block ${name}_$part $site $first $row_y $orient HORIZONTAL $sites $pitch
-      incr part
-    }
-  }
-  puts "corner keep-outs: $cut rows cut"
-}
-cut_corner_rows $corner_boxes
 
 # pins
 proc ports {patterns} {

@@ -69,6 +69,18 @@ foreach inst [$block getInsts] {
 }
 puts "core fence: $fenced cells"
 
+# corner blockages
+# Global placement leaves the die corners empty, and the blockages go after
+# it: buffers may stand there later, registers never (keep_domains).
+set die [$block getDieArea]
+set keepout [expr {round($corner_keepout * $dbu)}]
+set corner_blockages {}
+foreach x [list [$die xMin] [expr {[$die xMax] - $keepout}]] {
+  foreach y [list [$die yMin] [expr {[$die yMax] - $keepout}]] {
+    lappend corner_blockages [odb::dbBlockage_create $block $x $y [expr {$x + $keepout}] [expr {$y + $keepout}]]
+  }
+}
+
 # global placement
 # Neither the timing nor the routability mode is used: both judge the design
 # before the scan enable, the resets and the gated clocks have their buffer
@@ -77,6 +89,9 @@ puts "core fence: $fenced cells"
 global_placement -density $place_density
 odb::dbGroup_destroy $core_group
 odb::dbRegion_destroy $fence
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # clock roots
 # Each OCC, its root gate, wake synchronizer and reset synchronizers are

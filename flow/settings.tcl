@@ -25,6 +25,9 @@ set edge_strip 60.0
 set axi_gap 200.0
 set macro_halo 5.0
 set mouth_depth 40.0
+# No register stands within this of a die corner, which the clock trunks
+# would reach last. Other cells may, so that the corner SRAMs' read data
+# pins get their loads beside them.
 set corner_keepout 300.0
 set pin_pitch 1.38
 set clock_pin_spacing 13.8
@@ -47,6 +50,7 @@ set root_inset 20.0
 # stage's repair does not mend on a macro's pin (runs record 08).
 set sram_load_reach 50.0
 set sram_load_offset 20.0
+set sram_load_buffer sky130_fd_sc_hd__buf_4
 set root_offset 30.0
 set clock_port_buffer clkbuf_2
 set fanout_limit 100

@@ -1,10 +1,14 @@
+source [file join [file dirname [info script]] domains.tcl]
+
 # SRAM outputs: an output pin whose one load (antenna diodes aside) stands
 # farther than reach um away gets that cell moved offset um outside the
 # macro edge nearest the pin. Cells moved right onto the pins crowded the
 # routing cells along the macro edges (global-route overflow on four read
-# data nets). With a list of pin names, only those pins are looked at. The
-# caller legalizes. Returns the number of cells moved.
+# data nets). A register that would come into a die corner stays, and a
+# buffer goes beside the pin instead. With a list of pin names, only those
+# pins are looked at. The caller legalizes. Returns the number of cells moved.
 proc move_sram_loads {reach offset {only {}}} {
+  global sram_load_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
@@ -42,8 +46,18 @@ proc move_sram_loads {reach offset {only {}}} {
         2 { set x [expr {[$box xMin] - $step}] }
         3 { set x [expr {[$box xMax] + $step}] }
       }
-      puts "sram output [$inst getName]/[[$iterm getMTerm] getName]: [[[lindex $loads 0] getInst] getName] moved beside the pin"
-      [[lindex $loads 0] getInst] setLocation $x $y
+      set load [[lindex $loads 0] getInst]
+      if {[[$load getMaster] isSequential] && [in_die_corner $x $y]} {
+        insert_buffer -buffer_cell $sram_load_buffer -net [[$iterm getNet] getName] \
+          -buffer_name sram_read_buffer -net_name sram_read_data
+        foreach pin [[$iterm getNet] getITerms] {
+          if {$pin ne $iterm} {
+            set load [$pin getInst]
+          }
+        }
+      }
+      puts "sram output [$inst getName]/[[$iterm getMTerm] getName]: [$load getName] moved beside the pin"
+      $load setLocation $x $y
       incr moved
     }
   }
