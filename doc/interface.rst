@@ -267,7 +267,7 @@ or on the 261st when a synchronizer resolves late. A write waiting with it
 goes first, as in any idle cycle. A transaction that has not completed when
 ``rst_core_n`` is asserted is abandoned without a response.
 
-The fir side of the sample FIFO leaves reset two clk_fir edges after the
+The fir side of the sample FIFO leaves reset four clk_fir edges after the
 core domain, and shows free room on the first clk_fir edge after that. A
 complete period that finds no room until then is dropped and counted as the
 framing rules say. Taps expected while the core domain was in reset never
