@@ -122,17 +122,14 @@ accepted, before that period's burst. At the check for a block of parity
   ``b+1``, and they wait there for their own check.
 
 tapload takes no tap of a later set while a complete set waits for its
-swap, so the tap FIFO holds the transform back. Two rules keep a late set
-from holding it for good.
-
-- A set that completes while the block being received has the set's
-  parity and has had its check comes from two blocks before. Its own check
-  has passed, and it is abandoned as it completes.
-- While a set that is on time waits, the core takes every period, because
-  it has finished the block that the set came from. A complete period
-  dropped for want of room while a complete set waits and tap words wait
-  behind it therefore shows a late set, whose check may need periods that
-  the stalled core cannot take. That set is abandoned.
+swap, so the tap FIFO holds the transform back. A set that completes while
+the block being received has the set's parity and has had its check comes
+from two blocks before. Its own check has passed, and it is abandoned as
+it completes. Every set that waits complete therefore waits for the next
+check of its parity, and the core can take the periods that this check
+needs, because it has finished the block that the set came from. No wait
+between tapload, the transform, NLMS and the filterbank can then last
+beyond that check.
 
 A first-tap flag received while a set is partly written restarts the set
 at tap 0. Taps arrive in the

@@ -85,7 +85,6 @@ module anc (
   logic        swap_check;
   logic        swap_parity;
   logic        swap_expected;
-  logic        room_drop;
   logic        block_parity;
   logic        check_due;
 
@@ -260,7 +259,6 @@ module anc (
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
-    .room_drop     (room_drop),
     .block_parity  (block_parity),
     .check_due     (check_due),
     .drop_count    (drop_count),
@@ -285,7 +283,6 @@ module anc (
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
-    .room_drop     (room_drop),
     .block_parity  (block_parity),
     .check_due     (check_due),
     .overrun_count (overrun_count),

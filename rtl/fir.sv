@@ -28,7 +28,6 @@ module fir #(
   input  logic        tap_init_done,
 
   output logic        swap_check,
-  output logic        room_drop,
   output logic        block_parity,
   output logic        check_due,
   output logic        swap_parity,
@@ -152,7 +151,7 @@ module fir #(
   end
 
   // unit clock; a pulse output keeps it for the edge that ends the pulse
-  assign busy = capture_valid | ~init_done | running | smp_push | anc_out_valid | room_drop;
+  assign busy = capture_valid | ~init_done | running | smp_push | anc_out_valid;
 
   clock_gate u_gate (
     .clk     (clk_fir_root),
@@ -469,12 +468,10 @@ module fir #(
       blocks_done <= 2'd0;
       check_due <= 1'b0;
       swap_check <= 1'b0;
-      room_drop <= 1'b0;
       swap_parity <= 1'b0;
       swap_expected <= 1'b0;
     end else begin
       swap_check <= accept_ref & check_due;
-      room_drop <= period_complete & ~smp_space;
       if (accept_ref & check_due) begin
         check_due <= 1'b0;
         swap_parity <= parity;

@@ -18,7 +18,6 @@ module tapload (
   input  logic        swap_check,
   input  logic        swap_parity,
   input  logic        swap_expected,
-  input  logic        room_drop,
   input  logic        block_parity,
   input  logic        check_due,
   output logic [15:0] overrun_count,
@@ -37,14 +36,13 @@ module tapload (
   logic        taken;
   logic        first;
   logic        set_ends;
-  logic        set_late;
   logic        ends_late;
   logic        swap_hit;
   logic        write_tap;
   logic [9:0]  write_index;
 
   // unit clock; a complete set waiting for its swap needs no clock
-  assign busy = clearing | tw_en | tap_pop | swap_check | room_drop | (tap_valid & ~complete);
+  assign busy = clearing | tw_en | tap_pop | swap_check | (tap_valid & ~complete);
 
   clock_gate u_gate (
     .clk     (clk_fir_root),
@@ -60,16 +58,11 @@ module tapload (
   assign first = tap_rdata[16];
   assign set_ends = swap_check & (set_parity == swap_parity);
 
-  // A complete set on time leaves the core free to take every period, so a
-  // period dropped for want of room while taps wait behind the set means the
-  // set is late. It is abandoned, because the check it waits for may need
-  // periods that the stalled core can no longer take.
-  assign set_late = room_drop & complete & tap_valid;
-
   // A set tagged with the parity of a block whose check has been made, and
-  // that is still being received, came from the block two before. Its own
-  // check has passed, so it is abandoned as it completes and the core can
-  // catch up.
+  // that is still being received, came from the block two before. Waiting
+  // for the next check of its parity would hold the tap FIFO and the core
+  // until periods that the core can no longer take, so it is abandoned as it
+  // completes.
   assign ends_late = (set_parity == block_parity) & ~check_due;
   assign swap_hit = set_ends & complete;
   assign write_tap = taken & (first | (filling & ~set_ends));
@@ -83,7 +76,7 @@ module tapload (
       set_parity <= 1'b0;
       tap_count <= 10'd0;
     end else begin
-      if (set_ends | set_late) begin
+      if (set_ends) begin
         filling <= 1'b0;
         complete <= 1'b0;
       end

@@ -35,14 +35,13 @@ on a clock edge. A RAM port gate passes no other edge.
    Unit    ``busy`` is high while
    ======= ================================================================================
    fir     ``capture_valid``, ``init_done`` low, a burst or muted output running,
-           ``smp_push``, ``anc_out_valid`` or ``room_drop`` high
-   tapload clearing, ``tw_en``, ``tap_pop``, ``swap_check`` or ``room_drop`` high, or
-           ``tap_valid`` high while no complete set waits
+           ``smp_push`` or ``anc_out_valid`` high
+   tapload clearing, ``tw_en``, ``tap_pop`` or ``swap_check`` high, or ``tap_valid`` high
+           while no complete set waits
    ======= ================================================================================
 
 A complete set that waits for its swap leaves ``tapload`` idle even with
-words in the tap FIFO. The check pulse or ``room_drop`` from ``fir``
-restarts its clock.
+words in the tap FIFO. The check pulse from ``fir`` restarts its clock.
 
 Reset and initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -124,8 +123,7 @@ was completed. No check is made for block 0.
 
 ``block_parity`` is the parity of the block whose periods are being
 received, and ``check_due`` is high from the push of a block's sixteenth
-period until its check. ``room_drop`` is high in the cycle after a
-complete period is dropped because ``smp_space`` was low.
+period until its check.
 
 Burst and pipeline
 ^^^^^^^^^^^^^^^^^^
@@ -217,8 +215,6 @@ The check is processed at the edge that ends the ``swap_check`` cycle.
 A set tagged ``q`` that was not swapped in is abandoned, and the rest of
 its words are dropped until the next first-tap flag. A set tagged with the
 other parity, complete or still being written, is kept for the next check.
-A complete set is also abandoned, as late, at the edge that ends a
-``room_drop`` cycle in which ``tap_valid`` is high. A word taken at the
-check edge is handled in the new state. No word is taken while a complete
-set waits, so a swap never meets a write. Both counters are 16 bits and
-wrap.
+A word taken at the check edge is handled in the new state. No word is
+taken while a complete set waits, so a swap never meets a write. Both
+counters are 16 bits and wrap.

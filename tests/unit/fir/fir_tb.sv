@@ -43,7 +43,6 @@ module fir_tb;
   logic        swap_check;
   logic        swap_parity;
   logic        swap_expected;
-  logic        room_drop;
   logic        block_parity;
   logic        check_due;
   logic [15:0] drop_count;
@@ -113,7 +112,6 @@ module fir_tb;
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
-    .room_drop     (room_drop),
     .block_parity  (block_parity),
     .check_due     (check_due),
     .drop_count    (drop_count),
@@ -138,7 +136,6 @@ module fir_tb;
     .swap_check    (swap_check),
     .swap_parity   (swap_parity),
     .swap_expected (swap_expected),
-    .room_drop     (room_drop),
     .block_parity  (block_parity),
     .check_due     (check_due),
     .overrun_count (overrun_count),
