@@ -252,6 +252,7 @@ test:
 	python3 tests/xprop/run_xprop.py
 	python3 tests/gating/run_gating.py
 	python3 tests/raminit/run_raminit.py
+	python3 tests/blocks/run_blocks.py
 	bash tests/make/run_signoff_status.sh
 
 units:

@@ -33,6 +33,16 @@ workload = "test=$power_test"
 from_ns = "$power_from"
 to_ns = "power_to_ns"
 
+# Periods faster than the core while adapting, then the 4,000-cycle rate:
+# drops must stop and swaps come one a block. The top bench's model does
+# not predict the drops of an overload, so this bench checks counter steps.
+[[extra_bench]]
+top = "overload_tb"
+files = ["tests/blocks/overload_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+fast_periods=246 +fast_spacing=234 +spacing=4000 +settle_blocks=2 +checked_blocks=2"]
+
 # implementation
 
 [files]
