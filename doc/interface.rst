@@ -161,9 +161,9 @@ a two-stage synchronizer clocked by the fir domain's root clock. A period
 whose channel 0 is accepted at least 3 clk_fir cycles after the write is
 performed uses the new value, and a period that opens earlier may use
 either. CTRL.ADAPT and CTRL.MU are read by the core domain directly, as
-clk_cfg and clk_core are synchronous. When either changes while a block's
-weight update is running, that block may use the new value from any band
-on, and the next block uses it throughout.
+clk_cfg and clk_core are synchronous. A block's weight update uses the
+ADAPT and MU values held when its subband samples are complete, in every
+band; a later change applies from the next block.
 
 Status from the fir domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,9 +172,13 @@ DROP_COUNT, OVERRUN_COUNT, SWAP_COUNT, STATUS[1] and STATUS[2] are kept in
 the fir domain and reach the registers through two-stage synchronizers,
 the counters in Gray code. A change is seen in a read whose ARVALID rises
 at least 4 clk_cfg cycles plus 3 clk_fir cycles after the clk_fir edge that
-made it. A read that starts earlier returns the earlier or the later
-value, and never a value that the counter did not hold. The five values are synchronized separately, so two reads
-close to a change may see one of them changed and another not yet. STATUS[0]
+made it. For DROP_COUNT that is the edge that processes the word causing
+the drop. For SWAP_COUNT, OVERRUN_COUNT and STATUS[2] it is E2 of the
+period whose channel 3 makes the check (the specification's fir unit
+section, Burst and pipeline). A read that starts earlier returns the
+earlier or the later value, and never a value that the counter did not
+hold. The five values are synchronized separately, so two reads close to
+a change may see one of them changed and another not yet. STATUS[0]
 and BLOCK_CYCLES come from the core domain and are current in every read.
 
 Interrupt
@@ -212,7 +216,9 @@ Resets
 domain. Each is asserted asynchronously and released through two-stage
 synchronizers. Either reset clears both FIFOs between the domains, so
 samples on their way to clk_core and taps on their way to the tap RAMs are
-lost. The tables below give what a reset of one domain alone does.
+lost. A block that is complete when ``rst_fir_n`` is asserted still updates
+the weights, and none of its taps are sent. The tables below give what a
+reset of one domain alone does.
 
 .. table:: Registers after a reset of one domain
 
@@ -252,8 +258,11 @@ counters and for STATUS[2:1].
                   periods dropped and counted in        cleared
                   DROP_COUNT until the sample FIFO
                   leaves reset
-   anti-noise out muted (CTRL.MUTE is 1 after reset),   no samples until the first period after
-                  active bank and history kept          the clear
+   anti-noise out muted for every period whose channel  no samples until the first period after
+                  0 is accepted at least 3 clk_fir      the clear; the first swap is of a block
+                  cycles after the assertion, an        completed after the release
+                  earlier one may be muted or not;
+                  active bank and history kept
    ============== ===================================== =========================================
 
 While the core domain is in reset, ``cfg_clk`` runs at the clk_core rate,
@@ -282,7 +291,5 @@ STATUS[2] change on the same clk_fir edge and are synchronized separately,
 so a read of one and then the other shortly after a swap may show the new
 count with the old bank or the reverse. Both are settled for reads that
 start 4 clk_cfg cycles plus 3 clk_fir cycles after the swap. A register
-write during a swap takes effect as at any other time: a change of
-CTRL.MUTE applies to periods that open 3 clk_fir cycles after the write,
-and CTRL.ADAPT and CTRL.MU apply to the next weight update in clk_core.
-No register write changes the tap banks.
+write during a swap takes effect as at any other time. No register write
+changes the tap banks.

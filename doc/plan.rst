@@ -85,7 +85,13 @@ The fir unit accepts one word in every clk_fir cycle in which
   cycles after channel 3 of the previous one. A channel 3 that arrives while
   the previous burst is still running marks its period bad.
 - A complete period that finds fewer than eight free words in the sample
-  FIFO is dropped and counted in ``DROP_COUNT``.
+  FIFO is dropped and counted in ``DROP_COUNT``. In steady adapting
+  operation no complete period finds the FIFO full while periods are at
+  least 918 clk_fir cycles apart, and from 955 cycles on every block's taps
+  also swap in at their check. The last tap of a block is written 16,230
+  clk_fir cycles after channel 3 of its last period, and the check that
+  swaps it in comes 17 periods after that channel 3 (measured on the RTL
+  with ``tests/blocks/spacing_sweep.py``).
 
 Blocks and the bank swap
 ------------------------
@@ -104,10 +110,10 @@ the first-tap flag. A block-start flag that arrives before 16 periods have
 been received abandons the partial block.
 
 The taps computed from block ``b`` are written into the idle bank during
-block ``b+1`` and swap in at the check that opens block ``b+2``. The check
-is made when channel 3 of the first period after a completed block is
-accepted, before that period's burst. At the check for a block of parity
-``q`` the following happens.
+block ``b+1`` and swap in at the check that opens block ``b+2``. After a
+completed block, the check is made at the first channel 3 which is in order
+in a good period and starts a burst or a muted output, before that burst.
+At the check for a block of parity ``q`` the following happens.
 
 - If the idle bank holds a complete set tagged ``q``, the banks swap and
   ``SWAP_COUNT`` advances.
@@ -117,9 +123,8 @@ accepted, before that period's burst. At the check for a block of parity
 - A set tagged ``q`` that is still being written is late. It is abandoned,
   and tap FIFO words are then dropped until the next first-tap flag.
 - A set tagged with the other parity, complete or still being written, is
-  kept for the next check. When the words of a period arrive together, the
-  taps of block ``b`` are complete before the check that opens block
-  ``b+1``, and they wait there for their own check.
+  kept for the next check. This happens only when the idle bank was free
+  before that check, after a reset or an abandoned set.
 
 tapload takes no tap of a later set while a complete set waits for its
 swap, so the tap FIFO holds the transform back. A set that completes while
@@ -300,8 +305,9 @@ reset and until that clear has finished.
    rst_fir_n     Both FIFOs are cleared. The core abandons a partial block and the
                  transform abandons the block it is working on. A block that is
                  complete when rst_fir_n is asserted still updates the weights, and
-                 none of its taps are sent. Registers, weights, powers and the delay
-                 lines keep their values.
+                 none of its taps are sent. Registers, weights, powers, the
+                 filterbank delay lines and the subband reference and error
+                 histories keep their values.
    rst_core_n    Both FIFOs are cleared. tapload abandons a partly written set. The
                  FIR filter keeps its active bank and history. Its anti-noise
                  samples are zero until CTRL.MUTE, which resets to 1, is cleared.

@@ -114,12 +114,12 @@ Blocks and the swap check
 ``fir`` counts pushed periods modulo 16. When the sixteenth period of a
 block is pushed the parity toggles and a check becomes due.
 
-The check is made at the first accepted channel 3 after that, at most once
-per block, whether the period is muted or not. ``swap_check`` is high in
-the cycle after channel 3 is processed, with ``swap_parity`` the parity of
-the new block and ``swap_expected`` high when at least two blocks have been
-completed since the reset, that is when the block two before the new one
-was completed. No check is made for block 0.
+The check is made at the first channel 3 after that which is in order in a
+good period and starts a burst or a muted output, at most once per block.
+``swap_check`` is high in the cycle after channel 3 is processed, with
+``swap_parity`` the parity of the new block and ``swap_expected`` high when
+at least two blocks have been completed since the reset, that is when the
+block two before the new one was completed. No check is made for block 0.
 
 ``block_parity`` is the parity of the block whose periods are being
 received, and ``check_due`` is high from the push of a block's sixteenth
