@@ -44,6 +44,10 @@ BLOCK_STALLED_MOST = 20700
 
 CH3_LIMIT = anc.CH3_SPACING
 
+# a fir reset this many clk_core cycles after a block ends meets the core
+# between the block's last sample and its weight update, about 5,400 cycles
+ADAPTING_CORE = 2300
+
 OP = {
     "header": 0x00, "word": 0x01, "wait": 0x02, "axw": 0x03, "axr": 0x04,
     "axwr": 0x05, "rstf": 0x06, "rstc": 0x07, "poll": 0x08, "blkcyc": 0x09,
@@ -919,6 +923,37 @@ def run_reset_fir():
     return run.finish()
 
 
+def reset_while_adapting(run, hold):
+    """rst_fir_n about 2,300 clk_core cycles after a block ends, while the core folds it and updates the weights."""
+    run.flush_tail()
+    run.wait(run.last_word + round(ADAPTING_CORE * CORE_NS / FIR_NS) - run.t)
+    run.reset_fir(hold=hold)
+
+
+def run_reset_fir_adapt():
+    # block 1 ends just before the reset. None of its taps may reach the idle
+    # bank, where they would swap in at the check that opens block 1 after
+    # the reset
+    run = new_run("reset_fir_adapt", 1212)
+    run.start()
+    adapt_start(run, 0)
+    pre_adapt(run, 2)
+    reset_while_adapting(run, 12)
+    run.check_counters()
+
+    # the same for block 2, which moves the weights. Its update must still
+    # count, and its taps would swap in at the check that opens block 2
+    # instead of those of block 0
+    pre_adapt(run, 3)
+    reset_while_adapting(run, 25)
+    run.check_counters()
+    pre_adapt(run, 2)
+    run.period(200)
+    run.period(1000)
+    run.check_counters()
+    return run.finish()
+
+
 def run_reset_core():
     run = new_run("reset_core", 808)
     run.start()
@@ -1029,7 +1064,7 @@ def run_fir_slow():
     return run.finish()
 
 
-RUNS = [run_workload, run_idle, run_idle_block, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_core, run_overrun,
+RUNS = [run_workload, run_idle, run_idle_block, run_regs, run_adapt, run_burst, run_framing, run_reset_fir, run_reset_fir_adapt, run_reset_core, run_overrun,
         run_fir_slow]
 
 
@@ -1045,7 +1080,7 @@ def main():
         events = {}
         for event in run.model.events:
             events[event[0]] = events.get(event[0], 0) + 1
-        print("%-11s %5d commands %5d samples %s" % (name, len(run.cmds), len(run.model.outputs), " ".join("%s=%d" % kv for kv in sorted(events.items()))))
+        print("%-15s %5d commands %5d samples %s" % (name, len(run.cmds), len(run.model.outputs), " ".join("%s=%d" % kv for kv in sorted(events.items()))))
 
 
 if __name__ == "__main__":
