@@ -249,3 +249,35 @@ register's own value.
      - medium
      - Taken in the integration notes, which give the load at which the alignment holds and how far the edge moves with load
      - not covered, since every check uses the constraints' 20 fF
+
+Faults found in the design after release 1.1 are listed in the same form.
+
+.. list-table:: Design faults after release 1.1
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The transform took each band's weights as if the band sat at ``+2 pi k / 32`` with no turn between blocks, but the filterbank's band ``k`` passes ``-2 pi k / 32`` and turns by ``(-1)**k`` from one block to the next. The rebuilt spectrum was the conjugate, with the wrong four points in odd bands, so the block adapted without cancelling. Weights fitted to a lowpass through the filterbank came back +1.6 to +3.8 dB from it
+     - high
+     - Step 1 of the transform conjugates the weights and turns them by ``(-1)**(k i)`` (specification, Transform; transform unit, Steps)
+     - self-check of ``model/xform.py`` (open-loop fit, -25.5 to -39.9 dB against a -20 dB limit), the xform unit bench (RTL against the model bit for bit), and every vector case after its first swap
+   * - 37
+     - A fir reset during a block's filterbank or NLMS work, or periods faster than the core while adapting, stalled the block pipeline for good. A set that arrived after its own check waited for one two blocks on, and tapload, the transform, NLMS and the filterbank then waited on each other while every period was dropped
+     - high
+     - A set that completes after its own check is abandoned, and a block complete at ``rst_fir_n`` updates the weights and sends no taps (specification, Blocks and the bank swap, Resets)
+     - ``tests/blocks`` (a fir reset at 16 points of each parity's window, and 246 periods 234 clk_fir cycles apart), ``reset_fir_adapt``, and the extra bench ``overload_tb``
+   * - 38
+     - The copies of one domain's reset in the other fell asynchronously to the receiving clock, while the transform, the filterbank and the FIFO flags read them as data. A reset meeting an edge could lose an ``xform_done`` and stall NLMS
+     - medium
+     - A second synchronizer on the receiving clock behind each copy (clocking unit, Resets), and the reset crossing entry of the sign-off configuration lists its targets
+     - ``tests/unit/clkrst`` (each copy changes only on a receiving edge and sees pulses down to 1 ps) and sign-off's crossings check
+   * - 39
+     - ``make signoff`` exited 0 when ``signoff run`` failed, since the recipe discarded its status
+     - medium
+     - The recipe keeps the status, and the sub-make runs with ``-k`` so that the own checks still run
+     - ``tests/make/run_signoff_status.sh`` in ``make test``

@@ -909,5 +909,9 @@ and 96.9% over all bench runs. From then on an RTL change needs a reason from
 a report, a review or a failing test, given in its commit. Release 1.1
 changed the RTL twice for the misses of runs record 14: the valid samples of
 the ports behind their own gates for the idle ratio (commit 71d64f4), and
-the root gates inside the OCCs for the insertion (commit d9a7ae6).
+the root gates inside the OCCs for the insertion (commit d9a7ae6). The
+design faults found after release 1.1 (design review, rows 36 to 38)
+changed it in commits 4bdfbbe (reset crossings), e75cb8e (the weight turn
+of the transform), 1f95e92 and df7c5a2 (late tap sets, and blocks complete
+at ``rst_fir_n``), each with a test that failed before.
 
