@@ -43,6 +43,16 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+fast_periods=246 +fast_spacing=234 +spacing=4000 +settle_blocks=2 +checked_blocks=2"]
 
+# Shift, with both resets taken through the test-mode bypass. The whole
+# block then runs on scan_clk, and AXI4-Lite, the RAM clears and sample
+# periods are checked.
+[[extra_bench]]
+top = "test_mode_tb"
+files = ["tests/blocks/test_mode_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+periods=4"]
+
 # implementation
 
 [files]
