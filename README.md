@@ -40,9 +40,12 @@ names another run.
 ## Test command
 
 `make ci` (called by .ci/run). It runs `signoff run signoff/anc.toml --only
-lock,design,bench,coverage,mutants`, the project's own checks (OCC
-simulation, four-state simulation, clock-gating test, RAM-init test), the
-unit benches under tests/unit (`make units`, about 45 s), the flow from
+lock,design,bench,coverage,mutants` (coverage and mutants also run the
+extra benches of signoff/anc.toml: periods faster than the core, and test
+mode), the project's own checks (`make test`: OCC simulation, four-state
+simulation, clock-gating test, RAM-init test, the block-pipeline cases of
+tests/blocks, about 1.5 min, and the exit status of `make signoff`), the
+unit benches under tests/unit (`make units`, about 65 s), the flow from
 synthesis through scan stitching and detailed placement with the
 constraint check per mode and the floorplan check (`make ci-flow`), and
 `signoff run --early` on the placed database (`make early`). The installed
