@@ -258,7 +258,8 @@ makes the copy fall and rise only on a receiving clock edge, on the second
 or third edge after its assertion, and the FIFO clears and the logic that
 reads the copy as data never see an asynchronous edge from it. The
 receiving domain's own reset clears the copy at once, together with
-everything else in that domain.
+everything else in that domain, and the copy then rises no earlier than
+the second edge after that reset is released.
 The divider and the core wake synchronizer are reset by ``core_rst_n``, and
 the fir wake synchronizer by ``fir_rst_n``. In test mode every synchronizer
 is bypassed by a multiplexer, so ``rst_core_n`` drives ``core_rst_n``,

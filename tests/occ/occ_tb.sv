@@ -320,7 +320,10 @@ module occ_tb;
     wake_to_fir <= 1'b0;
   endtask
 
-  // reset release: the output rises on the second edge of its clock
+  // reset release: a domain's own reset rises on the second edge of its
+  // clock. The copy of the other domain's reset rises on the fourth edge
+  // after that reset rises, and not before the second edge after its own
+  // domain's reset rises, which holds it low too.
   task automatic release_core;
     bit ok;
     int aon_start;
@@ -338,7 +341,17 @@ module occ_tb;
         fir_start = fir_aon_leaf;
         @(posedge core_rst_in_fir_n);
         #0.01;
-        expect_pulses(ok, "reset_core_release", "clk_fir_aon before core_rst_in_fir_n", fir_aon_leaf - fir_start, 2);
+        expect_pulses(ok, "reset_core_release", "clk_fir_aon before core_rst_in_fir_n", fir_aon_leaf - fir_start, 4);
+      end
+      begin
+        @(posedge core_rst_n);
+        #0.01;
+        aon_start = core_aon_leaf;
+        if (fir_rst_n) begin
+          @(posedge fir_rst_in_core_n);
+          #0.01;
+          expect_pulses(ok, "reset_core_release", "clk_core_aon before fir_rst_in_core_n", core_aon_leaf - aon_start, 2);
+        end
       end
       begin
         @(posedge cfg_rst_n);
@@ -359,10 +372,28 @@ module occ_tb;
     @(posedge fir_rst_n);
     #0.01;
     expect_pulses(ok, "reset_fir_release", "clk_fir_aon before fir_rst_n", fir_aon_leaf - fir_start, 2);
-    core_start = core_aon_leaf;
-    @(posedge fir_rst_in_core_n);
-    #0.01;
-    expect_pulses(ok, "reset_fir_release", "clk_core_aon before fir_rst_in_core_n", core_aon_leaf - core_start, 2);
+    fork
+      begin
+        fir_start = fir_aon_leaf;
+        if (core_rst_n) begin
+          @(posedge core_rst_in_fir_n);
+          #0.01;
+          expect_pulses(ok, "reset_fir_release", "clk_fir_aon before core_rst_in_fir_n", fir_aon_leaf - fir_start, 2);
+        end
+      end
+      begin
+        core_start = core_aon_leaf;
+        if (core_rst_n) begin
+          @(posedge fir_rst_in_core_n);
+          #0.01;
+          expect_pulses(ok, "reset_fir_release", "clk_core_aon before fir_rst_in_core_n", core_aon_leaf - core_start, 4);
+        end else begin
+          repeat (6) @(posedge clk_core_aon);
+          #0.01;
+          expect_level(ok, "reset_fir_release", "fir_rst_in_core_n in a core reset", fir_rst_in_core_n, 1'b0);
+        end
+      end
+    join
     report("reset_fir_release", ok, "");
   endtask
 
@@ -448,10 +479,13 @@ module occ_tb;
     #3;
     expect_level(ok, "reset_core_alone", "core_rst_n", core_rst_n, 1'b0);
     expect_level(ok, "reset_core_alone", "cfg_rst_n", cfg_rst_n, 1'b0);
-    expect_level(ok, "reset_core_alone", "core_rst_in_fir_n", core_rst_in_fir_n, 1'b0);
+    expect_level(ok, "reset_core_alone", "core_rst_in_fir_n before a clk_fir edge", core_rst_in_fir_n, 1'b1);
     expect_level(ok, "reset_core_alone", "fir_rst_n", fir_rst_n, 1'b1);
-    expect_level(ok, "reset_core_alone", "fir_rst_in_core_n", fir_rst_in_core_n, 1'b1);
+    expect_level(ok, "reset_core_alone", "fir_rst_in_core_n, held by the core reset", fir_rst_in_core_n, 1'b0);
     expect_level(ok, "reset_core_alone", "core_wake", core_wake, 1'b1);
+    repeat (3) @(posedge clk_fir_aon);
+    #0.01;
+    expect_level(ok, "reset_core_alone", "core_rst_in_fir_n after three clk_fir edges", core_rst_in_fir_n, 1'b0);
     #100;
     root_start = core_root_leaf;
     leaf_start = core_aon_leaf;
@@ -471,11 +505,14 @@ module occ_tb;
     rst_fir_n = 1'b0;
     #3;
     expect_level(ok, "reset_fir_alone", "fir_rst_n", fir_rst_n, 1'b0);
-    expect_level(ok, "reset_fir_alone", "fir_rst_in_core_n", fir_rst_in_core_n, 1'b0);
+    expect_level(ok, "reset_fir_alone", "fir_rst_in_core_n before a clk_core edge", fir_rst_in_core_n, 1'b1);
     expect_level(ok, "reset_fir_alone", "core_rst_n", core_rst_n, 1'b1);
     expect_level(ok, "reset_fir_alone", "cfg_rst_n", cfg_rst_n, 1'b1);
-    expect_level(ok, "reset_fir_alone", "core_rst_in_fir_n", core_rst_in_fir_n, 1'b1);
+    expect_level(ok, "reset_fir_alone", "core_rst_in_fir_n, held by the fir reset", core_rst_in_fir_n, 1'b0);
     expect_level(ok, "reset_fir_alone", "fir_wake", fir_wake, 1'b1);
+    repeat (3) @(posedge clk_core_aon);
+    #0.01;
+    expect_level(ok, "reset_fir_alone", "fir_rst_in_core_n after three clk_core edges", fir_rst_in_core_n, 1'b0);
     #100;
     report("reset_fir_alone", ok, "");
     release_fir();
