@@ -405,6 +405,12 @@ insertion at ss is 4.409 ns for clk_core in func and 5.432 ns in shift,
 with core skew 0.598 ns, and its idle ratio is 18.66%. Views of that build
 would replace the figures above once it is released.
 
+Release 1.1's RTL has the four design faults of the design review's
+rows 36 to 39: the transform does not rebuild the adapted filter, so the
+block does not cancel, and a fir reset inside a block's work or an overload
+can stall its adaptation for good. Views of the mended RTL will replace
+release 1.1's once a run of it has finished.
+
 Release 1.1's views now come from run33 (commit 58d40e5, runs, record
 17), which ended SIGNOFF FAIL anc (not signed off): 26 passed; failed: electrical; open: clocks: setup and hold are met in every mode and
 corner, one SRAM read-data pin (u_fir/u_tap0 dout0[0]) is 3.11 fF over its

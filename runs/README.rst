@@ -307,3 +307,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - clean (sign-off drc and routing)
      - 1,068,146 cell area, 91,741 cells
+   * - 18-design-faults (run35)
+     - df7c5a2
+     - detailed routing, stopped when the session landed (108 violations after iteration 25)
+     - -0.06 (global routing, estimate)
+     - -0.06
+     - +0.06 (global routing, estimate)
+     - 0
+     - -
+     - 91,296 cells after global routing

@@ -18,24 +18,35 @@ the two weight RAMs on the south-east in the core domain, signal routing
 on met1 to met4 under the met5 supply straps. Release 1.0's picture
 (runs/08) is doc/layout.png.
 
-**Status: not signed off.** run33, `make signoff` from a fresh clone
-(commit 58d40e5, the route stage's further ECO rounds, runs/17), ended
-`SIGNOFF FAIL anc (not signed off): 26 passed; failed: electrical; open: clocks`. Setup and hold are met in every mode and corner
-(worst setup +0.197 ns at ss in shift and +0.350 ns in func, worst hold +0.080 ns at ff). Electrical fails on
-one SRAM read-data pin, u_fir/u_tap0 dout0[0] at 30.67 fF against its
-27.56 fF limit at ss: the die-corner keep-out covers the strip under the
-read-data pins of the four corner SRAMs, so their loads stand 70 to
-120 um away, and each ECO round that moved one pin's load pushed the
-next pin's load away (runs/17). The open item is the register clock-pin
-slew at tt, 33 of 21,306 pins over 150 ps (worst 160 ps) on the transform
-store's words. Routing, DRC, LVS, antennas, IR, power, gate-level
-simulation and equivalence pass. Among the project's own checks, clock
-insertion misses at ss (clk_core 4.034 ns in func and 4.990 ns in shift,
-clk_cfg 3.900 ns, against 3.8 ns; clk_fir 3.718 ns meets it) and the idle
-ratio passes at 14.38% against 15%. run23 (runs/14, commit 931cda2,
-release 1.0's flow) stays the sign-off with no failed check (SIGNOFF OPEN
-on the clock-pin slew). The figures below come from run33 unless a row
-names another run.
+**Status: not signed off.** The four design faults found after release
+1.1 are mended, each with a test that failed before its mend (design
+review, rows 36 to 39): the transform now rebuilds the filter that the
+subband weights represent (e75cb8e), the block pipeline no longer stalls
+after a fir reset or an overload (1f95e92, df7c5a2), the copies of one
+domain's reset in the other assert on the receiving clock (4bdfbbe), and
+`make signoff` fails when the sign-off fails (2798f77). The die corners now
+keep registers out rather than every cell, so the corner SRAMs' read-data
+pins get their loads beside them (3a85290). The layout of these commits,
+run35 (`make signoff` from a fresh clone of df7c5a2, runs/18), was still in
+detailed routing when this session had to land, and a stop ends every run,
+so it has no verdict: the next run must start again from a fresh clone.
+The last finished sign-off is run33 (commit 58d40e5, runs/17), whose RTL
+has the four faults: `SIGNOFF FAIL anc (not signed off): 26 passed;
+failed: electrical; open: clocks`. Setup and hold were met in every mode and
+corner there (worst setup +0.197 ns at ss in shift and +0.350 ns in func,
+worst hold +0.080 ns at ff). Electrical failed on one SRAM read-data pin,
+u_fir/u_tap0 dout0[0] at 30.67 fF against its 27.56 fF limit at ss, whose
+cause (the corner blockage) 3a85290 removes; on run35's global-routed
+database the largest read-data net is 12.58 fF estimated. The open item is
+the register clock-pin slew at tt, 33 of 21,306 pins over 150 ps (worst
+160 ps) on the transform store's words. Routing, DRC, LVS, antennas, IR,
+power, gate-level simulation and equivalence passed. Among the project's
+own checks, clock insertion missed at ss (clk_core 4.034 ns in func and
+4.990 ns in shift, clk_cfg 3.900 ns, against 3.8 ns; clk_fir 3.718 ns meets
+it) and the idle ratio passed at 14.38% against 15%. run23 (runs/14, commit
+931cda2, release 1.0's flow) stays the sign-off with no failed check
+(SIGNOFF OPEN on the clock-pin slew). The figures below come from run33
+unless a row names another run, so they are of the RTL before the mends.
 
 ## Test command
 
@@ -95,14 +106,14 @@ configuration) and so the power and IR-drop figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Bench, bit exact to model/anc.py | pass, under 40 s | pass, 16 items | signoff bench |
+| Bench, bit exact to model/anc.py | pass, under 40 s | pass, 17 items, runs 56 s (CI check on 0ef66c1's clean clone; over the 40 s guideline) | signoff bench |
 | Coverage, lines and branches | 90% | 98.2% and 96.9% | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | 86.7% and 95% (survivors 12, 15, 104 caught by the unit benches) | signoff mutants; make units |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% and 90% on e84811d's sources with the extra benches (survivors 12, 15; 102, 113); 83.3% by the top bench alone | signoff mutants |
 | Gate-level bench, synthesized and final netlists | pass | pass, 22 items | signoff gatesim |
 | Equivalence final to synthesized, netlist to RTL | proved | pass | signoff equiv, rtl |
 | Latency, last reference to speaker 1 | 140 clk_fir cycles | 137 | signoff bench figure |
 | Adaptation time | 336,000 clk_core cycles | 18,438 (workload run) | signoff bench figure |
-| OCC simulation, both domains; four-state, gating, RAM-init tests | pass | 103, 9, 32, 37 passed | make test (own checks) |
+| OCC simulation, both domains; four-state, gating, RAM-init tests; block pipeline; make signoff status | pass | 103, 9, 32, 37, 35 and 5 passed (CI check on 0ef66c1) | make test (own checks) |
 | Die outline (goal) | 6,340,000 um2 | 6,337,315 um2, 2,865.8 x 2,211.4 um | signoff placement |
 | Starting utilization, aspect | 46%, 1.3:1 | pass, core 2,845.6 x 2,189.6 um | scripts/check_floorplan.py |
 | Domain regions | every register in its domain | 2,244 fir and 19,077 core, none outside | scripts/check_floorplan.py |
@@ -132,7 +143,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run35 (runs/18, the design faults mended) ended with the session in detailed routing; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
 | Idle ratio 15% or less with the workload's activity | met: 14.38% on run33's final database, idle and after a block end (runs/17) |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met for run33's build: `make views` in run33, every view read back (runs/17), doc/integration.rst, this table |
@@ -145,17 +156,17 @@ is not pending. runs/08 to runs/17 have the analysis.
 
 - SRAM output capacitance: u_fir/u_tap0 dout0[0] at 30.67 fF against
   27.56 fF at ss (29.88 fF at tt) in run33; run31 had it at 28.08 fF. The
-  die-corner keep-out (300 um, hard) covers the strip under the low
-  read-data pins of the four corner SRAMs, so their loads stand 70 to
-  120 um away (30 outputs with the nearest load over 60 um on run33's
-  placement), and the route ECO's rounds moved one pin's load onto sites
-  that the other pin's load had held, in turn (runs/17). With the
-  keep-out at 60 um (trial, clock stage) every output had a load within
-  52 um and insertion came out 0.04 ns earlier, but 46 registers then
-  stood in the corners that the specification keeps free. The fix that
-  keeps the rule, a keep-out for registers only so that a buffer can
-  stand beside each pin, is not written. Commit 69c89c6 reads the SRAM
-  outputs before each round's repairs; it has not run.
+  hard 300 um blockage in each die corner covered the strip under the low
+  read-data pins of the four corner SRAMs, so their loads stood 70 to
+  120 um away. Commit 3a85290 keeps only registers out of the corners:
+  the blockage stands during global placement only, every legalization
+  that keep_domains follows moves registers out of a corner, and a
+  read-data pin whose register load would come into a corner gets a buf_4
+  beside it. On bec2291's netlist (trial, clock stage) this took the pins
+  with their nearest load over 60 um from 30 to 0 and the largest
+  estimated read-data net from 22.91 to 11.28 fF; on run35's global-routed
+  database the largest is 12.58 fF, and one pin's load stands 60.5 um
+  away. No routed or signed-off database has it yet (runs/18).
 - Setup in func at ss is met in run33 (+0.350 ns; worst in any mode
   +0.197 ns in shift): the second ECO round resized one cell on the core
   gate-open net, which run31 missed by 0.075 ns. That path is launched by
@@ -204,13 +215,25 @@ is not pending. runs/08 to runs/17 have the analysis.
   from global routing in one session.
 - The cell count is about twice the requirements' estimate. The locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
-- The top bench does not kill mutants 12, 15 and 104 (signoff's notes).
-  The unit benches catch them through behaviour that the specification
-  states (`make units`, in CI).
+- Mutants: with the extra benches, 28 of 30 of the draw and 18 of 20
+  control mutants are caught (signoff mutants on e84811d's sources). The
+  survivors are 12 (the history RAM's port gate held open in a fir
+  reset), 15 (one delay-line element without its reset), 102 (a copy of
+  the abandon term in the transform's clock-gate enable) and 113 (the
+  clk_cfg gate's reset term). As far as they were read, 15 reloads zero
+  during every reset because the line's clock runs then, and 12 and 102
+  only keep a clock on longer, so no bench can see them; no proof has
+  confirmed that, and 113 has not been read. At a release only the
+  design's own bench counts, and it catches 83.3% of the draw, under the
+  85% bar: the
+  test-mode bench would have to become one of the top bench's runs, which
+  already number twelve, the limit.
 
 RTL is frozen at commit 84ff7bf (doc/plan.rst, RTL freeze). Release 1.1
 changed it twice with reasons from runs/14: commits 71d64f4 (valid
 samples behind their own gates) and d9a7ae6 (root gates inside the OCCs).
+The design faults after release 1.1 changed it in 4bdfbbe, e75cb8e,
+1f95e92 and df7c5a2.
 
 ## Release 1.1
 
@@ -239,8 +262,13 @@ probe_congested_guides.tcl) and documents. `make signoff` from a fresh clone of
 58d40e5 (runs/17) ended `SIGNOFF FAIL anc (not signed off): 26 passed;
 failed: electrical; open: clocks`; `make views` ran in that build and
 every view read back PASS (layout, netlist at slow, typical and fast,
-GDS). doc/integration.rst gives the insertion from run33. Commit 69c89c6
-and the documents after it have not been through a run.
+GDS). doc/integration.rst gives the insertion from run33. Release 1.1's
+RTL has the four design faults of the design review's rows 36 to 39, so
+its views show the layout and timing of a block that does not cancel and
+can stall; no views of the mended RTL exist yet. The three probe scripts
+above ran on run33's databases at commit 58d40e5 and stay outside the
+build and CI. Commit 69c89c6 and everything after it
+have not been through a finished run.
 
 ## Release 1.0
 
