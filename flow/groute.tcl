@@ -10,8 +10,15 @@ set_dont_use {*probe* *lpflow*}
 # Lower layers are derated for the pin access of the dense logic, the upper
 # ones only a little; the stock 0.5 everywhere overflowed the SRAM channels.
 # With 0.35 on met3 the transform store's clock leaves overflowed met3
-# (runs/06), and detailed routing had cleared 57,785 violations in seven
-# iterations with room to spare, so met2 and met3 are derated less.
+# (runs/06), so met3 and met4 stay at 0.15 and 0.10. met1 and met2 carried
+# 28% and 34% of their capacity at 0.30 and 0.35, against 15% on met3 and
+# met4, and detailed routing of that guide took over 25 iterations and
+# 3 h 20 min to come under 110 violations, at one to two threads for most
+# of each iteration (run35, runs/18): met1 and met2 are derated to 0.60 and
+# 0.45, as the sign-off tool's notes on sky130hd at size give for halving a
+# tile's detailed routing, so that the guides leave the pin-access layers
+# to the pins. These are set here, after placement, which would read them.
+set route_adjustments {met1 0.60 met2 0.45 met3 0.15 met4 0.10}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -39,7 +39,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # The global route's guides are stored in the database.
-detailed_route -output_drc [file join $stage_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+# The violations are written every fifth iteration too, so that a route that
+# converges slowly shows where.
+detailed_route -output_drc [file join $stage_dir route_drc.rpt] -drc_report_iter_step 5 \
+  -droute_end_iter 64 -verbose 1
 save_stage drouted
 
 # The trunks keep their double-width rule in every detailed routing, in

@@ -162,6 +162,5 @@ set hold_margin 0.10
 set design_margin 20
 
 # routing
-set route_adjustments {met1 0.30 met2 0.35 met3 0.15 met4 0.10}
 set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
