@@ -200,7 +200,7 @@ foreach name {u_clkrst/u_core_occ/u_clock_or/u_or u_clkrst/u_fir_occ/u_clock_or/
 
 # legalize
 global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 detailed_placement
 check_placement -verbose
 puts "clock repeaters: $repeater_count"

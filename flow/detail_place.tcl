@@ -56,7 +56,7 @@ repair_design -verbose
 set at_pins [move_sram_loads $sram_load_reach $sram_load_offset]
 puts "sram outputs: $at_pins loads moved beside their pins"
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 detailed_placement
 keep_domains [[odb::dbDoubleProperty_find [ord::get_db_block] domain_boundary] getValue]
 check_placement -verbose

@@ -22,7 +22,7 @@ set route_adjustments {met1 0.60 met2 0.45 met3 0.15 met4 0.10}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 
 # Without -allow_congestion the router stops with an error if overflow is
 # left: detailed routing is not started on an overflowing route.

@@ -99,3 +99,28 @@ proc open_clocked {caller corners mode estimate} {
   estimate_parasitics -placement
   puts "$caller: parasitics estimated from placement ($estimate wire)"
 }
+
+# Placement padding, set in every stage that legalizes. conb_1 beside some
+# cells breaks npc.2. The transform's own logic (outside its multiplier and
+# word store) and the twiddle and filterbank coefficient ROMs are small
+# cells with many short nets packed closely: in run37 five such
+# clusters held 1,015 of the 1,245 detailed-routing violations left after
+# the 5th iteration (met1 shorts and spacing, counted in 100 um squares);
+# run35's later iterations had run at one or two threads. One site each side
+# spreads those 5,100 cells for about 13,000 um2; registers, whose names the
+# timer's patterns would read as escapes, are left out.
+proc set_cell_padding {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first "\\" $name] >= 0 || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {^u_xform/[^/]+$|^u_xform/u_(cos|sin)/|^u_fbank/u_coeffs/} $name]} {
+      lappend names $name
+    }
+  }
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  return [llength $names]
+}

@@ -30,7 +30,7 @@ set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 detailed_placement
 check_placement -verbose
 global_connect

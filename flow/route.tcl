@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 set block [ord::get_db_block]
 
 # The global route's guides are stored in the database.

@@ -39,7 +39,7 @@ report_shift "shift, after the tree"
 repair_timing -setup -setup_margin $shift_setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $shift_hold_margin -verbose
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "placement padding: [set_cell_padding] cells"
 detailed_placement
 check_placement -verbose
 global_connect
