@@ -35,8 +35,26 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*probe* *lpflow*}
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
-puts "placement padding: [set_cell_padding] cells"
 set block [ord::get_db_block]
+puts "placement padding: [set_cell_padding] cells"
+# Each stage pads the cells that exist when it starts, so a repair buffer
+# that an earlier stage made inside a padded module (u_xform/rebuffer*)
+# was placed without padding and, padded here, fails the placement check
+# of the first antenna round (run38: three, DPL-0033). Here only the
+# synthesized gates keep their padding.
+set unpadded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "\\" $name] < 0 && [[$inst getMaster] getType] eq "CORE"
+      && [regexp {^u_xform/[^/]+$|^u_xform/u_(cos|sin)/|^u_fbank/u_coeffs/} $name]
+      && ![regexp {/_\d+_$} $name]} {
+    lappend unpadded $name
+  }
+}
+if {[llength $unpadded]} {
+  set_placement_padding -instances [get_cells $unpadded] -left 0 -right 0
+}
+puts "placement padding: [llength $unpadded] cells made by the flow or named in the RTL left unpadded"
 
 # The global route's guides are stored in the database.
 # The violations are written every fifth iteration too, so that a route that
