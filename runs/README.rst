@@ -316,3 +316,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - -
      - 91,296 cells after global routing
+   * - 19-routing-hotspots (run37)
+     - efeb262
+     - detailed routing, stopped at the 46th iteration (1 violation from the 35th)
+     - +0.12 (global routing, estimate)
+     - 0
+     - +0.02 (global routing, estimate)
+     - 0
+     - -
+     - 93,368 instances without taps and SRAMs after global routing (run35 by the same count: 91,350)
+   * - 19-routing-hotspots (run38)
+     - 3ccd803
+     - route stage, failed in the first antenna round's placement check (DPL-0033) after detailed routing reached 0 violations at the 21st iteration
+     - +0.18 (global routing, estimate)
+     - 0
+     - +0.02 (global routing, estimate)
+     - 0
+     - 0 after detailed routing
+     - 93,407 instances without taps and SRAMs after global routing
+   * - 19-routing-hotspots (run39)
+     - ab8b7ec
+     - route stage, ECO round 1's antenna rounds, stopped when the session landed
+     - -0.48 (routed and extracted, before the ECO)
+     - -2.74
+     - -0.01 (routed and extracted, before the ECO)
+     - 0
+     - 0 after detailed routing and four antenna rounds
+     - -

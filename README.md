@@ -26,10 +26,21 @@ after a fir reset or an overload (1f95e92, df7c5a2), the copies of one
 domain's reset in the other assert on the receiving clock (4bdfbbe), and
 `make signoff` fails when the sign-off fails (2798f77). The die corners now
 keep registers out rather than every cell, so the corner SRAMs' read-data
-pins get their loads beside them (3a85290). The layout of these commits,
-run35 (`make signoff` from a fresh clone of df7c5a2, runs/18), was still in
-detailed routing when this session had to land, and a stop ends every run,
-so it has no verdict: the next run must start again from a fresh clone.
+pins get their loads beside them (3a85290). No layout of these commits has
+finished: run35 (runs/18) spent 3 h 22 min in detailed routing and reached
+108 violations, and a run of the whole flow has to finish inside one
+session. This session found the cause (runs/19): five clusters of the
+transform's own gates and the twiddle and coefficient ROMs held 1,015 of
+the 1,245 violations left after the router's 5th iteration (run37). Global routing now leaves met1 and met2 more
+room (efeb262) and those gates are padded by a site on each side
+(3ccd803, ab8b7ec); detailed routing then reached 0 violations at its
+21st iteration (run38; 35 min in run39). run39 (`make signoff` in a
+fresh clone of ab8b7ec, floorplan to global routing copied from run38,
+whose inputs are the same) was in the route stage's antenna and timing
+rounds when this session had to land, so it has no verdict either; the
+next run must start from a fresh clone at the beginning of a session: by
+run38's and run39's stage times the whole flow, sign-off included, takes
+about 3 h 40 min with one ECO round and could pass 5 h with three.
 The last finished sign-off is run33 (commit 58d40e5, runs/17), whose RTL
 has the four faults: `SIGNOFF FAIL anc (not signed off): 26 passed;
 failed: electrical; open: clocks`. Setup and hold were met in every mode and
@@ -47,50 +58,6 @@ it) and the idle ratio passed at 14.38% against 15%. run23 (runs/14, commit
 931cda2, release 1.0's flow) stays the sign-off with no failed check
 (SIGNOFF OPEN on the clock-pin slew). The figures below come from run33
 unless a row names another run, so they are of the RTL before the mends.
-
-## Test command
-
-`make ci` (called by .ci/run). It runs `signoff run signoff/anc.toml --only
-lock,design,bench,coverage,mutants` (coverage and mutants also run the
-extra benches of signoff/anc.toml: periods faster than the core, and test
-mode), the project's own checks (`make test`: OCC simulation, four-state
-simulation, clock-gating test, RAM-init test, the block-pipeline cases of
-tests/blocks, about 1.5 min, and the exit status of `make signoff`), the
-unit benches under tests/unit (`make units`, about 65 s), the flow from
-synthesis through scan stitching and detailed placement with the
-constraint check per mode and the floorplan check (`make ci-flow`), and
-`signoff run --early` on the placed database (`make early`). The installed
-`signoff` command is the project's sign-off and a required tool, together
-with Verilator, Icarus, Yosys, OpenROAD, OpenROAD-flow-scripts and the
-sky130A kit.
-
-Flow targets, each stage saving a database in build/flow/anc and rebuilt
-when its sources' content changes: `make synth floorplan pdn place cts
-repair shift groute route final gds views`. `cts` builds the clock trees from each OCC's root OR,
-balances them, and takes out late and puts in early delay cells in rounds
-(doc/plan.rst, Clock insertion). `shift` repairs hold and setup
-under sign-off's shift constraints, whose paths from the fir tree into the
-clk_cfg tree the flow's own constraints cannot time; `groute` stops if
-global routing leaves overflow; `route` runs detailed routing (saved as
-`drouted`), antenna repair and the timing ECO, timed with each corner's own
-extraction, in one session; further ECO rounds, up to three in all, run
-while slew or capacitance misses, setup or hold below zero, or SRAM
-outputs within 3% of their capacitance limit remain on the extracted
-wires (commit 07db11f, run33: three rounds), and clock leaves are split
-in the first round only. The clock trunks keep their
-double-width rule except around incremental global routing. Each ECO round
-takes out balancing cells above the latest registers of clk_core and
-clk_fir and puts clkbuf_2 cells ahead of the earliest leaves while a
-domain spreads over 0.5 ns at ss. Stages run on 6 threads and detailed
-routing on 8 by default (NUM_CORES, ROUTE_CORES; the runs of runs/15,
-runs/16 and runs/17 used 8 and 14); results repeat only at the same counts.
-`make signoff` builds to GDS and the hand-off views, then runs `signoff run
-signoff/anc.toml` in full and, beside it, the project's own scripts (`make
-own-checks`: the tests above, scan shift through every chain on the final
-netlist, chain balance, floorplan targets, insertion and skew per mode and
-corner from the extracted views, idle ratio in the idle run and after a block end), whatever each finds.
-FLOW_BUILD names another build folder; SIGNOFF_RECORD=--record renews
-runs/signoff.csv.
 
 ## Targets against results
 
@@ -143,7 +110,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run35 (runs/18, the design faults mended) ended with the session in detailed routing; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ) |
 | Idle ratio 15% or less with the workload's activity | met: 14.38% on run33's final database, idle and after a block end (runs/17) |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | met for run33's build: `make views` in run33, every view read back (runs/17), doc/integration.rst, this table |
@@ -152,7 +119,19 @@ configuration) and so the power and IR-drop figures.
 
 The clock-pin slew and clock insertion are in signoff/pending with their
 figures and four attempts; the SRAM pin's capacitance failed in run33 and
-is not pending. runs/08 to runs/17 have the analysis.
+is not pending. runs/08 to runs/19 have the analysis.
+
+- No layout of the mended RTL has a verdict (runs/18, runs/19): timing
+  with the transform's new weight inversion, the reset crossings' recovery
+  and removal and sign-off's crossings check with the new targets, and
+  the SRAM read-data capacitance after the corner change are unchecked on
+  a routed database.
+- Placement padding (3ccd803): each stage pads the matching cells present
+  when it starts, so a buffer that a stage's repair makes inside a padded
+  module is unpadded there and padded from the next stage on. The route
+  stage keeps the padding on the synthesized gates only (ab8b7ec); the
+  stages before it passed their placement checks in run38, but the rule
+  is not the same in every stage.
 
 - SRAM output capacitance: u_fir/u_tap0 dout0[0] at 30.67 fF against
   27.56 fF at ss (29.88 fF at tt) in run33; run31 had it at 28.08 fF. The
