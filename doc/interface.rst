@@ -255,9 +255,12 @@ counters and for STATUS[2:1].
                   edge after the release
    ``irq``        low                                   set by counters that step back to 0
    sample in      words taken as usual; complete        words ignored until the fir RAMs are
-                  periods dropped and counted in        cleared
+                  periods whose channel 7 is accepted   cleared
+                  at least 2 clk_fir cycles after the
+                  assertion are dropped and counted in
                   DROP_COUNT until the sample FIFO
-                  leaves reset
+                  leaves reset; an earlier one is lost
+                  and may not be counted
    anti-noise out muted for every period whose channel  no samples until the first period after
                   0 is accepted at least 3 clk_fir      the clear; the first swap is of a block
                   cycles after the assertion, an        completed after the release
