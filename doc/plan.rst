@@ -849,7 +849,14 @@ to 4.990 ns in shift, clk_fir to 3.144 to 3.718 ns in func and 3.124 to
 3.638 ns in shift, and clk_cfg to 3.563 to 3.900 ns, with skew of 0.34
 to 0.57 ns at ss and every domain under 1.95 ns at ff. Again 33
 register clock pins stayed over 150 ps at tt, worst 160 ps on the same
-transform-store register as in run31.
+transform-store register as in run31. run40 (commit 99270fd, the mended
+RTL, runs, record 20) split 71 leaves in its first ECO round and added
+133 early pads in its second: clk_core came to 3.552 to 4.197 ns in func
+and capture (skew 0.645 ns, over the 0.6 ns target) and 4.488 to
+5.133 ns in shift, clk_fir to 3.254 to 3.797 ns, and clk_cfg to 3.572 to
+3.795 ns, which now meets the limit; 131 register clock pins were over
+150 ps at tt, worst 229.78 ps, 127 of them on the transform store's
+words.
 
 Always-on registers and the cfg domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
