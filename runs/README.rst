@@ -343,3 +343,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 after detailed routing and four antenna rounds
      - -
+   * - 20-mended-rtl-signoff (run40)
+     - 99270fd
+     - sign-off, SIGNOFF OPEN (clock-pin slew; 27 checks passed), own checks FAIL (insertion, idle ratio) (floorplan to global routing copied from run38's build)
+     - +0.190 (sign-off, ss)
+     - 0
+     - +0.034 (sign-off, ff)
+     - 0
+     - 0 (sign-off routing and DRC)
+     - 89,024 logic cells and 6,147 antenna diodes in the final database (taps, fill, decap and SRAMs left out)
