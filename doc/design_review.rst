@@ -213,22 +213,22 @@ register's own value.
      - In shift the core path from the ``scan_clk`` pin has the ``scan_clk`` route (about 0.8 ns by the flow's estimate for two clkinv_16 stages 1.55 mm apart), the OCC (0.66 ns), the root gate (0.41 ns) and the trunk (1.62 ns), 3.49 ns before any unit gate. A unit gate alone takes at least 0.39 ns at ss (sdlclkp_4 on 15 fF), so the clock stage reaches at least 3.88 ns, and the routed core tree came out 0.43 ns over its clock-stage estimate (runs, record 09)
      - high
      - Partly taken. The root gate moved into the OCC ahead of a root OR, which takes one gate off the path (4.658 ns at the clock stage of run30 against 5.103 ns in release 1.0, and 5.012 ns routed before the route ECO against 5.432 ns in run23). The specification's bound table shows that no arrangement of the core OCC meets shift within the idle ratio, so the miss stays open
-     - clock report in shift at ss (``scripts/clock_report.tcl``) on run30's routed database, and the own checks of run33's sign-off run (runs, record 17: 4.990 ns in shift, 4.034 ns in func and capture)
+     - clock report in shift at ss (``scripts/clock_report.tcl``) on run30's routed database, the own checks of run33's sign-off run (runs, record 17: 4.990 ns in shift, 4.034 ns in func and capture) and of run40's, the mended RTL (runs, record 20: 5.133 ns in shift, 4.197 ns in func and capture)
    * - 29
      - In func and capture the core path leaves no room for routing. Without the clk_core port buffer the pin reaches the OCC in about 0.12 ns, so pin, OCC (0.62 ns), root gate (0.41 ns) and trunk (1.62 ns) come to 2.77 ns. The latest registers are the transform store's words, 40 flip-flops (71 fF of clock pins) behind each word gate, more than any sdlclkp drives within 150 ps at tt, so a leaf stays below the gate. A word gate (sdlclkp_1) on one clkbuf_16 takes 0.44 ns and the clkbuf_16 on the word's pins and wire (about 110 fF) 0.44 ns at ss, so the clock stage reaches about 3.65 ns and the routed tree about 4.1 ns with the 0.43 ns recorded for the core. clk_cfg is padded to the latest clk_core arrival at the clock stage, so it misses with clk_core
      - high
      - Partly taken. The root gate moved into the OCC, shared balancing chains end in one clkbuf_2 a gate, late balancing cells come out at the clock stage, and close unit gates drive clkbuf_16 leaves: 3.802 ns at the clock stage of run30, with the latest registers now an SRAM's read registers, and 4.033 ns routed before the route ECO (run30). The miss stays open
-     - clock report in func and capture at ss (``scripts/clock_report.tcl``) on run30's routed database, and the own checks of run33's sign-off run (runs, record 17: 4.990 ns in shift, 4.034 ns in func and capture)
+     - clock report in func and capture at ss (``scripts/clock_report.tcl``) on run30's routed database, the own checks of run33's sign-off run (runs, record 17: 4.990 ns in shift, 4.034 ns in func and capture) and of run40's, the mended RTL (runs, record 20: 5.133 ns in shift, 4.197 ns in func and capture)
    * - 30
      - A unit gate that drives its registers directly is a sdlclkp_1, the cell that ``rtl/clock_gate.sv`` instantiates. At tt it reaches the 150 ps clock-pin limit at 14 fF, about five scan flip-flops (1.8 to 2.4 fF each) with a short wire. sdlclkp_2 reaches it at 27 fF and sdlclkp_4 at 47 fF. The route ECO splits only clock repeaters (``slow_clock_leaves``), so a gate-driven group over the limit is never mended
      - medium
      - The placement stage resizes every gate to drive strength 4 before the tree, and the clock stage lets a gate drive registers only where their load, wire from the gate included, is estimated within 25 fF (about 0.10 ns at tt on sdlclkp_4). A gate-driven group that still comes out over the limit is not split by the ECO
-     - sign-off's clocks check (clock-pin slew at tt) on run30's routed database and in run33 (runs, record 17: 33 pins over 150 ps, worst 160 ps)
+     - sign-off's clocks check (clock-pin slew at tt) on run30's routed database, in run33 (runs, record 17: 33 pins over 150 ps, worst 160 ps) and in run40 (runs, record 20: 131 pins, worst 229.78 ps)
    * - 31
      - The new gates stand beside their OCC, where the placement stage moves every load of the always-on nets. ``u_valid_gate`` drives one register at the sample pins, about 2.2 mm away (the fir OCC at x 1,076 um on the south edge, the pins at the middle of the west edge), and ``u_capture_gate`` its 27 registers at the same distance. Counted by registers the valid sample is the smallest group, but driven directly it puts about 0.35 to 0.5 pF of wire on a sdlclkp_1 whose limit is 0.155 pF, where it already takes 1.9 ns with 2.3 ns of slew at ss
      - medium
      - Taken. The direct and buffered-leaf rules estimate the load from the gate's own position, so the gates beside the OCC, 2.2 mm from their registers, keep their repeater trees
-     - sign-off's electrical check in run31 and run33 (runs, records 16 and 17), which found no slew or capacitance miss on these nets
+     - sign-off's electrical check in run31, run33 and run40 (runs, records 16, 17 and 20), which found no slew or capacitance miss on these nets
    * - 32
      - clkbuf_16 and clkbuf_8 leaves drive less than clkinv_16. At tt they reach 150 ps at 133 fF and 81 fF against about 219 fF for clkinv_16, so a leaf of 21 registers over 300 um (about 110 fF) reads 128 ps on clkbuf_16 and 197 ps on clkbuf_8 against 84 ps on clkinv_16, before the routed wire. At ss, under a clkinv_16 branch of four leaves, parent and leaf take 0.58 ns with clkbuf_16 and 0.63 ns with clkbuf_8 against 0.52 ns with clkinv_16. The small input pays only under a gate: below a sdlclkp_1, a clkbuf_16 leaf saves 0.22 ns (1.05 against 1.27 ns)
      - medium

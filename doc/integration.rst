@@ -408,40 +408,48 @@ would replace the figures above once it is released.
 Release 1.1's RTL has the four design faults of the design review's
 rows 36 to 39: the transform does not rebuild the adapted filter, so the
 block does not cancel, and a fir reset inside a block's work or an overload
-can stall its adaptation for good. Views of the mended RTL will replace
-release 1.1's once a run of it has finished.
+can stall its adaptation for good. Release 1.1's views come from run33
+(commit 58d40e5, runs, record 17), which ended SIGNOFF FAIL anc (not
+signed off): 26 passed; failed: electrical; open: clocks.
 
-Release 1.1's views now come from run33 (commit 58d40e5, runs, record
-17), which ended SIGNOFF FAIL anc (not signed off): 26 passed; failed: electrical; open: clocks: setup and hold are met in every mode and
-corner, one SRAM read-data pin (u_fir/u_tap0 dout0[0]) is 3.11 fF over its
-capacitance limit at ss, and 33 register clock pins are over 150 ps at
-tt. Those views come from that build and are not signed off. They replace
-run31's (commit d2ddcd9, runs, record 16), whose clock insertion differed
-from the table below by at most 0.04 ns. For integration release 1.1
-changes the clock pins and the insertion. Each of ``clk_core`` and
-``clk_fir`` drives a clkbuf_2 port buffer, and the root gates now stand in
-the OCCs at the pins. The SoC's clk_fir balancing takes the fir rows
-below; the core and cfg rows are over the 3.8 ns target at ss.
+The views of the mended RTL come from run40 (commit 99270fd, runs,
+record 20; floorplan to global routing copied from an earlier build with
+the same stage inputs, as that record says), which ended
+SIGNOFF OPEN anc (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record. They are not signed off: setup and hold are met in every
+mode and corner (worst setup +0.190 ns at ss, worst hold +0.034 ns at
+ff), slew and capacitance are within their limits, SRAM outputs included,
+but 131 register clock pins are over 150 ps at tt (worst 229.78 ps),
+clk_core's insertion and skew at ss are over their targets (table below),
+and the idle ratio is 15.77% against 15%. For integration the clock pins
+are arranged as in release 1.1: each of ``clk_core`` and ``clk_fir``
+drives a clkbuf_2 port buffer, and the root gates stand in the OCCs at
+the pins. The SoC's clk_fir and clk_cfg balancing takes the rows below;
+the core rows are over the 3.8 ns target at ss.
 
-.. table:: Release 1.1 clock insertion, run33's final database, extracted (ns)
+.. table:: Clock insertion of the mended RTL, run40's final database, extracted (ns)
 
    ====== ================ ============ ======================== ========================
    Domain Mode             Pin          ss_100C_1v60             ff_n40C_1v95
    ====== ================ ============ ======================== ========================
-   core   func and capture ``clk_core`` 3.547 to 4.034           1.303 to 1.550
-   core   shift            ``scan_clk`` 4.490 to 4.990           1.628 to 1.947
-   cfg    func and capture ``clk_core`` 3.563 to 3.900           1.242 to 1.375
-   fir    func and capture ``clk_fir``  3.144 to 3.718           1.129 to 1.397
-   fir    shift            ``scan_clk`` 3.124 to 3.638           1.118 to 1.368
+   core   func and capture ``clk_core`` 3.552 to 4.197           1.331 to 1.726
+   core   shift            ``scan_clk`` 4.488 to 5.133           1.664 to 2.114
+   cfg    func and capture ``clk_core`` 3.572 to 3.795           1.265 to 1.352
+   fir    func and capture ``clk_fir``  3.254 to 3.797           1.162 to 1.474
+   fir    shift            ``scan_clk`` 3.175 to 3.729           1.132 to 1.448
    ====== ================ ============ ======================== ========================
 
-The mean clock arrival at the port registers of run33, which the port
-budgets count from (``flow/arrival.tcl`` on the views' parasitics):
-clk_fir 3.295, 1.834 and 1.235 ns at ss, tt and ff in func (3.289, 1.830
-and 1.233 ns in capture); clk_cfg 3.579, 1.922 and 1.266 ns; ``scan_clk`` in shift 4.337, 2.449 and 1.660 ns (sign-off's figures).
+Release 1.1's (run33) differed by up to 0.16 ns: core 3.547 to 4.034 ns
+in func and 4.490 to 4.990 ns in shift, cfg 3.563 to 3.900 ns and fir
+3.144 to 3.718 ns at ss.
 
-``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.049 ns
-at ss and 0.017 ns at ff on run33's final database) at the constraints' 20 fF load
+The mean clock arrival at the port registers of run40, which the port
+budgets count from (``flow/arrival.tcl`` on the views' parasitics):
+clk_fir 3.397, 1.899 and 1.286 ns at ss, tt and ff in func (3.392, 1.896
+and 1.284 ns in capture); clk_cfg 3.479, 1.872 and 1.237 ns. ``scan_clk`` in
+shift 4.453, 2.513 and 1.707 ns (sign-off's figures).
+
+``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.044 ns
+at ss and 0.014 ns at ff on run40's final database) at the constraints' 20 fF load
 on the pin. Its buf_4 port buffer takes 0.25 ns at 20 fF, 0.34 ns at
 50 fF and 0.49 ns at 100 fF at ss (0.09, 0.13 and 0.20 ns at ff), so a
 load of 100 fF moves its edge by about 0.24 ns at ss, nearly the 0.25 ns
