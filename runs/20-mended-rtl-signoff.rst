@@ -189,7 +189,16 @@ mend of the reset crossings (4bdfbbe) gave each of
 ``u_fir_reset_in_core`` and ``u_core_reset_in_fir`` a second
 synchronizer, so 8 always-on flip-flops now run in idle where 4 did:
 about 3.0 to 3.4 uW each at tt, about 13 uW of the 24 uW by which the
-idle figure rose. The rest was not traced further in this session.
+idle figure rose. Their clock pins also load the always-on repeaters
+(read from the final database): clock_repeater_2178 (clkbuf_4 on
+``clk_core_aon``, 12.5 uW in idle) drives the clk_cfg divider, the core
+reset and wake synchronizers, the four ``u_fir_reset_in_core`` flip-flops
+and a lockup latch; clock_repeater_2455 and clock_repeater_2179 (clkbuf_4
+on ``clk_fir_aon``, 9.4 and 7.4 uW) drive the four
+``u_core_reset_in_fir`` flip-flops, the fir reset and wake synchronizers,
+the fir valid and capture gates and a lockup latch. How much of those
+repeaters' power the new loads add, and the rest of the rise, was not
+traced: no idle figure by instance of run33 is at hand to compare.
 
 Other checks and views
 ----------------------
