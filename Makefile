@@ -74,14 +74,10 @@ $(STAGES)/shift.odb: $(STAGES)/repair.odb $(call hashed,flow/shift_repair.tcl $(
 $(STAGES)/groute.odb: $(STAGES)/shift.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
 
-$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/domains.tcl flow/sram_caps.tcl flow/clock_tree.tcl $(CONSTRAINTS))
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/domains.tcl flow/sram_caps.tcl flow/clock_tree.tcl flow/clock_slew.tcl $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
-# clock ECO on the routed database: register clock-pin slew (clock_eco.tcl)
-$(STAGES)/clock_eco.odb: $(STAGES)/route.odb $(call hashed,flow/clock_eco.tcl flow/reroute.tcl flow/extract.tcl flow/clock_tree.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/clock_eco.tcl 2>&1 | tee $(STAGES)/clock_eco.log
-
-$(STAGES)/final.odb: $(STAGES)/clock_eco.odb $(call hashed,flow/finish.tcl)
+$(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(STAGES)/final.log
 
 # The flow's own KLayout merge streams the DEF with the cells' and SRAMs' GDS.
@@ -157,12 +153,11 @@ views: $(VIEWS)/anc.gds $(VIEWS)/anc.lef $(VIEWS)/anc.v $(VIEWS)/anc_pg.v $(VIEW
 	@grep -h "^read-back" $(READBACK)/*.txt
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
-.PHONY: floorplan pdn place cts repair shift groute route clock-eco final gds
+.PHONY: floorplan pdn place cts repair shift groute route final gds
 repair: $(STAGES)/repair.odb
 shift: $(STAGES)/shift.odb
 groute: $(STAGES)/groute.odb
 route: $(STAGES)/route.odb
-clock-eco: $(STAGES)/clock_eco.odb
 final: $(STAGES)/final.odb
 gds: $(STAGES)/final.gds
 floorplan: $(STAGES)/floorplan.odb

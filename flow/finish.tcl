@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage clock_eco
+open_stage route
 
 # fill
 filler_placement $fill_cells

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] sram_loads.tcl]
 source [file join [file dirname [info script]] sram_caps.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
 # a new session on a routed database the router stopped on pins without
@@ -18,10 +19,16 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set eco_setup_margin 0.15
 set eco_hold_margin 0.08
 # Sign-off holds register clock pins to 150 ps of slew at tt. The ECO times
-# ss and ff only; at ss the register clock pins of runs record 10's run15,
-# routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
-# over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
-set eco_clock_slew 0.2
+# ss and ff only; at ss the register clock pins of run40's final database
+# read 1.36 to 1.70 times their tt slew (sign-off's tt extraction against
+# the route stage's last one at ss, the 67 leaves over 140 ps at tt), so
+# 0.17 ns at ss keeps a pin within 125 ps at tt. With 0.2 ns, pins of 150 to
+# 158 ps at tt went through (runs records 16 and 20). The first round mends
+# the leaves over it and their parents (clock_slew.tcl): leaves split to
+# groups within clock_leaf_span um, parents to clock_parent_loads loads.
+set eco_clock_slew 0.17
+set clock_leaf_span 250
+set clock_parent_loads 4
 # An SRAM output within this fraction of its capacitance limit at ss gets
 # its load beside the pin (sram_capacitance_near, sram_caps.tcl): run31's
 # route stage left dout0[0] of u_fir/u_tap0 at 28.08 fF against 27.56 fF,
@@ -140,14 +147,15 @@ proc eco_round {round} {
   global_route -start_incremental
   align_cfg_clk $round
   # Clock leaves that drive a register clock pin over eco_clock_slew at ss
-  # are split in two, in the first round only. Each split puts a copy of
-  # the leaf driver on its parent net: in run22 the rounds split 38, 46 and
-  # 50 leaves, the parents' inputs reached 2.1 ns of slew, and hold went
-  # to -0.44 ns on the stage's own extraction (runs record 13).
+  # are mended with their parents (clock_slew.tcl), in the first round
+  # only: splits in later rounds loaded the parents again (run22: the
+  # rounds split 38, 46 and 50 leaves, the parents' inputs reached 2.1 ns of
+  # slew, and hold went to -0.44 ns, runs record 13). They are read here,
+  # on the extracted wires, ahead of the balancing below.
   global eco_clock_slew eco_clock_skew eco_pad_delay
-  set leaves [dict create]
+  set plan {}
   if {$round == 1} {
-    set leaves [slow_clock_leaves $eco_clock_slew]
+    set plan [clock_slew_plan $eco_clock_slew]
   }
 
   # balancing of clk_core and clk_fir, read ahead of the splits, whose new
@@ -156,16 +164,11 @@ proc eco_round {round} {
   set leaf_nets [remove_late_pads clock_state]
   lappend leaf_nets {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
 
-  # leaf splits, on the leaves whose driver the balancing left in place
-  set leaves [dict filter $leaves script {name driver} {
-    set net [$block findNet $name]
-    expr {$net ne "NULL" && [net_driver $net] ne "NULL" && [clock_repeater [[net_driver $net] getInst]]}
-  }]
-  dict for {name driver} $leaves {
-    dict set leaves $name [net_driver [$block findNet $name]]
+  # the slow leaves and their parents, where the balancing left a clock
+  # repeater in place
+  if {[llength $plan]} {
+    lappend leaf_nets {*}[lmap net [clock_slew_mend $plan] {$net getName}]
   }
-  lappend leaf_nets {*}[lmap net [split_leaves $leaves] {$net getName}]
-  puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
@@ -236,7 +239,7 @@ proc eco_round {round} {
 proc eco_misses {} {
   global eco_clock_slew sram_cap_margin
   set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
-  puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
+  puts "clock leaves over $eco_clock_slew ns: $leaves (not mended again)"
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set sram [llength [sram_capacitance_near $sram_cap_margin]]
   # the timer returns seconds
