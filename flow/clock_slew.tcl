@@ -1,6 +1,7 @@
-# Register clock-pin slew: the route stage's first ECO round mends the
-# leaves that drive a register clock pin over its limit at ss, and their
-# parents (route.tcl). The procedures need clock_tree.tcl.
+# Register clock-pin slew: the global-routing stage mends the leaves that
+# drive a register clock pin over its limit at ss, and their parents
+# (groute.tcl); the route stage's ECO rounds count the pins over the limit
+# (route.tcl). The procedures need clock_tree.tcl.
 #
 # Sign-off holds register clock pins to 150 ps of slew at tt. On run40's
 # final database (runs record 20) 131 pins were over, up to 229.78 ps, on
@@ -25,9 +26,9 @@
 # Copies are of the same cell, so no path changes polarity, and each stands
 # at leaf_point toward its group, as the earlier split's copies did.
 # Balancing pads are left alone, and a slow pin on a gate or other driver is
-# listed, not mended. A plan on run40's route.odb (a new session, its own
-# extraction, 0.17 ns at ss): 1,586 pins on 249 leaves, 125 leaves split, 63
-# parents regrouped.
+# listed, not mended. On run40's routed database before its ECO (run42's
+# route stage, 0.17 ns at ss on the extracted wires): 1,564 pins on 193
+# leaves, 140 leaves split, 65 parents regrouped.
 
 proc worst_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

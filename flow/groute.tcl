@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 open_stage shift
 set ::clock_tree_built 1
@@ -40,6 +42,29 @@ proc report_stage {label} {
 # re-routes the nets it touched.
 estimate_parasitics -global_routing
 report_stage "global route"
+
+# Clock leaves with a register clock pin over clock_slew_limit at ss on the
+# global route's parasitics are mended with their parents (clock_slew.tcl),
+# here, before detailed routing. run42 (runs record 21) mended them in the
+# route stage's first ECO round instead, and its detailed routing of the
+# round crashed in pin access (signal 11 in FlexPA::genInstRowPattern)
+# after 1,072 cells had changed; run40's round, with half as many, had
+# routed. The routed wires read a leaf's pins about as slow as the global
+# route's estimate or up to 1.3 times it (runs record 11), so the limit is
+# 0.16 ns against the 0.17 ns that the route stage's reading keeps.
+set clock_slew_limit 0.16
+set clock_leaf_span 250
+set clock_parent_loads 4
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+init_repeater_count
+set plan [clock_slew_plan $clock_slew_limit]
+global_route -start_incremental
+clock_slew_mend $plan
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_clock.rpt]
+estimate_parasitics -global_routing
+report_stage "clock leaves mended"
+clock_slew_plan $clock_slew_limit
 repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 global_route -start_incremental
 detailed_placement

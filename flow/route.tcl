@@ -23,12 +23,10 @@ set eco_hold_margin 0.08
 # read 1.36 to 1.70 times their tt slew (sign-off's tt extraction against
 # the route stage's last one at ss, the 67 leaves over 140 ps at tt), so
 # 0.17 ns at ss keeps a pin within 125 ps at tt. With 0.2 ns, pins of 150 to
-# 158 ps at tt went through (runs records 16 and 20). The first round mends
-# the leaves over it and their parents (clock_slew.tcl): leaves split to
-# groups within clock_leaf_span um, parents to clock_parent_loads loads.
+# 158 ps at tt went through (runs records 16 and 20). The global-routing
+# stage mends the slow leaves and their parents (groute.tcl); the ECO
+# rounds count the pins over the limit and change no clock leaf.
 set eco_clock_slew 0.17
-set clock_leaf_span 250
-set clock_parent_loads 4
 # An SRAM output within this fraction of its capacitance limit at ss gets
 # its load beside the pin (sram_capacitance_near, sram_caps.tcl): run31's
 # route stage left dout0[0] of u_fir/u_tap0 at 28.08 fF against 27.56 fF,
@@ -146,29 +144,22 @@ proc eco_round {round} {
   trunk_rules off
   global_route -start_incremental
   align_cfg_clk $round
-  # Clock leaves that drive a register clock pin over eco_clock_slew at ss
-  # are mended with their parents (clock_slew.tcl), in the first round
-  # only: splits in later rounds loaded the parents again (run22: the
-  # rounds split 38, 46 and 50 leaves, the parents' inputs reached 2.1 ns of
-  # slew, and hold went to -0.44 ns, runs record 13). They are read here,
-  # on the extracted wires, ahead of the balancing below.
+  # Register clock pins over eco_clock_slew at ss on the extracted wires,
+  # counted ahead of the balancing below. No leaf is split here: the
+  # splits copied each slow leaf onto its parent and overloaded the parents
+  # (run22's three rounds: 2.1 ns of slew at the parents' inputs and hold at
+  # -0.44 ns, runs record 13; run40: 0.74 to 0.84 ns at tt at the transform
+  # store's leaves, runs record 20), and run42's mend of leaves and parents
+  # in this round crashed the detailed router (runs record 21).
   global eco_clock_slew eco_clock_skew eco_pad_delay
-  set plan {}
-  if {$round == 1} {
-    set plan [clock_slew_plan $eco_clock_slew]
-  }
+  clock_slew_plan $eco_clock_slew
 
-  # balancing of clk_core and clk_fir, read ahead of the splits, whose new
-  # nets have no parasitics and would read early
+  # balancing of clk_core and clk_fir, read ahead of the repairs, whose
+  # new nets have no parasitics
   set clock_state [eco_clock_arrivals {clk_core clk_fir}]
   set leaf_nets [remove_late_pads clock_state]
   lappend leaf_nets {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
 
-  # the slow leaves and their parents, where the balancing left a clock
-  # repeater in place
-  if {[llength $plan]} {
-    lappend leaf_nets {*}[lmap net [clock_slew_mend $plan] {$net getName}]
-  }
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
