@@ -61,14 +61,22 @@ set plan [clock_slew_plan $clock_slew_limit]
 global_route -start_incremental
 clock_slew_mend $plan
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_clock.rpt]
+# The new clock nets run on met3 and met4 through the transform store,
+# whose clock leaves overflowed met3 before (runs/06). Without
+# -allow_congestion the incremental routing widens its set with the nets
+# through each overflowed edge, up to 30 times: in run43 it had not ended
+# after 35 minutes (runs record 21; 90 minutes on run17's routed database,
+# runs record 12). With it, overflow that is left goes to the detailed
+# router, which takes it on the real tracks as after the route ECO, and the
+# later incremental routings here allow it too.
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_clock.rpt]
 estimate_parasitics -global_routing
 report_stage "clock leaves mended"
 clock_slew_plan $clock_slew_limit
 repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_design.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_design.rpt]
 
 estimate_parasitics -global_routing
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
@@ -76,7 +84,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_timing.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_timing.rpt]
 
 # Antennas are repaired on the global route (diodes, then the touched nets
 # re-routed). The SRAM inputs carry antenna areas from the LEF copies, so
