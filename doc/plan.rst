@@ -889,20 +889,17 @@ Clock leaves whose register clock pins would come out over the clock-pin
 slew limit are split in two on the same input net: in the repair stage
 after the tree, on placement estimates, at 0.16 ns at ss, with margin for
 the routed wires, which read leaves of over 300 um 1.1 to 1.3 times their
-estimate (runs, record 11). The first round of the route stage's ECO
-reads the extracted wires at ss and mends every leaf with a register clock
-pin over 0.17 ns, which keeps a pin within about 125 ps at tt (pins read
-1.36 to 1.70 times their tt slew at ss in run40), together with its parent:
-a leaf whose registers span more than 250 um (half perimeter) is split into
-up to four groups within it, each on a copy of the leaf on the same input
-net, and the leaf's parent, where it is a clock repeater, drives its loads
-in groups of at most four, each on a copy of the parent. The split alone,
-as release 1.1 and run40 ran it (0.2 ns, in two, on the parent net), put
-the copies on parents that then drove up to 18 clkinv_16 inputs: in run40
-the leaves below the transform store's word gates had 0.74 to 0.84 ns of
-input slew at tt and 131 register pins came out over 150 ps (runs,
-record 20). Later rounds mend none: three rounds of splits overloaded the
-parents (runs, record 13).
+estimate, and again in the first round of the route stage's ECO on the
+extracted wires at 0.2 ns at ss, which keeps a pin within 143 ps at tt
+(runs, record 11). Later rounds split none: each split puts a copy of the
+leaf driver on its parent, and three rounds of splits overloaded the
+parents (runs, record 13). One round does too: in run40 the parents beside
+the transform store's word gates drove 6 to 12 clkinv_16 leaves, half of
+them split copies, the leaves' inputs came to 0.74 to 0.84 ns at tt, and
+131 register pins ended over 150 ps at tt (runs, record 21). A mend of the
+leaves together with their parents (``scripts/clock_slew.tcl``) is written
+but not part of the flow: the runs that tried it in the route ECO and in
+the global-routing stage did not finish (runs, record 21).
 
 The route ECO also takes out balancing cells that the extracted wires show
 ahead of the latest registers of clk_core and clk_fir, and puts clkbuf_2

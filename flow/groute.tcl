@@ -1,6 +1,4 @@
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] clock_tree.tcl]
-source [file join [file dirname [info script]] clock_slew.tcl]
 
 open_stage shift
 set ::clock_tree_built 1
@@ -42,41 +40,10 @@ proc report_stage {label} {
 # re-routes the nets it touched.
 estimate_parasitics -global_routing
 report_stage "global route"
-
-# Clock leaves with a register clock pin over clock_slew_limit at ss on the
-# global route's parasitics are mended with their parents (clock_slew.tcl),
-# here, before detailed routing. run42 (runs record 21) mended them in the
-# route stage's first ECO round instead, and its detailed routing of the
-# round crashed in pin access (signal 11 in FlexPA::genInstRowPattern)
-# after 1,072 cells had changed; run40's round, with half as many, had
-# routed. The routed wires read a leaf's pins about as slow as the global
-# route's estimate or up to 1.3 times it (runs record 11), so the limit is
-# 0.16 ns against the 0.17 ns that the route stage's reading keeps.
-set clock_slew_limit 0.16
-set clock_leaf_span 250
-set clock_parent_loads 4
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-init_repeater_count
-set plan [clock_slew_plan $clock_slew_limit]
-global_route -start_incremental
-clock_slew_mend $plan
-detailed_placement
-# The new clock nets run on met3 and met4 through the transform store,
-# whose clock leaves overflowed met3 before (runs/06). Without
-# -allow_congestion the incremental routing widens its set with the nets
-# through each overflowed edge, up to 30 times: in run43 it had not ended
-# after 35 minutes (runs record 21; 90 minutes on run17's routed database,
-# runs record 12). With it, overflow that is left goes to the detailed
-# router, which takes it on the real tracks as after the route ECO, and the
-# later incremental routings here allow it too.
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_clock.rpt]
-estimate_parasitics -global_routing
-report_stage "clock leaves mended"
-clock_slew_plan $clock_slew_limit
 repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_design.rpt]
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_design.rpt]
 
 estimate_parasitics -global_routing
 set_dont_use {sky130_fd_sc_hd__*df*_2 sky130_fd_sc_hd__*df*_4}
@@ -84,7 +51,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion_timing.rpt]
+global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_timing.rpt]
 
 # Antennas are repaired on the global route (diodes, then the touched nets
 # re-routed). The SRAM inputs carry antenna areas from the LEF copies, so

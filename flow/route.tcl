@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] sram_loads.tcl]
 source [file join [file dirname [info script]] sram_caps.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
-source [file join [file dirname [info script]] clock_slew.tcl]
 
 # Detailed routing, antenna repair and the timing ECO run in one session: in
 # a new session on a routed database the router stopped on pins without
@@ -19,14 +18,10 @@ source [file join [file dirname [info script]] clock_slew.tcl]
 set eco_setup_margin 0.15
 set eco_hold_margin 0.08
 # Sign-off holds register clock pins to 150 ps of slew at tt. The ECO times
-# ss and ff only; at ss the register clock pins of run40's final database
-# read 1.36 to 1.70 times their tt slew (sign-off's tt extraction against
-# the route stage's last one at ss, the 67 leaves over 140 ps at tt), so
-# 0.17 ns at ss keeps a pin within 125 ps at tt. With 0.2 ns, pins of 150 to
-# 158 ps at tt went through (runs records 16 and 20). The global-routing
-# stage mends the slow leaves and their parents (groute.tcl); the ECO
-# rounds count the pins over the limit and change no clock leaf.
-set eco_clock_slew 0.17
+# ss and ff only; at ss the register clock pins of runs record 10's run15,
+# routed and extracted, read 1.40 to 1.78 times their tt slew (397 leaves
+# over 80 ps at tt), so 0.2 ns at ss keeps a pin within 143 ps at tt.
+set eco_clock_slew 0.2
 # An SRAM output within this fraction of its capacitance limit at ss gets
 # its load beside the pin (sram_capacitance_near, sram_caps.tcl): run31's
 # route stage left dout0[0] of u_fir/u_tap0 at 28.08 fF against 27.56 fF,
@@ -144,22 +139,33 @@ proc eco_round {round} {
   trunk_rules off
   global_route -start_incremental
   align_cfg_clk $round
-  # Register clock pins over eco_clock_slew at ss on the extracted wires,
-  # counted ahead of the balancing below. No leaf is split here: the
-  # splits copied each slow leaf onto its parent and overloaded the parents
-  # (run22's three rounds: 2.1 ns of slew at the parents' inputs and hold at
-  # -0.44 ns, runs record 13; run40: 0.74 to 0.84 ns at tt at the transform
-  # store's leaves, runs record 20), and run42's mend of leaves and parents
-  # in this round crashed the detailed router (runs record 21).
+  # Clock leaves that drive a register clock pin over eco_clock_slew at ss
+  # are split in two, in the first round only. Each split puts a copy of
+  # the leaf driver on its parent net: in run22 the rounds split 38, 46 and
+  # 50 leaves, the parents' inputs reached 2.1 ns of slew, and hold went
+  # to -0.44 ns on the stage's own extraction (runs record 13).
   global eco_clock_slew eco_clock_skew eco_pad_delay
-  clock_slew_plan $eco_clock_slew
+  set leaves [dict create]
+  if {$round == 1} {
+    set leaves [slow_clock_leaves $eco_clock_slew]
+  }
 
-  # balancing of clk_core and clk_fir, read ahead of the repairs, whose
-  # new nets have no parasitics
+  # balancing of clk_core and clk_fir, read ahead of the splits, whose new
+  # nets have no parasitics and would read early
   set clock_state [eco_clock_arrivals {clk_core clk_fir}]
   set leaf_nets [remove_late_pads clock_state]
   lappend leaf_nets {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
 
+  # leaf splits, on the leaves whose driver the balancing left in place
+  set leaves [dict filter $leaves script {name driver} {
+    set net [$block findNet $name]
+    expr {$net ne "NULL" && [net_driver $net] ne "NULL" && [clock_repeater [[net_driver $net] getInst]]}
+  }]
+  dict for {name driver} $leaves {
+    dict set leaves $name [net_driver [$block findNet $name]]
+  }
+  lappend leaf_nets {*}[lmap net [split_leaves $leaves] {$net getName}]
+  puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
   set_dont_use $eco_weak_buffers
   repair_design -slew_margin $design_margin -cap_margin $design_margin -verbose
   unset_dont_use $eco_weak_buffers
@@ -230,7 +236,7 @@ proc eco_round {round} {
 proc eco_misses {} {
   global eco_clock_slew sram_cap_margin
   set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
-  puts "clock leaves over $eco_clock_slew ns: $leaves (not mended again)"
+  puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set sram [llength [sram_capacitance_near $sram_cap_margin]]
   # the timer returns seconds

@@ -1,7 +1,8 @@
-# Register clock-pin slew: the global-routing stage mends the leaves that
-# drive a register clock pin over its limit at ss, and their parents
-# (groute.tcl); the route stage's ECO rounds count the pins over the limit
-# (route.tcl). The procedures need clock_tree.tcl.
+# Register clock-pin slew: procedures that mend the clock leaves driving a
+# register clock pin over a limit at ss together with their parents. Not
+# part of the flow: the runs that put them into the flow (run41 to run44)
+# did not finish (runs record 21), and scripts/clock_slew_probe.tcl
+# measures them on a database. They need flow/clock_tree.tcl.
 #
 # Sign-off holds register clock pins to 150 ps of slew at tt. On run40's
 # final database (runs record 20) 131 pins were over, up to 229.78 ps, on
@@ -26,8 +27,8 @@
 # Copies are of the same cell, so no path changes polarity, and each stands
 # at leaf_point toward its group, as the earlier split's copies did.
 # Balancing pads are left alone, and a slow pin on a gate or other driver is
-# listed, not mended. On run40's routed database before its ECO (run42's
-# route stage, 0.17 ns at ss on the extracted wires): 1,564 pins on 193
+# listed, not mended. On run40's routed database before its ECO, in run42's
+# route stage (0.17 ns at ss on the extracted wires): 1,564 pins on 193
 # leaves, 140 leaves split, 65 parents regrouped.
 
 proc worst_pin_slew {pin} {
