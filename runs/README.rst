@@ -352,3 +352,39 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 (sign-off routing and DRC)
      - 89,024 logic cells and 6,147 antenna diodes in the final database (taps, fill, decap and SRAMs left out)
+   * - 21-clock-leaf-parents (run41)
+     - 15ca2b3
+     - clock ECO stage after the route stage, stopped by hand in its first extraction, before routing
+     - +0.190 (route stage's last extraction, run40's)
+     - 0
+     - +0.034
+     - -
+     - -
+     - -
+   * - 21-clock-leaf-parents (run42)
+     - 107c2e7
+     - route stage, crashed (signal 11 in pin access) in the first ECO round's detailed routing
+     - -0.48 (routed, extracted, before the ECO)
+     - -2.74
+     - -0.01 (routed, extracted, before the ECO)
+     - 0
+     - 0 after detailed routing and four antenna rounds
+     - -
+   * - 21-clock-leaf-parents (run43)
+     - b051610
+     - global-routing stage, stopped by hand in the incremental routing after the clock mend
+     - -1.39 (global route, before its repairs)
+     - -42.69
+     - -0.02
+     - -
+     - -
+     - -
+   * - 21-clock-leaf-parents (run44)
+     - fcb8966
+     - global-routing stage, failed on EST-0104 after the clock mend
+     - -1.39 (global route, before its repairs)
+     - -42.69
+     - -0.02
+     - -
+     - -
+     - -

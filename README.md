@@ -44,6 +44,19 @@ func and capture with 0.645 ns of skew, over both the 3.8 ns and the
 flip-flops that the reset-crossing mend added. The figures below are
 run40's unless a row names another run.
 
+The clock-pin slew's cause is found (runs/21): the clkinv_16 parents
+beside the transform store's word gates drive 6 to 12 leaf inverters,
+half of them copies put there by the route ECO's leaf split, and the
+leaves' inputs reach 0.74 to 0.84 ns at tt. A mend of the slow leaves
+together with their parents (`scripts/clock_slew.tcl`) takes every pin
+under 0.17 ns at ss on placement estimates, but the four runs that put it
+into the flow (run41 to run44) did not finish: a stage after routing was
+stopped before it routed, the route ECO's detailed routing crashed in pin
+access, and at global routing the incremental routing looped on overflow
+or, allowed congestion, left parasitics that the repair refused. Commit
+8cf6736 put the flow back to run40's stage scripts, so every stage input
+at this commit equals 99270fd's and run40 stays the layout of record.
+
 ## Targets against results
 
 Figures are from `make signoff` in run40 (runs/20, a clone of commit
@@ -97,7 +110,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run41 to run44 (runs/21, the clock-leaf mend) ended before sign-off; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ, run40's own checks) |
 | Idle ratio 15% or less with the workload's activity | not met: 15.77% on run40's final database, idle and after a block end (runs/20); 14.38% in run33 (runs/17), before the design faults were mended |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | views of run40's build (the mended RTL, not signed off): `make views` in run40, every view read back (runs/20), doc/integration.rst, this table; release 1.1's from run33 (runs/17) |
@@ -148,8 +161,21 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   moved to their own registers (trial A, runs/17) took the clock stage's
   pins over 0.2 ns at ss from 207 to 114 but cost 0.16 ns of core
   insertion; split copies kept near their registers (trial C) changed
-  little. The remaining fix is gates per group of nearby bits or a
-  placement that keeps a word together; neither is tried.
+  little. Read at tt on run40's final database (runs/21), the slow leaves'
+  own output follows their input slew, 0.74 to 0.84 ns below the word
+  gates, whose clkinv_16 parent drives 6 to 12 leaf inverters (37.7 fF of
+  pin each), half of them copies from the route ECO's split; two leaves of
+  first-sample registers reach 540 and 900 um. `scripts/clock_slew.tcl`
+  splits each slow leaf by span and regroups its parent to four loads a
+  copy: on placement estimates of run40's routed database it took the pins
+  over 0.17 ns at ss from 173 to none (`scripts/clock_slew_probe.tcl`),
+  and no routed result exists. In the route ECO's first round (run42, 1,072
+  cells changed) the detailed router crashed in pin access; at global
+  routing (run43, run44) the incremental routing looped on overflow or,
+  allowed congestion, left inconsistent parasitics (EST-0104). The repair
+  stage, before any routing, is untried (`scripts/trial_repair_clock_slew.tcl`
+  is written for it). Gates per group of nearby bits or a placement that
+  keeps a word together are not tried either.
 - Hold at ff: +0.034 ns in every mode (run40; +0.080 ns in run33,
   +0.014 ns in run31).
 - DRT-0352 in the route ECO's antenna routing (run30) is fixed at its
@@ -232,7 +258,11 @@ The views of the mended RTL come from run40 (commit 99270fd, runs/20):
 `make views` ran in that build and read every view back, and
 doc/integration.rst gives their clock insertion and port arrivals. They
 are not signed off and not released. The commits after 99270fd change
-documents, run records and the pending rows' text only.
+documents, run records and the pending rows' text, and add scripts outside
+the flow (`scripts/clock_slew.tcl`, `clock_slew_probe.tcl`,
+`trial_repair_clock_slew.tcl`, runs/21); the flow changes of 15ca2b3 to
+fcb8966 were taken back in 8cf6736, so the flow's stage inputs equal
+99270fd's.
 
 ## Release 1.0
 
