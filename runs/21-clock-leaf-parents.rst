@@ -1,12 +1,13 @@
-run41 to run44: slow clock leaves mended with their parents
+run41 to run45: slow clock leaves mended with their parents
 ===========================================================
 
 The open item of record 20 is the register clock-pin slew at tt (131 of
 21,314 pins over 150 ps, worst 229.78 ps, 127 of them on the transform
 store's words). This record finds its cause on run40's databases and
-tries three places for a mend. None of the four runs reached sign-off,
+tries four places for a mend. None of the five runs reached sign-off,
 and the flow was put back to run40's (commit 99270fd): the mend's
-procedures and a probe of them are in ``scripts/``, outside the flow.
+procedures, a probe of them and a trial repair stage are in ``scripts/``,
+outside the flow.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,15 @@ procedures and a probe of them are in ``scripts/``, outside the flow.
      - as run43
      - failed in the global-routing stage: EST-0104 (inconsistent
        parasitics state) at the repair after the mend
+   * - run45
+     - 1f484e3 with ``scripts/trial_repair_clock_slew.tcl`` copied over
+       ``flow/repair.tcl`` in the clone (``make route``)
+     - the repair stage on; floorplan to the clock stage copied from
+       run40's build
+     - failed in the global-routing stage: GRT-0116, 2,188 edges of
+       overflow, most on the clock layers met3 and met4
 
-All four were ``make signoff NUM_CORES=8 ROUTE_CORES=14
+run41 to run44 were ``make signoff NUM_CORES=8 ROUTE_CORES=14
 SIGNOFF_RECORD=--record`` in clones of main. The seeded stages were
 checked as in record 20: hash files equal to the clone's sources except
 for the scripts the commit changed, files dated in stage order, and
@@ -164,6 +172,46 @@ nets, worst 0.802 ns, and the stage's ``repair_design`` stopped on
 EST-0104 (inconsistent parasitics state). Those readings are not trusted:
 the stop says the parasitics were not those of one consistent routing.
 
+run45: the mend in the repair stage
+-----------------------------------
+
+After the flow went back (below), one place was left that needs no
+incremental routing: the repair stage, which splits slow leaves on
+placement estimates before global routing. ``scripts/trial_repair_clock_slew.tcl``
+is ``flow/repair.tcl`` with that split replaced by the mend at 0.13 ns at
+ss (placement estimates read run40's slow leaves about 0.6 times their
+extraction). run45 ran it in a clone from run40's clock-stage database:
+
+.. code-block:: text
+
+   clock slew: 2830 register clock pins over 0.13 ns on 259 nets, worst 0.317 ns
+   clock slew: 259 slow leaves, 96 parents that are clock repeaters
+   clock slew: 196 leaves split, 83 parents regrouped
+   (legalization: 28,234 um of total displacement, run40's repair 8,170)
+   repair_timing -hold: 1180 endpoints, 3 hold buffers, RSZ-0064 (run40: 789, 875 buffers)
+   worst slack max 0.11   worst slack min -0.20   (run40's repair: +0.10, +0.09)
+
+and then the global-routing stage's first routing:
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage   Overflow     run40: Demand  Usage
+   met1       432466   170907  39.52%        127             167709  38.74%
+   met2       617010   250898  40.66%        235             233129  37.78%
+   met3       676717   195524  28.89%        812             164130  24.25%
+   met4       483994   116530  24.08%       1014              97798  20.21%
+   Total wirelength: 7052572 um (run40: 6433083 um)
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So the mend as written adds about 620,000 um of wire, most of it clock
+wire on the two clock layers, where the store's leaves already
+concentrate (runs/06): each parent copy stands near its word gate and
+runs its own wire to its group of leaves, and each leaf copy its own to
+its registers. The same demand is the likely cause of run43's looping
+incremental routing. The hold that repair could not fix without setup
+(-0.20 ns at ff) says the mend also moves the store's arrivals against
+the registers that exchange data with it.
+
 The flow after this record
 --------------------------
 
@@ -203,14 +251,15 @@ What is open
   Its cause is found: overloaded parents below the transform store's word
   gates, loaded further by the leaf splits, and a few leaves that reach
   540 to 900 um.
-- Where the mend can run is open. In the route ECO's session the detailed
-  router crashed in pin access (not traced); after the route stage a new
-  session's routing is not trusted (records 08 to 16); at global routing
-  the incremental routing either loops on overflow or, allowed
-  congestion, leaves parasitics that the repair refuses. The repair stage,
-  where the flow splits leaves on placement estimates before any routing,
-  needs no incremental routing and is not tried; its estimates read the
-  slow leaves about 0.6 times their extraction.
+- The mend as written does not fit the clock layers: in the repair stage
+  (run45) it overflowed met3 and met4 at global routing and left hold at
+  -0.20 ns; in the route ECO's session the detailed router crashed in pin
+  access (not traced); after the route stage a new session's routing is
+  not trusted (records 08 to 16); at global routing the incremental
+  routing looped on overflow or, allowed congestion, left parasitics that
+  the repair refused. A mend with less clock wire (copies at their
+  groups' centroids, or the words' registers kept together, or gates per
+  group of nearby bits) is the next step; none is written.
 - Clock insertion and skew and the idle ratio are as in record 20; this
   record changed nothing that they depend on.
 - run42's crash leaves the question whether the route ECO's own split,

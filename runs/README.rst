@@ -388,3 +388,12 @@ unless the stage says routed. Records of the runs follow the table.
      - -
      - -
      - -
+   * - 21-clock-leaf-parents (run45)
+     - 1f484e3, scripts/trial_repair_clock_slew.tcl as the repair stage
+     - global-routing stage, failed with congestion (GRT-0116, 2,188 edges of overflow, 812 on met3 and 1,014 on met4)
+     - +0.11 (repair stage)
+     - 0
+     - -0.20 (repair stage)
+     - 2,188
+     - -
+     - -

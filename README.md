@@ -49,13 +49,15 @@ beside the transform store's word gates drive 6 to 12 leaf inverters,
 half of them copies put there by the route ECO's leaf split, and the
 leaves' inputs reach 0.74 to 0.84 ns at tt. A mend of the slow leaves
 together with their parents (`scripts/clock_slew.tcl`) takes every pin
-under 0.17 ns at ss on placement estimates, but the four runs that put it
-into the flow (run41 to run44) did not finish: a stage after routing was
+under 0.17 ns at ss on placement estimates, but the five runs that put it
+into the flow (run41 to run45) did not finish: a stage after routing was
 stopped before it routed, the route ECO's detailed routing crashed in pin
-access, and at global routing the incremental routing looped on overflow
-or, allowed congestion, left parasitics that the repair refused. Commit
-8cf6736 put the flow back to run40's stage scripts, so every stage input
-at this commit equals 99270fd's and run40 stays the layout of record.
+access, at global routing the incremental routing looped on overflow or,
+allowed congestion, left parasitics that the repair refused, and in the
+repair stage its extra clock wire overflowed met3 and met4 at global
+routing. Commit 8cf6736 put the flow back to run40's stage scripts, so
+every stage input at this commit equals 99270fd's and run40 stays the
+layout of record.
 
 ## Targets against results
 
@@ -110,7 +112,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run41 to run44 (runs/21, the clock-leaf mend) ended before sign-off; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run41 to run45 (runs/21, the clock-leaf mend) ended before sign-off; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ, run40's own checks) |
 | Idle ratio 15% or less with the workload's activity | not met: 15.77% on run40's final database, idle and after a block end (runs/20); 14.38% in run33 (runs/17), before the design faults were mended |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | views of run40's build (the mended RTL, not signed off): `make views` in run40, every view read back (runs/20), doc/integration.rst, this table; release 1.1's from run33 (runs/17) |
@@ -172,10 +174,12 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   and no routed result exists. In the route ECO's first round (run42, 1,072
   cells changed) the detailed router crashed in pin access; at global
   routing (run43, run44) the incremental routing looped on overflow or,
-  allowed congestion, left inconsistent parasitics (EST-0104). The repair
-  stage, before any routing, is untried (`scripts/trial_repair_clock_slew.tcl`
-  is written for it). Gates per group of nearby bits or a placement that
-  keeps a word together are not tried either.
+  allowed congestion, left inconsistent parasitics (EST-0104); in the
+  repair stage (run45, `scripts/trial_repair_clock_slew.tcl`) it added
+  about 620,000 um of wire, global routing failed with 2,188 edges of
+  overflow on met3 and met4, and hold stood at -0.20 ns after repair. A
+  mend with less clock wire, gates per group of nearby bits or a placement
+  that keeps a word together is the next step; none is written.
 - Hold at ff: +0.034 ns in every mode (run40; +0.080 ns in run33,
   +0.014 ns in run31).
 - DRT-0352 in the route ECO's antenna routing (run30) is fixed at its
