@@ -1,6 +1,6 @@
 # Register clock-pin slew: procedures that mend the clock leaves driving a
 # register clock pin over a limit at ss together with their parents. Not
-# part of the flow: the runs that put them into the flow (run41 to run44)
+# part of the flow: the runs that put them into the flow (run41 to run45)
 # did not finish (runs record 21), and scripts/clock_slew_probe.tcl
 # measures them on a database. They need flow/clock_tree.tcl.
 #
