@@ -61,11 +61,14 @@ Cause
 -----
 
 Read on run40's final database with sign-off's tt extraction
-(``scripts/clock_leaves.tcl`` and two probes of the same kind, one
-thread each), the 34 leaves with pins over 150 ps are clkinv_16 leaves of
-3 to 13 registers, 32 of them below the transform store's word gates and
-two below the transform's first-sample registers. Their own output slew
-is 120 to 207 ps and follows the slew at their input, not their load:
+(``scripts/clock_leaf_inputs.tcl``, one thread, ``MIN=150``), the 34
+leaves with pins over 150 ps are clkinv_16 leaves of 3 to 13 registers,
+32 of them below the transform store's word gates (11 below word 38's)
+and two, clock_repeater_1850 (whose registers include
+u_xform/first_re_q[17], the worst pin) and clock_repeater_2599, on
+chains of clkinv_16 with no gate in the three levels above. Their own
+output slew is 120 to 207 ps and follows the slew at their input, not
+their load:
 
 .. code-block:: text
 
@@ -77,31 +80,31 @@ is 120 to 207 ps and follows the slew at their input, not their load:
    clock_repeater_2599    10       539       307        135           162
    clock_repeater_1850    10       898       296        150           230
 
-Each leaf's parent is a clkinv_16 beside the word gate (a sdlclkp_4) that
-drives 6 to 12 leaf inverters, 37.7 fF of pin each, 250 to 490 um away
-(word 38's parent drove 12). About half of those leaves were copies that
-the route stage's first ECO round had put on the parent: it split 71
-leaves over 0.2 ns at ss in two, each copy on the parent's net, and 83
-leaves were over 0.2 ns after it. So the split loads the parents that
-cause the slow inputs. Two leaves (first-sample registers,
-clock_repeater_1850 and 2599) reach 540 and 900 um and are slow by their
-own wire.
+Each gated leaf's parent is a clkinv_16 beside the word gate (a
+sdlclkp_4) that drives 5 to 12 leaf inverters, 37.7 fF of pin each, 250
+to 490 um away (word 38's parent drove 12). The route stage's first ECO
+round had split 71 leaves over 0.2 ns at ss in two, each copy on its
+parent's net, and 83 leaves were over 0.2 ns after it: the split adds to
+the load of the parents that cause the slow inputs. How many of each
+parent's loads were split copies was not counted. The two ungated leaves, clock_repeater_1850 and
+2599, reach 900 and 540 um and are slow by their own wire.
 
 At ss on the route stage's last extraction the same pins read 1.36 to 1.70
-times their tt slew (the 67 leaves over 140 ps at tt), so 0.2 ns at ss,
-the old split's limit, lets 150 ps at tt through, and 0.17 ns keeps a pin
-within about 125 ps.
+times their tt slew (the 67 leaves over 140 ps at tt), so a pin just
+under 0.2 ns at ss, the old split's limit, can read 147 ps at tt, and
+0.17 ns keeps a pin within about 125 ps.
 
 The mend
 --------
 
-``flow/clock_slew.tcl``: every leaf with a register clock pin over the
+``scripts/clock_slew.tcl`` (``flow/clock_slew.tcl`` while the runs used
+it): every leaf with a register clock pin over the
 limit at ss is split by span into up to four groups within 250 um (half
 perimeter), each on a copy of the leaf on the same input net, and each such
 leaf's parent, where it is a clock repeater, is regrouped to at most four
 loads a copy, each copy on the parent's input net. Copies are of the same
-cell, so no path changes polarity; the word gate then drives up to four
-parent copies.
+cell, so no path changes polarity; the word gate then drives several
+parent copies instead of one.
 
 run41: a stage after the route stage
 ------------------------------------

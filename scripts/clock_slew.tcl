@@ -6,16 +6,16 @@
 #
 # Sign-off holds register clock pins to 150 ps of slew at tt. On run40's
 # final database (runs record 20) 131 pins were over, up to 229.78 ps, on
-# 34 leaves: clkinv_16 leaves of 3 to 13 registers below the transform
-# store's word gates and the transform's first-sample registers. Read at tt
+# 34 leaves: clkinv_16 leaves of 3 to 13 registers, 32 below the transform
+# store's word gates and two on ungated chains. Read at tt
 # on sign-off's extraction, the leaves' own output slew was 120 to 207 ps,
 # and it followed the slew at their input: 736 to 837 ps at the input gave
 # 150 to 207 ps at the output, about 300 ps gave 124 to 135 ps. Their
-# parents are clkinv_16 that stand beside the word gate and drive 6 to 18
-# leaf inverters (37.7 fF of pin each) 250 to 490 um away, half of them put
-# there by the route stage's earlier split, which copied each slow leaf onto
-# its parent: 71 leaves were split in run40's first ECO round and 83 were
-# over 0.2 ns at ss after it. The leaves themselves reach 250 to 900 um.
+# parents are clkinv_16 that stand beside the word gate and drive 5 to 12
+# leaf inverters (37.7 fF of pin each) 250 to 490 um away, to which the
+# route stage's split, which copied each slow leaf onto its parent, added:
+# 71 leaves were split in run40's first ECO round and 83 were over 0.2 ns
+# at ss after it. The leaves themselves reach 250 to 900 um.
 #
 # So the parents are mended with the leaves:
 # - a slow leaf whose registers span more than clock_leaf_span (um, half

@@ -45,9 +45,9 @@ flip-flops that the reset-crossing mend added. The figures below are
 run40's unless a row names another run.
 
 The clock-pin slew's cause is found (runs/21): the clkinv_16 parents
-beside the transform store's word gates drive 6 to 12 leaf inverters,
-half of them copies put there by the route ECO's leaf split, and the
-leaves' inputs reach 0.74 to 0.84 ns at tt. A mend of the slow leaves
+beside the transform store's word gates drive 5 to 12 leaf inverters,
+with the route ECO's leaf split adding copies to them, and the leaves'
+inputs reach up to 0.84 ns at tt. A mend of the slow leaves
 together with their parents (`scripts/clock_slew.tcl`) takes every pin
 under 0.17 ns at ss on placement estimates, but the five runs that put it
 into the flow (run41 to run45) did not finish: a stage after routing was
@@ -164,10 +164,10 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   pins over 0.2 ns at ss from 207 to 114 but cost 0.16 ns of core
   insertion; split copies kept near their registers (trial C) changed
   little. Read at tt on run40's final database (runs/21), the slow leaves'
-  own output follows their input slew, 0.74 to 0.84 ns below the word
-  gates, whose clkinv_16 parent drives 6 to 12 leaf inverters (37.7 fF of
-  pin each), half of them copies from the route ECO's split; two leaves of
-  first-sample registers reach 540 and 900 um. `scripts/clock_slew.tcl`
+  own output follows their input slew, up to 0.84 ns below the word
+  gates, whose clkinv_16 parent drives 5 to 12 leaf inverters (37.7 fF of
+  pin each), to which the route ECO's split adds copies; two ungated
+  leaves, one with u_xform/first_re_q[17], reach 540 and 900 um. `scripts/clock_slew.tcl`
   splits each slow leaf by span and regroups its parent to four loads a
   copy: on placement estimates of run40's routed database it took the pins
   over 0.17 ns at ss from 173 to none (`scripts/clock_slew_probe.tcl`),
