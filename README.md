@@ -264,7 +264,7 @@ doc/integration.rst gives their clock insertion and port arrivals. They
 are not signed off and not released. The commits after 99270fd change
 documents, run records and the pending rows' text, and add scripts outside
 the flow (`scripts/clock_slew.tcl`, `clock_slew_probe.tcl`,
-`trial_repair_clock_slew.tcl`, runs/21); the flow changes of 15ca2b3 to
+`clock_leaf_inputs.tcl`, `trial_repair_clock_slew.tcl`, runs/21); the flow changes of 15ca2b3 to
 fcb8966 were taken back in 8cf6736, so the flow's stage inputs equal
 99270fd's.
 
