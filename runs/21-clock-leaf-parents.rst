@@ -6,8 +6,8 @@ The open item of record 20 is the register clock-pin slew at tt (131 of
 store's words). This record finds its cause on run40's databases and
 tries four places for a mend. None of the five runs reached sign-off,
 and the flow was put back to run40's (commit 99270fd): the mend's
-procedures, a probe of them and a trial repair stage are in ``scripts/``,
-outside the flow.
+procedures, probes and a patch for a trial repair stage are in
+``scripts/``, outside the flow.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,9 @@ outside the flow.
        parasitics state) at the repair after the mend
    * - run45
      - 1f484e3 with ``scripts/trial_repair_clock_slew.tcl`` copied over
-       ``flow/repair.tcl`` in the clone (``make route``)
+       ``flow/repair.tcl`` in the clone (``make route``); the same file is
+       now ``scripts/trial_repair_clock_slew.patch`` applied to
+       ``flow/repair.tcl``, with one comment line changed
      - the repair stage on; floorplan to the clock stage copied from
        run40's build
      - failed in the global-routing stage: GRT-0116, 2,188 edges of
@@ -180,8 +182,9 @@ run45: the mend in the repair stage
 
 After the flow went back (below), one place was left that needs no
 incremental routing: the repair stage, which splits slow leaves on
-placement estimates before global routing. ``scripts/trial_repair_clock_slew.tcl``
-is ``flow/repair.tcl`` with that split replaced by the mend at 0.13 ns at
+placement estimates before global routing. The trial repair stage
+(``scripts/trial_repair_clock_slew.patch``) is ``flow/repair.tcl`` with
+that split replaced by the mend at 0.13 ns at
 ss (placement estimates read run40's slow leaves about 0.6 times their
 extraction). run45 ran it in a clone from run40's clock-stage database:
 

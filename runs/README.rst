@@ -389,7 +389,7 @@ unless the stage says routed. Records of the runs follow the table.
      - -
      - -
    * - 21-clock-leaf-parents (run45)
-     - 1f484e3, scripts/trial_repair_clock_slew.tcl as the repair stage
+     - 1f484e3, scripts/trial_repair_clock_slew.tcl as the repair stage (now a patch)
      - global-routing stage, failed with congestion (GRT-0116, 2,188 edges of overflow, 812 on met3 and 1,014 on met4)
      - +0.11 (repair stage)
      - 0

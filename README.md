@@ -175,7 +175,7 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   cells changed) the detailed router crashed in pin access; at global
   routing (run43, run44) the incremental routing looped on overflow or,
   allowed congestion, left inconsistent parasitics (EST-0104); in the
-  repair stage (run45, `scripts/trial_repair_clock_slew.tcl`) it added
+  repair stage (run45, `scripts/trial_repair_clock_slew.patch`) it added
   about 620,000 um of wire, global routing failed with 2,188 edges of
   overflow on met3 and met4, and hold stood at -0.20 ns after repair. A
   mend with less clock wire, gates per group of nearby bits or a placement
@@ -264,7 +264,7 @@ doc/integration.rst gives their clock insertion and port arrivals. They
 are not signed off and not released. The commits after 99270fd change
 documents, run records and the pending rows' text, and add scripts outside
 the flow (`scripts/clock_slew.tcl`, `clock_slew_probe.tcl`,
-`clock_leaf_inputs.tcl`, `trial_repair_clock_slew.tcl`, runs/21); the flow changes of 15ca2b3 to
+`clock_leaf_inputs.tcl`, `trial_repair_clock_slew.patch`, runs/21); the flow changes of 15ca2b3 to
 fcb8966 were taken back in 8cf6736, so the flow's stage inputs equal
 99270fd's.
 
