@@ -139,16 +139,17 @@ proc eco_round {round} {
   trunk_rules off
   global_route -start_incremental
   align_cfg_clk $round
-  # Clock leaves that drive a register clock pin over eco_clock_slew at ss
-  # are split in two, in the first round only. Each split puts a copy of
-  # the leaf driver on its parent net: in run22 the rounds split 38, 46 and
-  # 50 leaves, the parents' inputs reached 2.1 ns of slew, and hold went
-  # to -0.44 ns on the stage's own extraction (runs record 13).
+  # Clock leaves that drive a register clock pin over eco_clock_slew at ss.
+  # In the first round their parents are rebuilt as buffer pairs
+  # (pair_parents, clock_tree.tcl), and the leaves whose parent cannot be
+  # paired are split in two. A split puts a copy of the leaf driver on its
+  # parent net: in run22 the rounds split 38, 46 and 50 leaves below
+  # clkinv_16 parents, the parents' inputs reached 2.1 ns of slew, and hold
+  # went to -0.44 ns on the stage's own extraction (runs record 13). Later
+  # rounds split only leaves whose parent is a buffer, whose input takes a
+  # fifth of a clkinv_16's (runs record 22).
   global eco_clock_slew eco_clock_skew eco_pad_delay
-  set leaves [dict create]
-  if {$round == 1} {
-    set leaves [slow_clock_leaves $eco_clock_slew]
-  }
+  set leaves [slow_clock_leaves $eco_clock_slew]
 
   # balancing of clk_core and clk_fir, read ahead of the splits, whose new
   # nets have no parasitics and would read early
@@ -163,6 +164,13 @@ proc eco_round {round} {
   }]
   dict for {name driver} $leaves {
     dict set leaves $name [net_driver [$block findNet $name]]
+  }
+  if {$round == 1} {
+    lassign [pair_parents $leaves] pair_nets leaves paired
+    lappend leaf_nets {*}[lmap net $pair_nets {$net getName}]
+    puts "eco round $round: [llength $paired] parents of clock leaves over $eco_clock_slew ns rebuilt as buffer pairs: $paired"
+  } else {
+    set leaves [leaves_below_buffers $leaves]
   }
   lappend leaf_nets {*}[lmap net [split_leaves $leaves] {$net getName}]
   puts "eco round $round: [dict size $leaves] clock leaves over $eco_clock_slew ns split: [dict keys $leaves]"
@@ -228,22 +236,24 @@ proc eco_round {round} {
     puts "route: eco round $round leaves $left nets over the antenna rules (antenna_eco$round.rpt); sign-off's antenna check will fail on them"
   }
 }
-# Slew and capacitance misses, SRAM outputs near or over their limit, and
-# setup or hold below zero on the stage's extraction: each asks for another
-# round. In run31 (runs record 16) the rounds stopped after the first with
-# setup at -0.12 ns here and no electrical miss counted, and sign-off found
-# setup at -0.075 ns and one SRAM output over its limit.
+# Slew and capacitance misses, SRAM outputs near or over their limit,
+# setup or hold below zero on the stage's extraction, and slow clock leaves
+# below a buffer: each asks for another round. In run31 (runs record 16)
+# the rounds stopped after the first with setup at -0.12 ns here and no
+# electrical miss counted, and sign-off found setup at -0.075 ns and one
+# SRAM output over its limit.
 proc eco_misses {} {
   global eco_clock_slew sram_cap_margin
-  set leaves [dict size [slow_clock_leaves $eco_clock_slew]]
-  puts "clock leaves over $eco_clock_slew ns: $leaves (not split again)"
+  set slow [slow_clock_leaves $eco_clock_slew]
+  set leaves [dict size [leaves_below_buffers $slow]]
+  puts "clock leaves over $eco_clock_slew ns: [dict size $slow], $leaves of them below a buffer (split in the next round)"
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set sram [llength [sram_capacitance_near $sram_cap_margin]]
   # the timer returns seconds
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "eco misses: %d slew or capacitance, %d SRAM outputs near their limit, setup %.3f ns, hold %.3f ns" $electrical $sram $setup $hold]
-  return [expr {$electrical + $sram + ($setup < 0.0) + ($hold < 0.0)}]
+  return [expr {$electrical + $sram + ($setup < 0.0) + ($hold < 0.0) + $leaves}]
 }
 
 eco_round 1
