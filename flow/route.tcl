@@ -28,6 +28,123 @@ set eco_clock_slew 0.2
 # which the timer's violator report did not list (runs record 16).
 set sram_cap_margin 0.03
 
+# A clock repeater rebuilt in place as another master with one input and
+# one output, under its own name and on its own nets; returns the new
+# instance. OpenROAD's replace_cell takes only a master of the same function.
+proc rebuild_repeater {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set input [[input_iterm $inst] getNet]
+  set output [[output_iterm $inst] getNet]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block $master $name]
+  $new setOrient $orient
+  $new setLocation $x $y
+  $new setPlacementStatus $status
+  [input_iterm $new] connect $input
+  [output_iterm $new] connect $output
+  return $new
+}
+
+# The clkinv_N repeater that drives a leaf, where every load on its net is
+# a clkinv_M repeater, or NULL.
+proc pairable_parent {driver} {
+  set input [input_iterm [$driver getInst]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return NULL
+  }
+  set parent [net_driver [$input getNet]]
+  if {$parent eq "NULL"} {
+    return NULL
+  }
+  set inst [$parent getInst]
+  if {![clock_repeater $inst] || ![regexp {__clkinv_\d+$} [[$inst getMaster] getName]]
+      || [input_iterm $inst] eq "NULL" || [[input_iterm $inst] getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$parent getNet] getITerms] {
+    if {$iterm ne $parent && (![$iterm isInputSignal] || ![clock_repeater [$iterm getInst]]
+        || ![regexp {__clkinv_\d+$} [[[$iterm getInst] getMaster] getName]])} {
+      return NULL
+    }
+  }
+  return $parent
+}
+
+# Parents of slow leaves rebuilt as buffer pairs. A leaf whose input slew is
+# slow hangs on a clkinv_16 parent that drives 5 to 12 clkinv_16 leaves,
+# 37.7 fF of pin each, over 250 to 490 um (runs record 21). Each such
+# parent, where all its loads are clkinv repeaters, becomes the clkbuf of
+# its size and each load the clkbuf of its own: clkbuf_16 takes 7.4 fF at
+# its input, so the parent's net loses most of its pin load, and with two
+# inversions taken from every path below it no register changes polarity.
+# Read on run40's final database with sign-off's tt extraction, remapped to
+# the new pins, the 29 parents of the 67 leaves over 140 ps (26 of them
+# pairable) took the pins over 150 ps from 131 to 52: a clkbuf_16 drives
+# less than a clkinv_16, so leaves with much wire of their own got slower
+# (runs record 22). Returns the nets whose pins changed, the leaves whose
+# parent could not be paired (a dict as slow_clock_leaves gives) and the
+# names of the parents rebuilt.
+proc pair_parents {leaves} {
+  set block [ord::get_db_block]
+  set parents {}
+  set unpaired [dict create]
+  dict for {name driver} $leaves {
+    set parent [pairable_parent $driver]
+    if {$parent eq "NULL"} {
+      dict set unpaired $name $driver
+    } elseif {[[$parent getInst] getName] ni $parents} {
+      lappend parents [[$parent getInst] getName]
+    }
+  }
+  # A parent that an earlier pair rebuilt, as a parent or as a load, is left
+  # as it stands, and so is one with a load rebuilt already: rebuilding
+  # either again would leave an odd number of inversions below it.
+  set rebuilt {}
+  set paired {}
+  set nets {}
+  foreach name $parents {
+    if {$name in $rebuilt} {
+      continue
+    }
+    set parent_inst [$block findInst $name]
+    set net [[output_iterm $parent_inst] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength [lmap inst $loads {expr {[$inst getName] in $rebuilt ? 1 : [continue]}}]]} {
+      continue
+    }
+    lappend nets $net [[input_iterm $parent_inst] getNet]
+    foreach inst $loads {
+      lappend nets [[output_iterm $inst] getNet]
+    }
+    foreach inst [list $parent_inst {*}$loads] {
+      regexp {__clkinv_(\d+)$} [[$inst getMaster] getName] -> size
+      lappend rebuilt [$inst getName]
+      rebuild_repeater $inst [clock_master clkbuf_$size]
+    }
+    lappend paired $name
+  }
+  return [list $nets $unpaired $paired]
+}
+
+# Slow leaves whose parent is a clkbuf repeater, which a split loads by
+# 7.4 fF at most (clkbuf_16) and a branch of wire.
+proc leaves_below_buffers {leaves} {
+  return [dict filter $leaves script {name driver} {
+    set input [input_iterm [$driver getInst]]
+    set parent [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [net_driver [$input getNet]]}]
+    expr {$parent ne "NULL" && [regexp {__clkbuf_\d+$} [[[$parent getInst] getMaster] getName]]}
+  }]
+}
+
 open_stage groute
 set ::clock_tree_built 1
 read_mode flow
@@ -141,7 +258,7 @@ proc eco_round {round} {
   align_cfg_clk $round
   # Clock leaves that drive a register clock pin over eco_clock_slew at ss.
   # In the first round their parents are rebuilt as buffer pairs
-  # (pair_parents, clock_tree.tcl), and the leaves whose parent cannot be
+  # (pair_parents, above), and the leaves whose parent cannot be
   # paired are split in two. A split puts a copy of the leaf driver on its
   # parent net: in run22 the rounds split 38, 46 and 50 leaves below
   # clkinv_16 parents, the parents' inputs reached 2.1 ns of slew, and hold
