@@ -1,0 +1,70 @@
+run46: slow clock leaves' parents rebuilt as buffer pairs in the route ECO
+==========================================================================
+
+The open item of records 20 and 21 is the register clock-pin slew at tt
+(run40: 131 of 21,314 pins over 150 ps, worst 229.78 ps). Record 21 found
+its cause: the slow leaves' input slew, up to 0.84 ns at tt below the
+transform store's word gates, whose clkinv_16 parents drive 5 to 12 leaf
+clkinv_16 of 37.7 fF each. Its mend added copies and wire and overflowed
+the clock layers. This record tries a mend that adds no cell and no wire.
+
+The mend
+--------
+
+A clkbuf_16 takes 7.4 fF at its input against a clkinv_16's 37.7 fF
+(sky130_fd_sc_hd tt Liberty). In the route stage's first ECO round
+(``pair_parents``, ``flow/route.tcl``, commit eabf3b4), the clkinv parent
+of each leaf over 0.2 ns at ss, where every load of the parent is a
+clkinv repeater, is rebuilt in place as the clkbuf of its size, and each
+of its loads as the clkbuf of its own size. Two inversions leave every
+path below it, so no register changes polarity; the nets and so their
+wires stay. Leaves whose parent cannot be paired are split as before.
+Later rounds split the leaves still over 0.2 ns at ss whose parent is a
+buffer, and such leaves count as misses, so that a round follows.
+
+The Liberty tables also say what it costs: at 0.4 pF a clkbuf_16's output
+rises in 0.41 ns at tt and a clkinv_16's in about 0.26 ns, so a leaf with
+much wire of its own gets slower.
+
+Probe on run40's final database
+-------------------------------
+
+``scripts/clock_pair_probe.tcl`` (one thread) on run40's final database
+with sign-off's tt extraction, the parents of the leaves over 140 ps paired
+with the route stage's own procedures, the SPEF read again with the
+rebuilt cells' output pins renamed (``scripts/spef_pin_rename.py``: 222
+instances, 678 pin references; no driver left partly unannotated):
+
+.. code-block:: text
+
+   before: 131 register clock pins over 150 ps, worst 229.8 ps at u_xform/first_re_q[17]$_DFFE_PP_/CLK
+   67 leaves over 140 ps, 26 parents paired, 3 leaves with a parent that cannot be paired
+   after: 52 register clock pins over 150 ps, worst 266.5 ps at u_xform/first_re_q[17]$_DFFE_PP_/CLK
+
+Read leaf by leaf in a scratch copy of the same probe, the word gates'
+leaves' inputs fell from 700 to 840 ps to about 300 ps (clock_repeater_2012:
+837 to 303 ps in, 207 to 124 ps out), while leaves with long wires of
+their own got slower as clkbuf_16 (clock_repeater_1850, 900 um of reach:
+150 to 198 ps out, its worst pin 230 to 267 ps; clock_repeater_2600, a
+sibling that was not slow, 179 ps at its worst pin). The probe does not
+split; the later ECO rounds split such leaves on their extraction.
+
+Two other trials in the same scratch probe were worse and were not put
+into the flow: the leaves on the same parents made smaller inverters
+(clkinv_4 up to 100 registers: 923 pins over 150 ps, worst 420 ps;
+clkinv_4 up to 8 and clkinv_8 up to 20 registers: 610, worst 320 ps),
+since the leaves' own wire then needs more drive than they have.
+OpenROAD's ``replace_cell`` does nothing between an inverter and a buffer
+(no message), so ``rebuild_repeater`` destroys the cell and creates the
+new one under the same name on the same nets.
+
+run46
+-----
+
+``make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_RECORD=--record`` in a
+clone of eabf3b4, started at 06:40 on 2026-12-27, with floorplan to global
+routing copied from run40's build (run38's stages, record 19; synthesis
+run35's, record 18). Every hash file of the copied build equalled the
+clone's sources except ``flow/route.tcl``, the stage's files were dated in
+stage order, and ``make -n`` on the global-routing database had nothing to
+do.
