@@ -46,7 +46,7 @@ leaves' inputs fell from 700 to 840 ps to about 300 ps (clock_repeater_2012:
 837 to 303 ps in, 207 to 124 ps out), while leaves with long wires of
 their own got slower as clkbuf_16 (clock_repeater_1850, 900 um of reach:
 150 to 198 ps out, its worst pin 230 to 267 ps; clock_repeater_2600, a
-sibling that was not slow, 179 ps at its worst pin). The probe does not
+sibling of a slow leaf, 179 ps at its worst pin). The probe does not
 split; the later ECO rounds split such leaves on their extraction.
 
 Two other trials in the same scratch probe were worse and were not put
