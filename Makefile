@@ -74,7 +74,7 @@ $(STAGES)/shift.odb: $(STAGES)/repair.odb $(call hashed,flow/shift_repair.tcl $(
 $(STAGES)/groute.odb: $(STAGES)/shift.odb $(call hashed,flow/groute.tcl $(CONSTRAINTS))
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(STAGES)/groute.log
 
-$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/domains.tcl flow/sram_caps.tcl flow/clock_tree.tcl $(CONSTRAINTS))
+$(STAGES)/route.odb: $(STAGES)/groute.odb $(call hashed,flow/route.tcl flow/reroute.tcl flow/extract.tcl flow/sram_loads.tcl flow/domains.tcl flow/sram_caps.tcl flow/clock_tree.tcl flow/spef_pin_rename.py $(CONSTRAINTS))
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(STAGES)/route.log
 
 $(STAGES)/final.odb: $(STAGES)/route.odb $(call hashed,flow/finish.tcl)

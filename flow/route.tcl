@@ -29,23 +29,31 @@ set eco_clock_slew 0.2
 set sram_cap_margin 0.03
 
 # A clock repeater rebuilt in place as another master with one input and
-# one output, under its own name and on its own nets; returns the new
-# instance. OpenROAD's replace_cell takes only a master of the same function.
+# one output, on its own nets, under a new name; returns the new instance.
+# OpenROAD's replace_cell takes only a master of the same function. The
+# name is new because the detailed router, which keeps its design between
+# runs in a session, crashed in pin access (signal 11,
+# FlexPA::genInstRowPattern) on the next incremental routing when the new
+# cell kept the old one's name (run46, runs record 22).
 proc rebuild_repeater {inst master} {
+  global repeater_count
   set block [ord::get_db_block]
-  set name [$inst getName]
   set input [[input_iterm $inst] getNet]
   set output [[output_iterm $inst] getNet]
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set pad [is_pad $inst]
   odb::dbInst_destroy $inst
-  set new [odb::dbInst_create $block $master $name]
+  set new [odb::dbInst_create $block $master clock_repeater_[incr repeater_count]]
   $new setOrient $orient
   $new setLocation $x $y
   $new setPlacementStatus $status
   [input_iterm $new] connect $input
   [output_iterm $new] connect $output
+  if {$pad} {
+    odb::dbBoolProperty_create $new clock_pad 1
+  }
   return $new
 }
 
@@ -81,13 +89,13 @@ proc pairable_parent {driver} {
 # its size and each load the clkbuf of its own: clkbuf_16 takes 7.4 fF at
 # its input, so the parent's net loses most of its pin load, and with two
 # inversions taken from every path below it no register changes polarity.
-# Read on run40's final database with sign-off's tt extraction, remapped to
-# the new pins, the 29 parents of the 67 leaves over 140 ps (26 of them
+# Read on run40's final database with sign-off's tt extraction, renamed to
+# the new cells, the 29 parents of the 67 leaves over 140 ps (26 of them
 # pairable) took the pins over 150 ps from 131 to 52: a clkbuf_16 drives
 # less than a clkinv_16, so leaves with much wire of their own got slower
 # (runs record 22). Returns the nets whose pins changed, the leaves whose
-# parent could not be paired (a dict as slow_clock_leaves gives) and the
-# names of the parents rebuilt.
+# parent could not be paired (a dict as slow_clock_leaves gives), the new
+# names of the parents and the renames, old and new name in pairs.
 proc pair_parents {leaves} {
   set block [ord::get_db_block]
   set parents {}
@@ -105,6 +113,7 @@ proc pair_parents {leaves} {
   # either again would leave an odd number of inversions below it.
   set rebuilt {}
   set paired {}
+  set renames {}
   set nets {}
   foreach name $parents {
     if {$name in $rebuilt} {
@@ -127,12 +136,35 @@ proc pair_parents {leaves} {
     }
     foreach inst [list $parent_inst {*}$loads] {
       regexp {__clkinv_(\d+)$} [[$inst getMaster] getName] -> size
-      lappend rebuilt [$inst getName]
-      rebuild_repeater $inst [clock_master clkbuf_$size]
+      set old [$inst getName]
+      set new [[rebuild_repeater $inst [clock_master clkbuf_$size]] getName]
+      lappend rebuilt $old $new
+      lappend renames [list $old $new]
+      if {$old eq $name} {
+        lappend paired $new
+      }
     }
-    lappend paired $name
   }
-  return [list $nets $unpaired $paired]
+  return [list $nets $unpaired $paired $renames]
+}
+
+# The SPEF files of an extraction (extract_both) read again with the
+# renames of pair_parents (flow/spef_pin_rename.py), so that the rebuilt
+# cells' nets keep their extracted wires.
+set spef_rename_script [file join [file dirname [info script]] spef_pin_rename.py]
+proc read_both_renamed {name renames} {
+  global stage_dir spef_rename_script
+  set list [file join $stage_dir ${name}_renames.txt]
+  set file [open $list w]
+  foreach pair $renames {
+    puts $file [join $pair]
+  }
+  close $file
+  foreach corner {slow fast} {
+    set renamed [file join $stage_dir ${name}_paired_$corner.spef]
+    puts [exec python3 $spef_rename_script [file join $stage_dir ${name}_$corner.spef] $list $renamed]
+    read_spef -corner $corner $renamed
+  }
 }
 
 # Slow leaves whose parent is a clkbuf repeater, which a split loads by
@@ -267,11 +299,21 @@ proc eco_round {round} {
   # fifth of a clkinv_16's (runs record 22).
   global eco_clock_slew eco_clock_skew eco_pad_delay
   set leaves [slow_clock_leaves $eco_clock_slew]
+  set leaf_nets {}
+  if {$round == 1} {
+    lassign [pair_parents $leaves] pair_nets leaves paired renames
+    lappend leaf_nets {*}[lmap net $pair_nets {$net getName}]
+    puts "eco round $round: [llength $paired] parents of clock leaves over $eco_clock_slew ns rebuilt as buffer pairs: $paired"
+    if {[llength $renames]} {
+      read_both_renamed routed $renames
+    }
+  }
 
-  # balancing of clk_core and clk_fir, read ahead of the splits, whose new
-  # nets have no parasitics and would read early
+  # balancing of clk_core and clk_fir, read after the pairs, whose nets
+  # keep their extraction, and ahead of the splits, whose new nets have no
+  # parasitics and would read early
   set clock_state [eco_clock_arrivals {clk_core clk_fir}]
-  set leaf_nets [remove_late_pads clock_state]
+  lappend leaf_nets {*}[remove_late_pads clock_state]
   lappend leaf_nets {*}[add_early_pads clock_state $eco_clock_skew $eco_pad_delay]
 
   # leaf splits, on the leaves whose driver the balancing left in place
@@ -282,11 +324,7 @@ proc eco_round {round} {
   dict for {name driver} $leaves {
     dict set leaves $name [net_driver [$block findNet $name]]
   }
-  if {$round == 1} {
-    lassign [pair_parents $leaves] pair_nets leaves paired
-    lappend leaf_nets {*}[lmap net $pair_nets {$net getName}]
-    puts "eco round $round: [llength $paired] parents of clock leaves over $eco_clock_slew ns rebuilt as buffer pairs: $paired"
-  } else {
+  if {$round > 1} {
     set leaves [leaves_below_buffers $leaves]
   }
   lappend leaf_nets {*}[lmap net [split_leaves $leaves] {$net getName}]

@@ -3,9 +3,9 @@
 # routed database with its extraction, before and after the parents of the
 # leaves over MIN ps are rebuilt as buffer pairs. The rebuilt cells keep
 # their nets and so their extracted wires; the SPEF is read again with the
-# new output pins (scripts/spef_pin_rename.py). Nothing is saved, no leaf
-# is split, and pins move by less than a cell's width, which the SPEF does
-# not see. A measurement for the runs records, not a check: sign-off's
+# new cells' names and output pins (flow/spef_pin_rename.py). Nothing is
+# saved, no leaf is split, and pins move by less than a cell's width, which
+# the SPEF does not see. A measurement for the runs records, not a check: sign-off's
 # clocks check judges the clock-pin slew.
 #
 #   ODB=build/flow/anc/final.odb SPEF=<tt extraction> CORNER=typical MIN=140 \
@@ -52,6 +52,7 @@ if {$corner eq "typical"} {
 open_clocked clock_pair_probe [list $corner] func platform
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
+init_repeater_count
 
 proc slew_ps {pin} {
   return [expr {1000 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -79,29 +80,21 @@ proc survey {label} {
 
 survey before
 set leaves [slow_clock_leaves [expr {$::env(MIN) / 1000.0}]]
-lassign [pair_parents $leaves] nets unpaired paired
+lassign [pair_parents $leaves] nets unpaired paired renames
 puts "clock_pair_probe: [dict size $leaves] leaves over $::env(MIN) ps, [llength $paired] parents paired, [dict size $unpaired] leaves with a parent that cannot be paired"
 if {![llength $paired]} {
   puts "clock_pair_probe: no parent paired"
   exit 1
 }
-set rebuilt {}
-foreach name $paired {
-  set inst [$block findInst $name]
-  lappend rebuilt $name
-  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend rebuilt [[$iterm getInst] getName]
-    }
-  }
-}
 file mkdir $::env(WORK)
-set names [file join $::env(WORK) rebuilt.txt]
-set file [open $names w]
-puts $file [join $rebuilt \n]
+set list [file join $::env(WORK) renames.txt]
+set file [open $list w]
+foreach pair $renames {
+  puts $file [join $pair]
+}
 close $file
 set renamed [file join $::env(WORK) renamed.spef]
-puts [exec python3 [file join [file dirname [info script]] spef_pin_rename.py] $::env(SPEF) $names $renamed]
+puts [exec python3 [file join [file dirname [info script]] .. flow spef_pin_rename.py] $::env(SPEF) $list $renamed]
 read_spef $renamed
 survey after
 report_parasitic_annotation
