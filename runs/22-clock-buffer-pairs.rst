@@ -68,3 +68,42 @@ run35's, record 18). Every hash file of the copied build equalled the
 clone's sources except ``flow/route.tcl``, the stage's files were dated in
 stage order, and ``make -n`` on the global-routing database had nothing to
 do.
+
+Detailed routing and the four antenna rounds repeated run40's (44,012
+violations after the 0th iteration, 14,596 after the 1st; the extracted
+routed database read setup -0.48 ns and hold -0.01 ns, as in run40). The
+first ECO round then read:
+
+.. code-block:: text
+
+   eco round 1: 45 parents of clock leaves over 0.2 ns rebuilt as buffer pairs: clock_repeater_1072 ...
+   eco round 1: 0 clock leaves over 0.2 ns split:
+   (repair_design: 145 resized, 37 buffers; repair_timing -hold: 384 hold buffers; run40's round: 140)
+   eco round 1: 914 cells new, resized or moved; 1718 nets routed again
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+    ...
+    8# drt::FlexPA::genInstRowPattern(...)
+
+the same crash as run42's (record 21), two hours into the stage. What
+run42 and run46 did and run40 did not was not traced in the router, which
+is installed without its sources; run40's round destroyed 25 cells and
+created others under new names and routed. run46's rebuilt cells kept
+their old names with a master whose output pin has another name (X for
+Y), which a router that keeps its design between runs and matches cells
+by name could misread. Commit 699c6f8 gives each rebuilt cell a new name.
+The round had also timed the rebuilt cells' nets partly unannotated (their
+extraction names the old output pins), which is the likely reason for its
+384 hold buffers; 699c6f8 reads the round's SPEF files again with the
+cells renamed (``flow/spef_pin_rename.py``) before the clock balancing and
+the repairs. ``scripts/clock_pair_probe.tcl`` at 699c6f8, with the new
+names, read the same 131 and 52 pins as above.
+
+run47
+-----
+
+``make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_RECORD=--record`` in a
+clone of 699c6f8, started at 08:35 on 2026-12-27 and seeded as run46 (the
+same copied stages; only ``flow/route.tcl`` differed from the hash files,
+and ``flow/spef_pin_rename.py`` had none).
