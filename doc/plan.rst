@@ -891,15 +891,26 @@ after the tree, on placement estimates, at 0.16 ns at ss, with margin for
 the routed wires, which read leaves of over 300 um 1.1 to 1.3 times their
 estimate, and again in the first round of the route stage's ECO on the
 extracted wires at 0.2 ns at ss, which keeps a pin within 143 ps at tt
-(runs, record 11). Later rounds split none: each split puts a copy of the
-leaf driver on its parent, and three rounds of splits overloaded the
+(runs, record 11). Each split puts a copy of the leaf driver on its
+parent, and three rounds of splits below clkinv_16 parents overloaded the
 parents (runs, record 13). One round does too: in run40 the parents beside
 the transform store's word gates drove 6 to 12 clkinv_16 leaves, half of
 them split copies, the leaves' inputs came to 0.74 to 0.84 ns at tt, and
-131 register pins ended over 150 ps at tt (runs, record 21). A mend of the
-leaves together with their parents (``scripts/clock_slew.tcl``) is written
-but not part of the flow: the runs that tried it in the route ECO and in
-the global-routing stage did not finish (runs, record 21).
+131 register pins ended over 150 ps at tt (runs, record 21). So the
+first ECO round first rebuilds the clkinv parent of each leaf over 0.2 ns
+at ss, where all the parent's loads are clkinv repeaters, in place as the
+clkbuf of its size, and each of its loads as the clkbuf of its own: a
+clkbuf_16 takes 7.4 fF at its input against a clkinv_16's 37.7 fF, no
+cell or wire is added, and with two inversions taken from every path
+below the parent no register changes polarity. The rebuilt cells take new
+names, and the round reads its extraction again with those names before
+it balances and repairs. A clkbuf_16 drives less than a clkinv_16, so
+leaves with much wire of their own get slower; leaves whose parent cannot
+be paired are split as before, and later rounds split the leaves still
+over 0.2 ns at ss whose parent is a buffer, which such a copy loads by
+7.4 fF at most (runs, record 22). A mend of the leaves together with
+their parents by copies (``scripts/clock_slew.tcl``) is not part of the
+flow: it added too much clock wire (runs, record 21).
 
 The route ECO also takes out balancing cells that the extracted wires show
 ahead of the latest registers of clk_core and clk_fir, and puts clkbuf_2

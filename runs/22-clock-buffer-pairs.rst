@@ -107,3 +107,41 @@ run47
 clone of 699c6f8, started at 08:35 on 2026-12-27 and seeded as run46 (the
 same copied stages; only ``flow/route.tcl`` differed from the hash files,
 and ``flow/spef_pin_rename.py`` had none).
+
+Detailed routing and the four antenna rounds repeated run40's again
+(44,012 violations after the 0th iteration, 14,596 after the 1st;
+routed and extracted: setup -0.48 ns, hold -0.01 ns). The first ECO round
+(``route.log``; one clock-balancing line shortened):
+
+.. code-block:: text
+
+   eco round 1: 45 parents of clock leaves over 0.2 ns rebuilt as buffer pairs: clock_repeater_2537 ...
+   spef_pin_rename: 286 instances renamed, 874 pin references   (once for ss, once for ff)
+   remove_late_pads clk_core: earliest 3.550 ns, latest 4.263 ns by the removed cells' delays
+   remove_late_pads clk_fir: earliest 3.160 ns, latest 3.908 ns by the removed cells' delays
+   remove_late_pads: 4 cells out
+   add_early_pads: 353 cells in
+   eco round 1: 0 clock leaves over 0.2 ns split:
+   (repair_design: 145 resized, 37 buffers; repair_timing -hold: 61 hold buffers)
+   eco round 1: 883 cells new, resized or moved; 1464 nets routed again
+
+The round's incremental detailed routing ran through, with new names on
+the rebuilt cells. Before the round's balancing, clk_core's latest
+register was 0.17 ns later than in run40's first round (4.263 ns against
+4.090 ns, u_xform/first_re_q[17], below clock_repeater_1850, now a
+clkbuf_16) and clk_fir's 0.15 ns (3.908 against 3.763 ns), and the
+balancing added 353 clkbuf_2 ahead of the earliest leaves (run40: 60).
+With the SPEF read again the round added 61 hold buffers (run46: 384,
+run40: 140). The round's extraction:
+
+.. code-block:: text
+
+   worst slack max 0.16   worst slack min 0.06
+   u_fir/u_tap0/u_ram/wmask0[1]   limit 1.50  slew 1.81 (VIOLATED)   and three more SRAM wmask0 pins
+   clock leaves over 0.2 ns: 145, 143 of them below a buffer (split in the next round)
+   eco misses: 4 slew or capacitance, 0 SRAM outputs near their limit, setup 0.155 ns, hold 0.059 ns
+
+So at ss the pairs left more leaves over 0.2 ns than run40's split had
+(83), as the probe's weaker clkbuf_16 leaves foretold, and all but two
+have a buffer parent. The second round split those 143 (479 cells
+changed, 714 nets routed again, 145 hold buffers, 35 clkbuf_2 added).

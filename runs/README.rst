@@ -397,3 +397,12 @@ unless the stage says routed. Records of the runs follow the table.
      - 2,188
      - -
      - -
+   * - 22-clock-buffer-pairs (run46)
+     - eabf3b4
+     - route stage, crashed (signal 11 in pin access) in the first ECO round's detailed routing, after the buffer pairs
+     - -0.48 (routed, extracted, before the ECO)
+     - -2.74
+     - -0.01 (routed, extracted, before the ECO)
+     - 0
+     - 0 after detailed routing and four antenna rounds
+     - -

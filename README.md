@@ -47,17 +47,22 @@ run40's unless a row names another run.
 The clock-pin slew's cause is found (runs/21): the clkinv_16 parents
 beside the transform store's word gates drive 5 to 12 leaf inverters,
 with the route ECO's leaf split adding copies to them, and the leaves'
-inputs reach up to 0.84 ns at tt. A mend of the slow leaves
-together with their parents (`scripts/clock_slew.tcl`) takes every pin
-under 0.17 ns at ss on placement estimates, but the five runs that put it
-into the flow (run41 to run45) did not finish: a stage after routing was
-stopped before it routed, the route ECO's detailed routing crashed in pin
-access, at global routing the incremental routing looped on overflow or,
-allowed congestion, left parasitics that the repair refused, and in the
-repair stage its extra clock wire overflowed met3 and met4 at global
-routing. Commit 8cf6736 put the flow back to run40's stage scripts, so
-every stage input at this commit equals 99270fd's and run40 stays the
-layout of record.
+inputs reach up to 0.84 ns at tt. A mend of the slow leaves together with
+their parents by copies (`scripts/clock_slew.tcl`) added too much clock
+wire for met3 and met4 in the five runs that tried it (run41 to run45).
+From commit eabf3b4 the route ECO's first round instead rebuilds each
+such parent and its loads in place as buffers of the same sizes (runs/22):
+a clkbuf_16 takes 7.4 fF at its input against 37.7 fF, no cell or wire is
+added, and no register changes polarity; later rounds split the leaves
+still slow below a buffer. On run40's final database with sign-off's tt
+extraction this took the pins over 150 ps from 131 to 52 before any split
+(`scripts/clock_pair_probe.tcl`). run46 (eabf3b4) crashed in the first ECO
+round's detailed routing, as run42 had; run47 (699c6f8, rebuilt cells
+under new names, their extraction read again) routed that round. At this
+commit run47 is in its route stage, and no layout of the buffer pairs is
+signed off: the figures in this README stay run40's, the latest finished
+layout, whose route stage script differs from this commit's. run47's
+readings so far are in runs/22.
 
 ## Targets against results
 
@@ -112,7 +117,7 @@ configuration) and so the power and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run41 to run45 (runs/21, the clock-leaf mend) ended before sign-off; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run40 (runs/20, the mended RTL, floorplan to global routing copied from run38's build) SIGNOFF OPEN on the clock-pin slew with 27 checks passed, and the own checks fail on clock insertion and skew and on the idle ratio; run41 to run45 (runs/21, the clock-leaf mend) ended before sign-off; run46 (runs/22, the buffer pairs) crashed in the route ECO, and run47 had not finished at this commit; run35 (runs/18, the design faults mended) and run39 (runs/19, with the routing hot spots padded) ended with their sessions, in detailed routing and in the route stage's later rounds; run33 (release 1.1, runs/17) SIGNOFF FAIL on one SRAM pin's capacitance, with the clock-pin slew open; run31 (runs/16) SIGNOFF FAIL on setup (-0.075 ns, func, ss) and the same SRAM pin; run23 (runs/14) SIGNOFF OPEN on clock-pin slew with no check failed; SIGNOFF FAIL before (runs/08 to runs/10, runs/13) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ, run40's own checks) |
 | Idle ratio 15% or less with the workload's activity | not met: 15.77% on run40's final database, idle and after a block end (runs/20); 14.38% in run33 (runs/17), before the design faults were mended |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | views of run40's build (the mended RTL, not signed off): `make views` in run40, every view read back (runs/20), doc/integration.rst, this table; release 1.1's from run33 (runs/17) |
@@ -120,7 +125,7 @@ configuration) and so the power and IR-drop figures.
 ## Open
 
 The clock-pin slew and clock insertion are in signoff/pending with their
-figures and four attempts. runs/08 to runs/20 have the analysis.
+figures and attempts. runs/08 to runs/20 have the analysis.
 
 - Idle ratio: 15.77% in run40 against the 15% limit (run33: 14.38%), the
   same after a block end; idle standard-cell power rose from 0.1730 to
@@ -177,9 +182,14 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   allowed congestion, left inconsistent parasitics (EST-0104); in the
   repair stage (run45, `scripts/trial_repair_clock_slew.patch`) it added
   about 620,000 um of wire, global routing failed with 2,188 edges of
-  overflow on met3 and met4, and hold stood at -0.20 ns after repair. A
-  mend with less clock wire, gates per group of nearby bits or a placement
-  that keeps a word together is the next step; none is written.
+  overflow on met3 and met4, and hold stood at -0.20 ns after repair.
+  The route ECO now pairs the slow leaves' parents as buffers instead
+  (runs/22): in run47's first round 45 parents were paired, and its
+  extraction then read 145 leaves over 0.2 ns at ss (run40's round: 83),
+  143 of them below a buffer, which its second round split; clk_core's
+  latest register came 0.17 ns later (4.263 ns against 4.090 ns before
+  the round's balancing) and clk_fir's 0.15 ns (3.908 ns). Gates per group
+  of nearby bits or a placement that keeps a word together are not tried.
 - Hold at ff: +0.034 ns in every mode (run40; +0.080 ns in run33,
   +0.014 ns in run31).
 - DRT-0352 in the route ECO's antenna routing (run30) is fixed at its
@@ -199,7 +209,12 @@ figures and four attempts. runs/08 to runs/20 have the analysis.
   (runs/14; run31's ECO trial, 492 violations from the 4th to the 64th
   iteration, runs/16), so a failed route stage can't be resumed, a timing
   ECO can't run as a stage of its own, and the route stage has to run
-  from global routing in one session.
+  from global routing in one session. Within the session, the ECO's
+  incremental detailed routing crashed in pin access (signal 11,
+  FlexPA::genInstRowPattern) in run46, whose ECO had rebuilt cells under
+  their old names with masters whose output pin is named differently, and
+  in run42, whose cause was not found; with new names run47's round
+  routed (runs/22).
 - The cell count is about twice the requirements' estimate. The locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
 - Mutants: with the extra benches, 28 of 30 of the draw and 18 of 20
@@ -264,8 +279,11 @@ doc/integration.rst gives their clock insertion and port arrivals. They
 are not signed off and not released. The commits after 99270fd change
 documents, run records and the pending rows' text, and add scripts outside
 the flow (`scripts/clock_slew.tcl`, `clock_slew_probe.tcl`,
-`clock_leaf_inputs.tcl`, `trial_repair_clock_slew.patch`, runs/21); the flow changes of 15ca2b3 to
-fcb8966 were taken back in 8cf6736, so the flow's stage inputs equal
+`clock_leaf_inputs.tcl`, `trial_repair_clock_slew.patch`, runs/21; they
+ran at commit a420205); the flow changes of 15ca2b3 to fcb8966 were taken
+back in 8cf6736. From eabf3b4 on the route stage differs from 99270fd's
+(`flow/route.tcl`, `flow/spef_pin_rename.py`, the Makefile's route stage
+inputs: the buffer pairs of runs/22); every other stage input equals
 99270fd's.
 
 ## Release 1.0
