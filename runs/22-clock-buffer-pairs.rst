@@ -54,6 +54,12 @@ into the flow: the leaves on the same parents made smaller inverters
 (clkinv_4 up to 100 registers: 923 pins over 150 ps, worst 420 ps;
 clkinv_4 up to 8 and clkinv_8 up to 20 registers: 610, worst 320 ps),
 since the leaves' own wire then needs more drive than they have.
+Polarity: a scratch check of eabf3b4's procedures on run40's final
+database (placement estimates at ss, the parents of leaves over 0.12 ns:
+114 parents paired, 89 leaves unpairable) counted the inverters from each
+register clock pin up to the first cell that is not a clock repeater, and
+the count's parity was the same before and after on every register. It
+was not repeated on 699c6f8's procedures, which differ in the names only.
 OpenROAD's ``replace_cell`` does nothing between an inverter and a buffer
 (no message), so ``rebuild_repeater`` destroys the cell and creates the
 new one under the same name on the same nets.
