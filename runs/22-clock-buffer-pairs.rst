@@ -151,8 +151,8 @@ So at ss the pairs left more leaves over 0.2 ns than run40's split had
 (83), as the probe's weaker clkbuf_16 leaves foretold, and all but two
 have a buffer parent. The second round split those 143 (479 cells
 changed, 714 nets routed again, 145 hold buffers, 35 clkbuf_2 added).
-Its incremental detailed routing stood at 170 violations from the 5th to
-the 8th iteration and reached 0 later in the round; at 12:06, when this
+Its incremental detailed routing stood at 170 violations from the 6th to
+the 9th iteration and reached 0 later in the round; at 12:06, when this
 record was last written, the round's antenna repair was running (20 nets
 in its first pass). Finish, views and sign-off take about 1 h 50 min after
 the route stage here, so run47 could not reach sign-off before the
