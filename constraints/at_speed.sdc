@@ -96,7 +96,7 @@ set fir_to_core [get_pins {
   u_cdc/u_smp_fifo/rd_data*/D
   u_cdc/u_tap_fifo/g_rd_sync*/stage1*/D
   u_clkrst/u_core_wake_sync/stage1*/D
-  u_clkrst/u_fir_reset_in_core/u_seen/*/RESET_B
+  u_clkrst/u_fir_reset_in_core/seen*/RESET_B
 }]
 set_max_delay -ignore_clock_latency 11.904 -from [get_clocks clk_fir] -to $fir_to_core
 set_false_path -hold -from [get_clocks clk_fir] -to $fir_to_core
@@ -108,7 +108,7 @@ set core_to_fir [get_pins {
   u_cdc/u_tap_fifo/rd_data*/D
   u_cdc/u_smp_fifo/g_rd_sync*/stage1*/D
   u_clkrst/u_fir_wake_sync/stage1*/D
-  u_clkrst/u_core_reset_in_fir/u_seen/*/RESET_B
+  u_clkrst/u_core_reset_in_fir/seen*/RESET_B
 }]
 set_max_delay -ignore_clock_latency 11.904 -from [get_clocks clk_core] -to $core_to_fir
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_fir

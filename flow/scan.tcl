@@ -8,7 +8,7 @@ set scan_exclude {
   u_clkrst/u_fir_occ/*
   u_clkrst/cfg_divider*
   u_clkrst/u_*_reset*/u_sync/*
-  u_clkrst/u_*_reset_in_*/u_seen/*
+  u_clkrst/u_*_reset_in_*/seen*
 }
 
 set block [ord::get_db_block]

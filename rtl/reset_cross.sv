@@ -9,17 +9,21 @@ module reset_cross (
   logic seen;
   logic released;
 
-  // the other domain's reset clears only this first synchronizer, so even a
-  // short pulse is held until the clock has sampled it
-  sync_cell u_seen (
-    .clk   (clk),
-    .rst_n (rst_in_n),
-    .d     (1'b1),
-    .q     (seen)
-  );
+  // the other domain's reset clears only this catch flop, so even a short
+  // pulse is held until the clock has sampled it; its release may come
+  // close to an edge, and the synchronizer below resolves that as it does
+  // the clear
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      seen <= 1'b0;
+    end else begin
+      seen <= 1'b1;
+    end
+  end
 
-  // the second synchronizer asserts and releases on this clock, so logic that
-  // reads the result as data never sees an asynchronous edge
+  // the synchronizer takes the catch flop's output as data and is cleared by
+  // this domain's own reset, so it asserts and releases on this clock, and
+  // logic that reads the result as data never sees an asynchronous edge
   sync_cell u_sync (
     .clk   (clk),
     .rst_n (rst_n),

@@ -122,9 +122,9 @@ reason = "the clk_core reset pin, released through the clk_core and clk_cfg sync
 [[crossing]]
 scheme = "reset"
 from = ["u_clkrst.u_core_reset.u_sync.q", "u_clkrst.u_fir_reset.u_sync.q"]
-to = ["u_clkrst.u_core_reset_in_fir.u_seen.q", "u_clkrst.u_core_reset_in_fir.u_seen.stage1", "u_clkrst.u_fir_reset_in_core.u_seen.q", "u_clkrst.u_fir_reset_in_core.u_seen.stage1"]
+to = ["u_clkrst.u_core_reset_in_fir.seen", "u_clkrst.u_fir_reset_in_core.seen"]
 modes = ["func"]
-reason = "each domain's synchronized reset clears only the first synchronizer of its crossing in the other domain; a second synchronizer on the receiving clock takes that output as data, so the other domain's logic sees both the assertion and the release on its own clock edges"
+reason = "each domain's synchronized reset clears only the catch flop of its crossing in the other domain; a synchronizer on the receiving clock takes that output as data, so the other domain's logic sees both the assertion and the release on its own clock edges"
 
 [[crossing]]
 scheme = "qualified"

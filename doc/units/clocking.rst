@@ -232,8 +232,8 @@ Resets
 
 Each reset synchronizer (``reset_sync``, built on ``sync_cell``) runs on
 the clock of the registers that it resets. The copies of one domain's
-reset in the other (``reset_cross``) have two synchronizers in series on
-the receiving clock.
+reset in the other (``reset_cross``) have a catch flop and a synchronizer
+in series on the receiving clock, three always-on flip-flops each.
 
 .. table:: Reset synchronizers
 
@@ -244,16 +244,18 @@ the receiving clock.
    ``cfg_rst_n``             ``rst_core_n``        clk_cfg        second clk_cfg edge after ``rst_core_n``
                                                                   rises
    ``fir_rst_n``             ``rst_fir_n``         clk_fir_aon    second edge after ``rst_fir_n`` rises
-   ``fir_rst_in_core_n``     ``fir_rst_n``         clk_core_aon   fourth edge after ``fir_rst_n`` rises
-   ``core_rst_in_fir_n``     ``core_rst_n``        clk_fir_aon    fourth edge after ``core_rst_n`` rises
+   ``fir_rst_in_core_n``     ``fir_rst_n``         clk_core_aon   third edge after ``fir_rst_n`` rises
+   ``core_rst_in_fir_n``     ``core_rst_n``        clk_fir_aon    third edge after ``core_rst_n`` rises
    ========================= ===================== ============== =====================================
 
 The cross-domain copies take the other domain's synchronized reset, so a
 domain sees the other one leave reset only after that domain has left it.
-That reset clears only the first synchronizer of the copy (``u_seen``),
-which holds even a short pulse until the receiving clock has sampled it.
-The second (``u_sync``) is cleared by the receiving domain's own reset and
-takes the first one's output as data. The other domain's reset therefore
+That reset clears only the catch flop of the copy (``seen``), which holds
+even a short pulse until the receiving clock has sampled it. The
+synchronizer (``u_sync``, two stages) is cleared by the receiving domain's
+own reset and takes the catch flop's output as data; its two stages resolve
+both the catch flop's asynchronous clear and a release of it that comes
+close to an edge. The other domain's reset therefore
 makes the copy fall and rise only on a receiving clock edge, on the second
 or third edge after its assertion, and the FIFO clears and the logic that
 reads the copy as data never see an asynchronous edge from it. The
@@ -286,9 +288,9 @@ of the scan chains. After flattening, their names are these, each under
    ``u_core_reset.u_sync.stage1``, stage2         ``core_rst_n``
    ``u_cfg_reset.u_sync.stage1``, stage2          ``cfg_rst_n``
    ``u_fir_reset.u_sync.stage1``, stage2          ``fir_rst_n``
-   ``u_fir_reset_in_core.u_seen.stage1``, stage2  ``fir_rst_in_core_n``, first synchronizer
+   ``u_fir_reset_in_core.seen``                   ``fir_rst_in_core_n``, catch flop
    ``u_fir_reset_in_core.u_sync.stage1``, stage2  ``fir_rst_in_core_n``
-   ``u_core_reset_in_fir.u_seen.stage1``, stage2  ``core_rst_in_fir_n``, first synchronizer
+   ``u_core_reset_in_fir.seen``                   ``core_rst_in_fir_n``, catch flop
    ``u_core_reset_in_fir.u_sync.stage1``, stage2  ``core_rst_in_fir_n``
    ============================================== ==================================
 
