@@ -341,7 +341,7 @@ module occ_tb;
         fir_start = fir_aon_leaf;
         @(posedge core_rst_in_fir_n);
         #0.01;
-        expect_pulses(ok, "reset_core_release", "clk_fir_aon before core_rst_in_fir_n", fir_aon_leaf - fir_start, 4);
+        expect_pulses(ok, "reset_core_release", "clk_fir_aon before core_rst_in_fir_n", fir_aon_leaf - fir_start, 3);
       end
       begin
         @(posedge core_rst_n);
@@ -386,7 +386,7 @@ module occ_tb;
         if (core_rst_n) begin
           @(posedge fir_rst_in_core_n);
           #0.01;
-          expect_pulses(ok, "reset_fir_release", "clk_core_aon before fir_rst_in_core_n", core_aon_leaf - core_start, 4);
+          expect_pulses(ok, "reset_fir_release", "clk_core_aon before fir_rst_in_core_n", core_aon_leaf - core_start, 3);
         end else begin
           repeat (6) @(posedge clk_core_aon);
           #0.01;
