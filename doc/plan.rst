@@ -341,18 +341,22 @@ counted here.
    ======== ========== =================================== ====================================== ============== =====
    Clock    Rate       Flip-flops                          Clock-gate cells                       Energy a cycle Power
    ======== ========== =================================== ====================================== ============== =====
-   clk_core 84 MHz     7: divider, wake synchronizer (2),  4: OCC register gate, functional gate, 489 fJ         41 uW
-                       reset synchronizers (4)             root gate, cfg gate
+   clk_core 84 MHz     8: divider, wake synchronizer (2),  4: OCC register gate, functional gate, 536 fJ         45 uW
+                       reset synchronizer (2), fir reset   root gate, cfg gate
+                       copy (3)
    clk_cfg  42 MHz     2: reset synchronizer               4: regs, AXI4-Lite valid samples, cdc, 254 fJ         11 uW
                                                            ``u_spath`` port 0
-   clk_fir  73.728 MHz 6: wake synchronizer (2), reset     5: OCC register gate, functional gate, 482 fJ         36 uW
-                       synchronizers (4)                   root gate, capture gate, valid gate
-   total               15                                  13                                                    87 uW
+   clk_fir  73.728 MHz 7: wake synchronizer (2), reset     5: OCC register gate, functional gate, 529 fJ         39 uW
+                       synchronizer (2), core reset copy   root gate, capture gate, valid gate
+                       (3)
+   total               17                                  13                                                    95 uW
    ======== ========== =================================== ====================================== ============== =====
 
-The cells alone come to about 87 uW, and the ten reset synchronizer
-flip-flops take about 34 uW of it. Release 1.0 also clocked the four valid
-samples of the sample and AXI4-Lite ports in idle, with the balancing
+The cells alone come to about 95 uW, and the twelve flip-flops of the reset
+synchronizers and of the two cross-domain copies (a catch flop and a
+two-stage synchronizer each, clocking unit, Resets) take about 41 uW of it.
+Release 1.0 also clocked the four valid samples of the sample and AXI4-Lite
+ports in idle, with the balancing
 chains that held them to their ports' mean arrival. Each now sits behind a
 gate that its valid or its own value opens (92 uW of cells in 1.0). The
 open functional gate and the ORs of each OCC, the port buffers, the
