@@ -464,7 +464,12 @@ proc cfg_clk_alignment {{clocks {}}} {
 
 # clock repeaters that drive a register clock pin whose slew at the timer's
 # worst corner is over the limit (ns), by the name of the net they drive.
-# Gates and other drivers are not listed.
+# Gates and other drivers are not listed, nor are always-on leaves: a split
+# copy of one toggles in idle too. In run48 the repair stage split the fir
+# side's always-on leaf (ten pins beside the OCC, over 0.16 ns at ss on
+# placement estimates), and the copy, a clkbuf_4, drew 8.5 uW of the
+# 191.6 uW idle figure; the core side's unsplit always-on leaf (nine pins)
+# read 92 ps at tt on sign-off's extraction (runs record 23).
 proc slow_clock_leaves {limit} {
   set drivers [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -478,7 +483,7 @@ proc slow_clock_leaves {limit} {
     }
     set net [$iterm getNet]
     set driver [net_driver $net]
-    if {$driver ne "NULL" && [clock_repeater [$driver getInst]]} {
+    if {$driver ne "NULL" && [clock_repeater [$driver getInst]] && ![always_on $net]} {
       dict set drivers [$net getName] $driver
     }
   }
