@@ -274,7 +274,7 @@ Faults found in the design after release 1.1 are listed in the same form.
    * - 38
      - The copies of one domain's reset in the other fell asynchronously to the receiving clock, while the transform, the filterbank and the FIFO flags read them as data. A reset meeting an edge could lose an ``xform_done`` and stall NLMS
      - medium
-     - A second synchronizer on the receiving clock behind each copy (clocking unit, Resets), and the reset crossing entry of the sign-off configuration lists its targets
+     - Each copy is a catch flop that the other domain's reset clears and a two-stage synchronizer on the receiving clock that takes it as data (clocking unit, Resets), and the reset crossing entry of the sign-off configuration lists the catch flops
      - ``tests/unit/clkrst`` (each copy changes only on a receiving edge and sees pulses down to 1 ps) and sign-off's crossings check
    * - 39
      - ``make signoff`` exited 0 when ``signoff run`` failed, since the recipe discarded its status

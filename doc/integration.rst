@@ -412,44 +412,44 @@ can stall its adaptation for good. Release 1.1's views come from run33
 (commit 58d40e5, runs, record 17), which ended SIGNOFF FAIL anc (not
 signed off): 26 passed; failed: electrical; open: clocks.
 
-The views of the mended RTL come from run40 (commit 99270fd, runs,
-record 20; floorplan to global routing copied from an earlier build with
-the same stage inputs, as that record says), which ended
-SIGNOFF OPEN anc (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record. They are not signed off: setup and hold are met in every
-mode and corner (worst setup +0.190 ns at ss, worst hold +0.034 ns at
-ff), slew and capacitance are within their limits, SRAM outputs included,
-but 131 register clock pins are over 150 ps at tt (worst 229.78 ps),
-clk_core's insertion and skew at ss are over their targets (table below),
-and the idle ratio is 15.77% against 15%. For integration the clock pins
-are arranged as in release 1.1: each of ``clk_core`` and ``clk_fir``
-drives a clkbuf_2 port buffer, and the root gates stand in the OCCs at
-the pins. The SoC's clk_fir and clk_cfg balancing takes the rows below;
-the core rows are over the 3.8 ns target at ss.
+The views of the mended RTL come from run48 (commit 395b392, runs,
+record 23, built from an empty folder), which ended SIGNOFF FAIL anc (not
+signed off): 26 passed; failed: electrical; open: clocks. They are not
+signed off: setup and hold are met in every mode and corner (worst setup
++0.227 ns at ss, worst hold +0.036 ns at ff), and SRAM outputs are within
+their capacitance limits, but one balancing clkbuf_2 in the clock tree
+carries 182.1 fF against its 181.3 fF limit at ss, 32 register clock pins
+are over 150 ps at tt (worst 190.53 ps), clk_core's and clk_fir's
+insertion and skew at ss are over their targets (table below), and the
+idle ratio is 15.34% against 15%. For integration the clock pins are
+arranged as in release 1.1: each of ``clk_core`` and ``clk_fir`` drives a
+clkbuf_2 port buffer, and the root gates stand in the OCCs at the pins.
+The SoC's clk_cfg balancing takes the rows below; the core and fir rows
+are over the 3.8 ns target at ss.
 
-.. table:: Clock insertion of the mended RTL, run40's final database, extracted (ns)
+.. table:: Clock insertion of the mended RTL, run48's final database, extracted (ns)
 
    ====== ================ ============ ======================== ========================
    Domain Mode             Pin          ss_100C_1v60             ff_n40C_1v95
    ====== ================ ============ ======================== ========================
-   core   func and capture ``clk_core`` 3.552 to 4.197           1.331 to 1.726
-   core   shift            ``scan_clk`` 4.488 to 5.133           1.664 to 2.114
-   cfg    func and capture ``clk_core`` 3.572 to 3.795           1.265 to 1.352
-   fir    func and capture ``clk_fir``  3.254 to 3.797           1.162 to 1.474
-   fir    shift            ``scan_clk`` 3.175 to 3.729           1.132 to 1.448
+   core   func and capture ``clk_core`` 3.646 to 4.477           1.357 to 1.628
+   core   shift            ``scan_clk`` 4.452 to 5.336           1.588 to 1.985
+   cfg    func and capture ``clk_core`` 3.537 to 3.772           1.215 to 1.355
+   fir    func and capture ``clk_fir``  3.221 to 4.569           1.146 to 1.698
+   fir    shift            ``scan_clk`` 3.120 to 4.451           1.108 to 1.656
    ====== ================ ============ ======================== ========================
 
-Release 1.1's (run33) differed by up to 0.16 ns: core 3.547 to 4.034 ns
-in func and 4.490 to 4.990 ns in shift, cfg 3.563 to 3.900 ns and fir
-3.144 to 3.718 ns at ss.
+Release 1.1's (run33) were core 3.547 to 4.034 ns in func and 4.490 to
+4.990 ns in shift, cfg 3.563 to 3.900 ns and fir 3.144 to 3.718 ns at ss.
 
-The mean clock arrival at the port registers of run40, which the port
+The mean clock arrival at the port registers of run48, which the port
 budgets count from (``flow/arrival.tcl`` on the views' parasitics):
-clk_fir 3.397, 1.899 and 1.286 ns at ss, tt and ff in func (3.392, 1.896
-and 1.284 ns in capture); clk_cfg 3.479, 1.872 and 1.237 ns. ``scan_clk`` in
-shift 4.453, 2.513 and 1.707 ns (sign-off's figures).
+clk_fir 3.496, 1.940 and 1.305 ns at ss, tt and ff in func (3.491, 1.937
+and 1.303 ns in capture); clk_cfg 3.525, 1.889 and 1.245 ns. ``scan_clk`` in
+shift 4.442, 2.486 and 1.680 ns (sign-off's figures).
 
-``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.044 ns
-at ss and 0.014 ns at ff on run40's final database) at the constraints' 20 fF load
+``cfg_clk`` is aligned with the AXI4-Lite port registers (within 0.030 ns
+at ss and 0.011 ns at ff on run48's final database) at the constraints' 20 fF load
 on the pin. Its buf_4 port buffer takes 0.25 ns at 20 fF, 0.34 ns at
 50 fF and 0.49 ns at 100 fF at ss (0.09, 0.13 and 0.20 ns at ff), so a
 load of 100 fF moves its edge by about 0.24 ns at ss, nearly the 0.25 ns

@@ -860,7 +860,12 @@ and capture (skew 0.645 ns, over the 0.6 ns target) and 4.488 to
 5.133 ns in shift, clk_fir to 3.254 to 3.797 ns, and clk_cfg to 3.572 to
 3.795 ns, which now meets the limit; 131 register clock pins were over
 150 ps at tt, worst 229.78 ps, 127 of them on the transform store's
-words.
+words. run48 (commit 395b392, the mended RTL built from an empty folder,
+runs, record 23), with the buffer pairs below, came to 3.646 to 4.477 ns
+for clk_core in func and capture (skew 0.831 ns) and 4.452 to 5.336 ns in
+shift, 3.221 to 4.569 ns for clk_fir (skew 1.348 ns) and 3.537 to
+3.772 ns for clk_cfg, with 32 register clock pins over 150 ps at tt,
+worst 190.53 ps.
 
 Always-on registers and the cfg domain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -912,7 +917,16 @@ it balances and repairs. A clkbuf_16 drives less than a clkinv_16, so
 leaves with much wire of their own get slower; leaves whose parent cannot
 be paired are split as before, and later rounds split the leaves still
 over 0.2 ns at ss whose parent is a buffer, which such a copy loads by
-7.4 fF at most (runs, record 22). A mend of the leaves together with
+7.4 fF at most (runs, record 22). In run48 the pairs brought the slow
+pins to release 1.1's count but made the latest registers later, so the
+balancing added 850 clkbuf_2 and skew rose over the limit in both
+domains, and a split below a balancing clkbuf_2 took that cell over its
+capacitance limit (runs, record 23). Always-on leaves, on nets that
+toggle in idle, are never split, since a copy adds to the idle power: in
+run48 the fir side's always-on leaf (ten pins beside its OCC) had been
+split in the repair stage, and its copy drew 8.5 uW in idle; unsplit,
+such a leaf read 92 ps at tt extracted on the core side and 122 ps
+estimated on the fir side (runs, record 23). A mend of the leaves together with
 their parents by copies (``scripts/clock_slew.tcl``) is not part of the
 flow: it added too much clock wire (runs, record 21).
 

@@ -406,3 +406,30 @@ unless the stage says routed. Records of the runs follow the table.
      - 0
      - 0 after detailed routing and four antenna rounds
      - -
+   * - 22-clock-buffer-pairs (run47)
+     - 699c6f8
+     - route stage, second ECO round's antenna repair running when its session ended; the build folder did not survive
+     - +0.155 (first ECO round's extraction)
+     - 0
+     - +0.059 (first ECO round's extraction)
+     - 0
+     - 0 after the second round's detailed routing
+     - -
+   * - 23-clean-rebuild (run48)
+     - 395b392
+     - sign-off, SIGNOFF FAIL (electrical: one clkbuf_2 over its capacitance; clock-pin slew open; 26 checks passed), own checks FAIL (insertion and skew, idle ratio); built from an empty folder
+     - +0.265 (sign-off, ss)
+     - 0
+     - +0.036 (sign-off, ff)
+     - 0
+     - 0 (sign-off routing and DRC)
+     - 89,735 logic cells and 5,580 antenna diodes in the final database (taps, fill, decap and SRAMs left out)
+   * - 23-clean-rebuild (run49)
+     - dc5ca56
+     - route stage running at this commit; clock stage on built in the run, floorplan to detailed placement copied from run48's build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
