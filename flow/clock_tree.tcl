@@ -492,8 +492,13 @@ proc slow_clock_leaves {limit} {
 
 # Each listed repeater gets a copy of itself on the same input net, which
 # drives the half of its sinks on one side of the median along the longer
-# side; each of the two stands at the leaf_point toward its half. Returns
-# the nets whose pins changed.
+# side; each of the two stands at the leaf_point toward its half. Where
+# that input net is a balancing cell's output, the copy hangs on a copy of
+# the balancing cell instead, on that cell's own input net: the cells are
+# clkbuf_2 sized for one leaf, and in run48 a pad below which later ECO
+# rounds had split a leaf twice carried four leaves, 182.1 fF against its
+# 181.3 fF limit at ss (runs record 23). Returns the nets whose pins
+# changed.
 proc split_leaves {drivers} {
   set nets {}
   dict for {name driver} $drivers {
@@ -510,6 +515,14 @@ proc split_leaves {drivers} {
     }
     lassign [split_sinks $sinks] kept moved
     set input [[input_iterm $inst] getNet]
+    set above [net_driver $input]
+    if {$above ne "NULL" && [is_pad [$above getInst]]} {
+      set pad [$above getInst]
+      set pad_input [[input_iterm $pad] getNet]
+      set input [add_repeater [$pad getMaster] $pad_input [pin_point $above]]
+      odb::dbBoolProperty_create [[net_driver $input] getInst] clock_pad 1
+      lappend nets $pad_input
+    }
     foreach sink $moved {
       [lindex $sink 0] disconnect
     }
