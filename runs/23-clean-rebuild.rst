@@ -138,7 +138,12 @@ clock_repeater_1074 again, and each split copy goes on the leaf's input
 net, the pad's output, so the pad's load grew with each round. The
 route stage's last extraction read no slew or capacitance miss; sign-off's
 own extraction reads 0.8 fF over. A split below a balancing cell loads a
-cell sized for one leaf; splitting the pad with its leaf is not written.
+cell sized for one leaf. Commit 4946a1a hangs the copy of a leaf below a
+balancing cell on a copy of that cell, on the cell's input net: in a
+scratch session on run48's final database, splitting the leaf below
+clock_repeater_3506 left that cell at its four loads and added one
+balancing cell with one load, and a split below a tree repeater added
+none. run49 (dc5ca56) does not have it.
 
 Open, clocks, with fewer pins than run40 and more than release 1.1:
 

@@ -47,7 +47,9 @@ the reset copies' catch flop (3899397). The repair stage had split the
 fir side's always-on clock leaf into two clkbuf_4 that both toggle in
 idle; the copy's own internal power and input come to about 4 uW, about
 what the 15% limit asks for, so this commit's flow leaves always-on leaves
-whole (dc5ca56). Every other stage input equals 395b392's. run49 (runs/23), dc5ca56's flow from the clock stage on, with floorplan to
+whole (dc5ca56), and a leaf split below a balancing cell now copies that
+cell too (4946a1a), the cause of run48's electrical failure. No finished
+layout has either change; every other stage input equals 395b392's. run49 (runs/23), dc5ca56's flow from the clock stage on, with floorplan to
 detailed placement copied from run48's build, was in its route stage at
 this commit, and no figure of it is claimed here.
 
@@ -172,7 +174,9 @@ clock-pin slew and clock insertion with their best figures and attempts.
 - Electrical: clock_repeater_3506, a clkbuf_2 that the first ECO round put
   above a leaf of 20 registers, carries 182.1 fF against 181.3 fF at ss
   after the second and third rounds split that leaf twice onto its net.
-  Splitting a pad together with its leaf is not written.
+  From 4946a1a a split below a balancing cell hangs the copy on a copy of
+  that cell (checked in a scratch session on run48's final database, not
+  in a layout).
 - Idle ratio 15.34% against 15%: the catch flop (3899397) took two
   always-on flip-flops out (about 6.4 uW), and dc5ca56 keeps the fir
   side's always-on leaf whole, which in run48 was split into two clkbuf_4
