@@ -921,7 +921,8 @@ over 0.2 ns at ss whose parent is a buffer, which such a copy loads by
 pins to release 1.1's count but made the latest registers later, so the
 balancing added 850 clkbuf_2 and skew rose over the limit in both
 domains, and a split below a balancing clkbuf_2 took that cell over its
-capacitance limit (runs, record 23). Always-on leaves, on nets that
+capacitance limit (runs, record 23); a split below a balancing cell now
+hangs the copy on a copy of that cell, on the cell's input net. Always-on leaves, on nets that
 toggle in idle, are never split, since a copy adds to the idle power: in
 run48 the fir side's always-on leaf (ten pins beside its OCC) had been
 split in the repair stage, and its copy drew 8.5 uW in idle; unsplit,
