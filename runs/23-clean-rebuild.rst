@@ -152,6 +152,28 @@ Open, clocks, with fewer pins than run40 and more than release 1.1:
    fail slew/func/tt_025C_1v80: 190.53 ps (at most 150), u_fir/hist_slot[1]$_DFFE_PN0P_/CLK; 32 of 21312 pins over
 
 (run40: 131, worst 229.78 ps; run33, release 1.1: 33, worst 160 ps.)
+Read leaf by leaf on the final database with sign-off's tt extraction
+(``scripts/clock_leaf_inputs.tcl``, ``MIN=150``, one thread), five of the
+seven leaves with pins over 150 ps hang on clock_repeater_3506, the
+overloaded clkbuf_2 above, whose output reaches them at 950 ps, and a
+sixth on clock_repeater_2978, the only other balancing cell with more than
+one leaf below it (three, 663 ps at its leaves' inputs):
+
+.. code-block:: text
+
+   leaf                 cell         regs  reach um  input ps  output ps  worst ps  above
+   clock_repeater_1074  clkinv_16       5       333       950        186     190.5  clock_repeater_3506 (clkbuf_2, 4 loads)
+   clock_repeater_3774  clkinv_16       5       349       950        180     186.4  clock_repeater_3506
+   clock_repeater_3587  clkinv_16       5       284       950        169     172.2  clock_repeater_3506
+   clock_repeater_3776  clkbuf_16       5       617       255        151     171.1  clock_repeater_2478 (a pair, 12 loads)
+   clock_repeater_3775  clkinv_16       5       228       950        160     161.7  clock_repeater_3506
+   clock_repeater_1466  clkinv_16       8       264       663        148     154.9  clock_repeater_2978 (clkbuf_2, 3 loads)
+   clock_repeater_1867  clkinv_16      12       358       179        109     150.2  a store word's parent
+
+u_fir/hist_slot[1], the worst pin and clk_fir's latest register
+(4.569 ns at ss), is below clock_repeater_1074. So the splits below a
+balancing cell are the cause of the electrical failure, of most of the
+pins over 150 ps and of clk_fir's latest arrival.
 Mutants: 28 of 30 and 18 of 20 with the extra benches, 83.3% and 90% by
 the design's own bench alone, survivors 12, 15, 102 and 113 as in run40.
 The final database holds 89,735 logic cells and 5,580 antenna diodes
