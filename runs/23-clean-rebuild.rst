@@ -170,7 +170,10 @@ one leaf below it (three, 663 ps at its leaves' inputs):
    clock_repeater_1466  clkinv_16       8       264       663        148     154.9  clock_repeater_2978 (clkbuf_2, 3 loads)
    clock_repeater_1867  clkinv_16      12       358       179        109     150.2  a store word's parent
 
-u_fir/hist_slot[1], the worst pin and clk_fir's latest register
+Of the 32 pins (``scripts/clock_pin_slew.tcl`` on the same extraction),
+28 are below those two balancing cells, three below clock_repeater_3776
+and one below clock_repeater_1867. u_fir/hist_slot[1], the worst pin and
+clk_fir's latest register
 (4.569 ns at ss), is below clock_repeater_1074. So the splits below a
 balancing cell are the cause of the electrical failure, of most of the
 pins over 150 ps and of clk_fir's latest arrival.

@@ -165,7 +165,12 @@ clock-pin slew and clock insertion with their best figures and attempts.
   of the clock stage's 3.79 ns, and no change there is tried.
 - Clock-pin slew: 32 register clock pins over 150 ps at tt, worst
   190.53 ps at u_fir/hist_slot[1] (release 1.1: 33, worst 160 ps; run40:
-  131, worst 229.78 ps). The slowest pins at the clock stage are leaves
+  131, worst 229.78 ps). 28 of the 32 hang below the two balancing
+  clkbuf_2 cells that the later rounds' splits loaded (the electrical item
+  below), whose outputs reach their leaves at 950 and 663 ps, and
+  u_fir/hist_slot[1] is also clk_fir's latest register; three are below
+  a buffer pair's leaf of 617 um and one below a store word's parent
+  (runs/23). The slowest pins at the clock stage are leaves
   whose cluster holds a far register (one of u_xform/wr_data_q[12] at
   1,150 um); splitting such clusters by span, or giving the store words'
   one-level trees two parents, cuts the slow pins on placement estimates
