@@ -25,9 +25,13 @@ did not survive the move to a new machine, so this record goes on from
    * - run49
      - dc5ca56 (run48's flow with always-on leaves left whole)
      - the same command in a fresh clone, with floorplan to detailed
-       placement copied from run48's build (below); the clock stage on
-       built in the run
-     - in its route stage at this commit
+       placement copied from run48's build (below)
+     - stopped by hand in global routing, to start run50
+   * - run50
+     - 5be8897 (dc5ca56 and 4946a1a: always-on leaves whole, a leaf split
+       below a balancing cell copies that cell)
+     - seeded as run49; the clock stage on built in the run
+     - running at this commit
 
 The reset crossings
 -------------------
@@ -143,7 +147,7 @@ balancing cell on a copy of that cell, on the cell's input net: in a
 scratch session on run48's final database, splitting the leaf below
 clock_repeater_3506 left that cell at its four loads and added one
 balancing cell with one load, and a split below a tree repeater added
-none. run49 (dc5ca56) does not have it.
+none. run50 has it.
 
 Open, clocks, with fewer pins than run40 and more than release 1.1:
 
@@ -298,7 +302,7 @@ core leaf 94.5 ps estimated against its 92 ps extracted). The saving is
 the copy's internal power and its input pin on the always-on net, about
 4 uW: by that reckoning the idle figure would come to about 0.187 mW,
 close to the 0.1874 mW that 15% of run48's workload allows, which only a
-layout can tell. run49 is that layout.
+layout can tell. run50 is that layout.
 
 Clock-stage trials
 ------------------
@@ -346,8 +350,8 @@ repair by itself; the trunk above the unit gates (1.43 ns of the 3.79 at
 the clock stage: clkbuf_16 and two clkinv_16 stages at 0.21 to 0.36 pF
 each) is where time could be found for them, and was not tried.
 
-run49
------
+run49 and run50
+---------------
 
 ``make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_RECORD=--record`` in a
 fresh clone of dc5ca56 (``/var/cache/anc/run49``), started at 17:20. Its
@@ -357,6 +361,15 @@ placement and the scan chain file; the clone's files, the copies and the
 stage files were dated in that order. Of the hash files only
 ``flow/clock_tree.tcl``'s differed from the clone's sources, and the
 clock stage is the first stage that reads it, so the run started at the
-clock stage (its log's first command). The repair stage split 85 leaves,
-as the scratch repair above did. At this commit run49 was in its route
-stage, and no figure of it is claimed here.
+clock stage (its log's first command). Its repair stage split 85 leaves,
+as the scratch repair above did. It was stopped by hand at 17:28 in global
+routing, when the slow leaves above had been read and 4946a1a written: a
+layout with both changes tells more than one with the always-on change
+alone.
+
+run50 is the same command in a fresh clone of 5be8897, seeded the same
+way (again only ``flow/clock_tree.tcl`` differed), started at 17:29 at
+the clock stage.
+
+At this commit run50 was in its clock-to-routing stages, and no figure of
+it is claimed here.

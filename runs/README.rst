@@ -426,7 +426,16 @@ unless the stage says routed. Records of the runs follow the table.
      - 89,735 logic cells and 5,580 antenna diodes in the final database (taps, fill, decap and SRAMs left out)
    * - 23-clean-rebuild (run49)
      - dc5ca56
-     - route stage running at this commit; clock stage on built in the run, floorplan to detailed placement copied from run48's build
+     - stopped by hand in global routing to start run50; clock stage to repair built in the run, floorplan to detailed placement copied from run48's build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 23-clean-rebuild (run50)
+     - 5be8897
+     - running at this commit; clock stage on built in the run, floorplan to detailed placement copied from run48's build
      - -
      - -
      - -
