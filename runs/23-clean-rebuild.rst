@@ -210,7 +210,21 @@ skew at ss, and the idle ratio.
 
 The latest registers are u_nlms/g_error[3].u_ring/entries[162] (clk_core)
 and u_fir/hist_slot[1] (clk_fir), the pin with the worst slew at tt.
-Capture reads as func.
+Capture reads as func. Their stages (``scripts/clock_stages.tcl`` on the
+final database with sign-off's ss extraction, late, with the 5% derate):
+
+.. code-block:: text
+
+                                 clk_core   clk_fir
+   pin wire                      0.505      0.481
+   root gate and OR              0.723      0.706
+   trunk to the unit gate        0.880      0.002
+   unit gate                     0.493      0.367
+   tree below the unit gate      1.876      3.012
+   insertion                     4.477      4.569
+
+clk_fir's 3.012 ns below u_fir/u_gate runs through clock_repeater_3506,
+the overloaded balancing cell (below).
 
 .. code-block:: text
 
