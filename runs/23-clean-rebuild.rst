@@ -31,7 +31,8 @@ did not survive the move to a new machine, so this record goes on from
      - 5be8897 (dc5ca56 and 4946a1a: always-on leaves whole, a leaf split
        below a balancing cell copies that cell)
      - seeded as run49; the clock stage on built in the run
-     - running at this commit
+     - crashed in the route stage (signal 11 in pin access) in the second
+       ECO round's detailed routing
 
 The reset crossings
 -------------------
@@ -385,5 +386,44 @@ run50 is the same command in a fresh clone of 5be8897, seeded the same
 way (again only ``flow/clock_tree.tcl`` differed), started at 17:29 at
 the clock stage.
 
-At this commit run50 was in its clock-to-routing stages, and no figure of
-it is claimed here.
+Global routing after its repair read setup +0.01 ns and hold +0.04 ns
+(run48: -0.06 and -0.00 ns). Detailed routing reached 0 violations and
+six antenna rounds ran (84, 18, 8, 4, 4, 1 nets). The route stage's log
+(lists shortened):
+
+.. code-block:: text
+
+   == routed, extracted
+   worst slack max -0.57      worst slack min -0.02      tns max -14.03
+   eco round 1: 51 parents of clock leaves over 0.2 ns rebuilt as buffer pairs
+   add_early_pads clk_core: earliest 3.789 ns, latest 4.289 ns by the added cells' delays
+   add_early_pads clk_fir: earliest 3.453 ns, latest 4.015 ns by the added cells' delays
+   add_early_pads: 858 cells in
+   eco round 1: 1486 cells new, resized or moved; 2218 nets routed again (138 hold buffers)
+   == routed again, extracted
+   worst slack max 0.14       worst slack min 0.04
+   clock leaves over 0.2 ns: 148, 146 of them below a buffer (split in the next round)
+   eco misses: 0 slew or capacitance, 0 SRAM outputs near their limit, setup 0.142 ns, hold 0.039 ns
+   remove_late_pads: 76 cells out
+   add_early_pads clk_core: earliest 3.619 ns, latest 4.074 ns by the added cells' delays
+   add_early_pads clk_fir: earliest 3.453 ns, latest 4.028 ns by the added cells' delays
+   add_early_pads: 7 cells in
+   eco round 2: 146 clock leaves over 0.2 ns split (240 hold buffers)
+   eco round 2: 551 cells new, resized or moved; 906 nets routed again
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+    ...
+    8# drt::FlexPA::genInstRowPattern(...)
+
+at 19:10, the crash of run42 and run46 (records 21 and 22), in the
+second round's incremental detailed routing. Before it, the second
+round's balancing read clk_core's latest register at 4.074 ns (run48's
+second round: 4.230 ns) and clk_fir's at 4.028 ns (run48: 4.001 ns). Two
+things set this round apart from run48's, which routed: it took 76
+balancing cells out (run48's second round: none), and its splits below
+balancing cells made copies of those cells (4946a1a; how many is not
+logged). Which of them, if either, the router trips on was not traced:
+the router is installed without its sources, and the round's database
+was not saved. No finish, views or sign-off of run50 exists, and its
+build folder is not part of the repository.

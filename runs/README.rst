@@ -435,10 +435,10 @@ unless the stage says routed. Records of the runs follow the table.
      - -
    * - 23-clean-rebuild (run50)
      - 5be8897
-     - running at this commit; clock stage on built in the run, floorplan to detailed placement copied from run48's build
-     - -
-     - -
-     - -
-     - -
-     - -
+     - route stage, crashed (signal 11 in pin access) in the second ECO round's detailed routing; clock stage on built in the run, floorplan to detailed placement copied from run48's build
+     - +0.142 (first ECO round's extraction)
+     - 0
+     - +0.039 (first ECO round's extraction)
+     - 0
+     - 0 after detailed routing and six antenna rounds
      - -

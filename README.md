@@ -48,10 +48,13 @@ fir side's always-on clock leaf into two clkbuf_4 that both toggle in
 idle; the copy's own internal power and input come to about 4 uW, about
 what the 15% limit asks for, so this commit's flow leaves always-on leaves
 whole (dc5ca56), and a leaf split below a balancing cell now copies that
-cell too (4946a1a), the cause of run48's electrical failure. No finished
-layout has either change; every other stage input equals 395b392's. run50 (runs/23), this flow from the clock stage on, with floorplan to
-detailed placement copied from run48's build, was running at this commit,
-and no figure of it is claimed here.
+cell too (4946a1a), since such splits caused run48's electrical failure.
+No finished layout has either change; every other stage input equals
+395b392's. run50 (runs/23), this flow from the clock stage on with floorplan to
+detailed placement copied from run48's build, crashed in the route stage's
+second ECO round (signal 11 in the detailed router's pin access, as in
+run42 and run46); its first round read setup +0.142 ns and hold +0.039 ns
+on the extracted wires, and no finish, views or sign-off of it exist.
 
 ## Test command
 
@@ -145,7 +148,7 @@ and IR-drop figures.
 
 | Criterion | State |
 |---|---|
-| Sign-off passes in all three modes on a clean rebuild | not met: run48 (runs/23), the first finished clean rebuild of the mended RTL, SIGNOFF FAIL on one clkbuf_2's capacitance with the clock-pin slew open, and the own checks fail on clock insertion and skew and on the idle ratio; run50 (5be8897's flow) had not finished at this commit; no earlier run passed (runs/08 to runs/22) |
+| Sign-off passes in all three modes on a clean rebuild | not met: run48 (runs/23), the first finished clean rebuild of the mended RTL, SIGNOFF FAIL on one clkbuf_2's capacitance with the clock-pin slew open, and the own checks fail on clock insertion and skew and on the idle ratio; run50 (5be8897, both flow changes) crashed in the route stage's second ECO round; no earlier run passed (runs/08 to runs/22) |
 | The OCC simulation passes for both domains | met: 103 checks passed (tests/occ, run48's own checks) |
 | Idle ratio 15% or less with the workload's activity | not met: 15.34% on run48's final database, idle and after a block end; 14.38% in release 1.1 (run33), before the design faults were mended |
 | GDS, constraints for three modes, OCC test and idle figure handed over; SRAM-based estimates marked | views of run48's build (the mended RTL, not signed off): `make views` in run48, doc/integration.rst, this table; release 1.1's from run33 (runs/17) |
@@ -185,7 +188,8 @@ clock-pin slew and clock insertion with their best figures and attempts.
 - Idle ratio 15.34% against 15%: the catch flop (3899397) took two
   always-on flip-flops out (about 6.4 uW), and dc5ca56 keeps the fir
   side's always-on leaf whole, which in run48 was split into two clkbuf_4
-  (the copy 8.5 uW in idle). No layout with it had finished at this commit (run50, runs/23).
+  (the copy 8.5 uW in idle). No layout with it has finished: run50 crashed in
+  its route stage (runs/23).
 - Mutants: with the extra benches 28 of 30 of the draw and 18 of 20 control
   mutants are caught; the survivors are 12 (the history RAM's port gate
   held open in a fir reset), 15 (one delay-line element without its
@@ -201,8 +205,11 @@ clock-pin slew and clock insertion with their best figures and attempts.
 - Detailed routing in a new session on a saved routed database stalls
   (runs/14, runs/16), so a failed route stage can't be resumed and the
   route stage runs from global routing in one session. The ECO's
-  incremental detailed routing crashed in pin access (signal 11) in run42
-  and run46 (runs/21, runs/22); run47 and run48 routed every round.
+  incremental detailed routing crashed in pin access (signal 11) in run42,
+  run46 and run50 (runs/21 to runs/23); run47 and run48 routed every
+  round. run50's crashing round took 76 balancing cells out and copied
+  balancing cells with the leaves split below them (4946a1a); run48's
+  second round took none out. The trigger is not traced.
 - The cell count is about twice the requirements' estimate. The locked
   planned size (76,000 cells) is itself twice the requirements' 38,000.
 
