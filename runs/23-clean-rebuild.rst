@@ -1,7 +1,7 @@
-run48 and run49: the mended RTL rebuilt from an empty folder
-============================================================
+run48 to run50: the mended RTL rebuilt from an empty folder
+===========================================================
 
-Issue 38 asks for a layout of the mended RTL from a clean rebuild, with
+The work asked for here is a layout of the mended RTL from a clean rebuild, with
 SIGNOFF PASS in all three modes, the idle ratio at 15% or less, clk_core
 skew at 0.6 ns or less, and clock insertion and clock-pin slew no worse
 than release 1.1's. run40 (record 20) was seeded from run38's build; run47
@@ -120,8 +120,8 @@ Passed: design, size, structure, bench (17 items, 65 s), equiv, crossings
 parasitics, slack, corners, ir, constrained, exceptions, sdc, routing,
 mutants, lvs (11 items), rtl, drc (3 items, 1,925 s) and goals.
 Sign-off ran from 16:48 to 17:21. ``runs/signoff.csv`` is this run's
-record (``--record``; 81,583 cells synthesized, 19.47 mW in the workload). Worst slack from sign-off's timing
-(``sta.tsv``):
+record (``--record``; 81,583 cells synthesized, 19.47 mW in the
+workload). Worst slack from sign-off's timing (``sta.tsv``):
 
 .. code-block:: text
 
@@ -138,9 +138,10 @@ Failed, electrical, in every mode at ss:
 
 clock_repeater_3506 is a clkbuf_2 that the first round's balancing put
 above clock_repeater_1074, a leaf of 20 registers (``add_early_pads``:
-``{clock_repeater_3506 clock_repeater_1074 20}``). Rounds 2 and 3 split
-clock_repeater_1074 again, and each split copy goes on the leaf's input
-net, the pad's output, so the pad's load grew with each round. The
+``{clock_repeater_3506 clock_repeater_1074 20}``). Round 2 split
+clock_repeater_1074 and round 3 split it and its copy again, and each
+split copy goes on the leaf's input net, the pad's output, so the pad's
+load grew with each round to four leaves. The
 route stage's last extraction read no slew or capacitance miss; sign-off's
 own extraction reads 0.8 fF over. A split below a balancing cell loads a
 cell sized for one leaf. Commit 4946a1a hangs the copy of a leaf below a
@@ -158,10 +159,10 @@ Open, clocks, with fewer pins than run40 and more than release 1.1:
 
 (run40: 131, worst 229.78 ps; run33, release 1.1: 33, worst 160 ps.)
 Read leaf by leaf on the final database with sign-off's tt extraction
-(``scripts/clock_leaf_inputs.tcl``, ``MIN=150``, one thread), five of the
+(``scripts/clock_leaf_inputs.tcl``, ``MIN=150``, one thread), four of the
 seven leaves with pins over 150 ps hang on clock_repeater_3506, the
 overloaded clkbuf_2 above, whose output reaches them at 950 ps, and a
-sixth on clock_repeater_2978, the only other balancing cell with more than
+fifth on clock_repeater_2978, the only other balancing cell with more than
 one leaf below it (three, 663 ps at its leaves' inputs):
 
 .. code-block:: text
@@ -178,10 +179,11 @@ one leaf below it (three, 663 ps at its leaves' inputs):
 Of the 32 pins (``scripts/clock_pin_slew.tcl`` on the same extraction),
 28 are below those two balancing cells, three below clock_repeater_3776
 and one below clock_repeater_1867. u_fir/hist_slot[1], the worst pin and
-clk_fir's latest register
-(4.569 ns at ss), is below clock_repeater_1074. So the splits below a
-balancing cell are the cause of the electrical failure, of most of the
-pins over 150 ps and of clk_fir's latest arrival.
+clk_fir's latest register (4.569 ns at ss), is below
+clock_repeater_1074. So the splits below a balancing cell are the cause
+of the electrical failure, of most of the pins over 150 ps and of
+clk_fir's latest arrival.
+
 Mutants: 28 of 30 and 18 of 20 with the extra benches, 83.3% and 90% by
 the design's own bench alone, survivors 12, 15, 102 and 113 as in run40.
 The final database holds 89,735 logic cells and 5,580 antenna diodes
