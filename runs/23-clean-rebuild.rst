@@ -303,8 +303,8 @@ from 0.1967 to 0.1916 mW against run40.
 
 clock_repeater_2181 and clock_repeater_2387 are the fir side's always-on
 leaf and its split copy: the repair stage split clock_repeater_2181_net
-(ten pins beside the fir OCC: the two synchronizers of the core reset
-copy and the catch flop, the fir reset and wake synchronizers, the
+(ten pins beside the fir OCC: the two synchronizer stages of the core
+reset copy and its catch flop, the fir reset and wake synchronizers, the
 capture and valid gates and a lockup latch) because it read over 0.16 ns
 at ss on placement estimates. The copy toggles in idle and draws 8.53 uW,
 3.45 uW of it its own internal power. The core side's always-on leaf
@@ -319,7 +319,8 @@ core leaf 94.5 ps estimated against its 92 ps extracted). The saving is
 the copy's internal power and its input pin on the always-on net, about
 4 uW: by that reckoning the idle figure would come to about 0.187 mW,
 close to the 0.1874 mW that 15% of run48's workload allows, which only a
-layout can tell. run50 is that layout.
+layout can tell. run50 was to be that layout, and crashed in its route
+stage (below).
 
 Clock-stage trials
 ------------------
@@ -334,7 +335,9 @@ placement, with the trial procedures of
 ``scripts/trial_cts_leaf_variants.patch`` switched on by environment
 variables (none is in the flow). The base repeated run48's clock stage
 exactly, and the repair to global routing at one thread repeated run48's
-eight-thread figures (setup -0.06, hold -0.00 ns).
+eight-thread figures (setup -0.06, hold -0.00 ns). The latest arrivals
+at the clock stage are the stage's own last balancing line; at global
+routing they are ``scripts/clock_latest.tcl``'s.
 
 .. code-block:: text
 
