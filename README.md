@@ -77,7 +77,7 @@ repair shift groute route final gds views`. `cts` builds the clock trees
 from each OCC's root OR, balances them, and takes out late and puts in
 early delay cells in rounds (doc/plan.rst, Clock insertion). `repair`
 splits clock leaves over 0.16 ns at ss on placement estimates, always-on
-leaves aside. `shift` repairs hold and setup under sign-off's shift
+leaves aside; a split below a balancing cell copies that cell too. `shift` repairs hold and setup under sign-off's shift
 constraints. `groute` stops if global routing leaves overflow. `route`
 runs detailed routing, antenna repair and the timing ECO, timed with each
 corner's own extraction, in one session: its first round rebuilds the
@@ -286,5 +286,5 @@ ended `SIGNOFF FAIL anc (not signed off): 25 passed; failed: slack,
 clocks, electrical, record`. Under the release bars an open item fails, and
 the record check compared the run with the runs/signoff.csv of commit
 39e9855, written by the previous full run (runs/06). runs/signoff.csv now
-holds the figures of run33 (runs/17, written by its `--record`). The design is not signed off: the misses above
-stand, each with its best figure.
+holds the figures of run48 (runs/23, written by its `--record`). The
+design is not signed off: the misses above stand, each with its figure.
